@@ -1,0 +1,277 @@
+skara-ttcm interface
+====================
+
+skara-ttcm takes soft symbols from the demodulator on a valid/ready stream, decodes frames of N symbols, and hands the decoded bits to the deframer as a byte stream. A register ring on its own clock configures it. Every port is registered at the block's edge, and every input is sampled at the rising edge of its clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - west
+     - core clock, 117.5 MHz
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - west
+     - core reset, active low
+   * - ring_clk
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 20 MHz, asynchronous to clk
+   * - ring_rst_n
+     - in
+     - 1
+     - asynchronous
+     - west
+     - ring reset, active low
+   * - in_valid
+     - in
+     - 1
+     - clk
+     - north
+     - a symbol is offered
+   * - in_ready
+     - out
+     - 1
+     - clk
+     - north
+     - the symbol is accepted when both are high
+   * - in_i, in_q
+     - in
+     - 6 each
+     - clk
+     - north
+     - received I and Q, two's complement
+   * - in_start
+     - in
+     - 1
+     - clk
+     - north
+     - first symbol of a frame
+   * - in_end
+     - in
+     - 1
+     - clk
+     - north
+     - last symbol of a frame
+   * - out_valid
+     - out
+     - 1
+     - clk
+     - south
+     - a byte is offered
+   * - out_ready
+     - in
+     - 1
+     - clk
+     - south
+     - the byte is taken when both are high
+   * - out_data
+     - out
+     - 8
+     - clk
+     - south
+     - decoded bits, first bit in bit 0
+   * - ring_in
+     - in
+     - 1
+     - ring_clk
+     - west
+     - serial data into the chain
+   * - ring_out
+     - out
+     - 1
+     - ring_clk
+     - west
+     - serial data out of the chain
+   * - ring_shift
+     - in
+     - 1
+     - ring_clk
+     - west
+     - shift the chain by one bit
+   * - ring_update
+     - in
+     - 1
+     - ring_clk
+     - west
+     - load the shadow configuration and capture the dropped-frame count
+   * - scan_en
+     - in
+     - 1
+     - clk, ring_clk
+     - west
+     - scan shift enable; also opens every clock gate
+   * - test_mode
+     - in
+     - 1
+     - static
+     - west
+     - test mode; the asynchronous resets then come from rst_n and ring_rst_n directly
+   * - scan_in
+     - in
+     - 9
+     - clk, ring_clk
+     - west
+     - scan chain inputs; chains 0 to 7 on clk, chain 8 on ring_clk
+   * - scan_out
+     - out
+     - 9
+     - clk, ring_clk
+     - west
+     - scan chain outputs
+
+scan_en and test_mode are 0 in functional operation.
+
+Symbol input
+------------
+
+A symbol is transferred at a rising edge of clk at which in_valid and in_ready are both high. in_i, in_q, in_start and in_end belong to that symbol. in_ready does not depend on in_valid in the same cycle, and the source may hold in_valid high, or drop it, in any cycle.
+
+A frame is the symbols from one with in_start to the N-th after it, which must carry in_end. N and the other parameters are those of the configuration in force in the core when the in_start symbol is transferred.
+
+.. list-table:: Input framing
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - in_start, then N - 1 symbols, the last with in_end and none before it with in_start or in_end
+     - frame accepted
+   * - in_end before the N-th symbol
+     - frame dropped and counted; following symbols discarded until in_start
+   * - N-th symbol without in_end
+     - frame dropped and counted; following symbols discarded until in_start
+   * - in_start inside a frame
+     - the open frame is dropped and counted; the symbol starts a new frame
+   * - in_start and in_end on one symbol
+     - frame dropped and counted (N is at least 64)
+   * - symbol without in_start outside a frame
+     - discarded, not counted
+
+A dropped frame is never decoded and produces no output. The dropped-frame count saturates at 65,535 and is cleared only by a core reset.
+
+in_ready is low while the core is in reset, until the first configuration transfer after a core reset has completed, and while the next symbol has no free place in the I/Q memory. The next symbol has a free place when its slot holds no frame waiting for or in decoding, and the word it goes to has been read by the output unit or lies beyond the N/2 addresses of the frame that the output unit is reading from that slot.
+
+Decoded output
+--------------
+
+A byte is transferred at a rising edge of clk at which out_valid and out_ready are both high. While out_valid is high and out_ready low, out_valid and out_data hold. out_valid does not depend on out_ready in the same cycle.
+
+The bytes of a frame follow its decoded symbols in order. Bit 0 of the first byte is u0 of symbol 0, followed by u1, and in 16QAM by the uncoded bit c, then the bits of symbol 1. An 8PSK frame gives N/4 bytes and a 16QAM frame 3N/8 bytes, with no padding. Frames leave in the order in which they were accepted, with no marker between them. The deframer knows N from the configuration.
+
+A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N/2 + 40) + N/2 cycles after its last symbol when the engines are free. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
+
+Configuration ring
+------------------
+
+The ring is a 43-bit shift chain. At a rising edge of ring_clk with ring_shift high, the chain moves one bit towards ring_out, bit 42 takes ring_in, and ring_out then shows the new bit 0. At an edge with ring_update high and ring_shift low, the shadow configuration loads bits 26:0 of the chain, and bits 42:27 of the chain load the dropped-frame count last received from the core. An edge with both high shifts and does not update. The chain has no reset and shifts from the first ring_clk edge after power-up, whatever ring_rst_n is. A host writes a configuration by shifting 43 bits, bit 0 first, and pulsing ring_update. It reads the count by pulsing ring_update and shifting the chain out.
+
+.. list-table:: Ring fields
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0
+     - mode
+     - write
+     - 0
+     - 0 for 8PSK, 1 for 16QAM
+   * - 5:1
+     - length
+     - write
+     - 31
+     - N = 32 (length + 1); a length of 0 reads as 1
+   * - 8:6
+     - iterations
+     - write
+     - 5
+     - configured iterations minus one
+   * - 17:9
+     - f1
+     - write
+     - 15
+     - f1 = 2 x field + 1
+   * - 26:18
+     - f2
+     - write
+     - 32
+     - f2 = 2 x field
+   * - 42:27
+     - dropped
+     - read
+     -
+     - dropped-frame count
+
+The reset column gives the shadow configuration after ring_rst_n. The decoder runs the smaller of the configured iterations and the clamp for N given in the specification.
+
+A configuration loaded by ring_update reaches the core by a handshake within about four ring_clk cycles and applies from the next in_start. A frame already started, decoding or being output keeps the configuration it was started with. An update while a transfer is in flight is sent by the next transfer. The dropped-frame count reaches the ring domain within about four ring_clk cycles of a change and is refreshed only after its previous transfer was acknowledged.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that can meet
+     - outcome
+   * - input write and output read on one I/Q macro in one cycle
+     - the write is done, and the read is retried in the next cycle
+   * - engine reads and the decision copy on the I/Q memory
+     - never meet: the engines read the slot being decoded, the copy writes the finished slot
+   * - engine reads or the decision copy against the input or output on the I/Q memory
+     - never meet: input and output use only a slot that is neither decoded nor copied
+   * - read and write on one extrinsic bank
+     - port A reads and port B writes; a write trails the read of its word by a window, so they never meet on one word
+   * - the two engines on the extrinsic banks
+     - never meet: the two engines address the same word of different banks
+   * - decision copy against the next frame
+     - the copy reads port A in the first half-iteration of the next frame, which reads nothing from the banks, and leads its writes by a window; the second half-iteration waits for the copy to finish
+   * - a new frame's symbol against an unread word of the previous frame in its slot
+     - in_ready stays low until the output unit has read that word
+   * - ring update against frames in flight
+     - applies from the next in_start; frames in flight keep their configuration
+   * - two ring updates before a transfer completes
+     - the core receives the later one
+   * - core reset during a configuration transfer
+     - the ring domain's transfer register holds; the core asks for a new transfer after the reset and in_ready stays low until it completes
+   * - ring reset during a configuration transfer
+     - the transfer register holds until the core's capture is done; the ring domain then offers its reset values by a new transfer
+   * - core reset during a count transfer
+     - the held count copy holds; the ring domain keeps the last count it received until a new transfer
+
+Resets
+------
+
+rst_n and ring_rst_n are asynchronous and active low, and each is released through a two-flop reset synchronizer of its own clock. The logic of a domain leaves reset two to three of its clock edges after its reset input rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - core reset alone
+     - frames in flight and the output are cleared, out_valid falls, the dropped-frame count is cleared; the ring keeps its configuration, and the core loads it again before in_ready rises
+   * - ring reset alone
+     - the shadow configuration returns to its reset values and reaches the core by a transfer; it applies from the next in_start, and frames in flight are unaffected
+   * - both
+     - the core starts with the ring's reset configuration
+
+The first symbol can be transferred in the first cycle in which in_ready is high after a reset.
