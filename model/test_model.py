@@ -258,6 +258,42 @@ class VectorTest(unittest.TestCase):
         self.assertLess(total, 1 << 20)
 
 
+def reencoded_uncoded_bits(config, received, decided_u):
+    state = 0
+    bits = []
+    for k, u in enumerate(decided_u):
+        label = 2 * u + model.parity_of(state)
+        state = model.NEXT[state][u]
+        i, q = received[k]
+        distances = [(i - x) ** 2 + (q - y) ** 2 for x, y in model.QAM_POINTS[label]]
+        bits.append(0 if distances[0] <= distances[1] else 1)
+    return bits
+
+
+class UncodedBitLocalityTest(unittest.TestCase):
+    def test_one_wrong_decision_changes_one_uncoded_bit(self):
+        config = configure(QAM, 256, 2)
+        info_u, info_c = model.random_frame(config, 3)
+        _, points = model.encode(config, info_u, info_c)
+        decoder = model.Decoder()
+        result = decoder.decode(config, points)
+        self.assertEqual((result.u, result.c), (info_u, info_c))
+
+        # one residual error in the u of symbol 100, as decoder 2 could leave it
+        half = config.n // 2
+        k = 100
+        decoder.banks[k // half][k % half] ^= 1
+        wrong_u, wrong_c, _ = decoder._decision_copy(config, points)
+        changed = [j for j in range(config.n) if wrong_c[j] != result.c[j]]
+        self.assertLessEqual(set(changed), {k})
+
+        # the re-encoding output unit of the plan spreads the same error
+        before = reencoded_uncoded_bits(config, points, result.u)
+        after = reencoded_uncoded_bits(config, points, wrong_u)
+        spread = [j for j in range(0, config.n, 2) if before[j] != after[j]]
+        self.assertGreater(len(spread), 10)
+
+
 def main():
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
     result = unittest.TextTestRunner(verbosity=2).run(suite)
