@@ -165,7 +165,7 @@ A frame is the symbols from one with in_start to the N-th after it, which must c
 
 A dropped frame is never decoded and produces no output. The dropped-frame count saturates at 65,535 and is cleared only by a core reset.
 
-in_ready is low while the core is in reset, until the first configuration transfer after a core reset has completed, and while the next symbol has no free place in the I/Q memory. The next symbol has a free place when its slot holds no frame waiting for or in decoding, and the word it goes to has been read by the output unit or lies beyond the N/2 addresses of the frame that the output unit is reading from that slot.
+Accepted symbols pass a buffer of four symbols behind the edge register, where the frame checks are made and each symbol waits for its place in the I/Q memory. in_ready is low while the core is in reset, until the first configuration transfer after a core reset has completed, and while the buffer is full. A symbol has its place when its slot holds no frame waiting for or in decoding, and the output unit has read the word it goes to (by bank and address) or has finished reading that slot. Stray symbols are discarded at the buffer's head even while no slot is free.
 
 Decoded output
 --------------

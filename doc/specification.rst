@@ -325,7 +325,7 @@ When the last half-iteration of a frame has written its last decision, the decis
 
 The output unit then reads the slot in natural order and packs the decided bits into bytes, least significant bit first: u0 and u1 of each symbol, and c after them in 16QAM. An 8PSK frame gives N/4 bytes and a 16QAM frame 3N/8 bytes. The output unit copies the mode and N of the frame into its own registers before it releases the slot's first word.
 
-A word of a slot is released when the output unit has read it, identified by bank and address. A new frame's symbol may be written only into a released word or into a word beyond the old frame's N/2 addresses, so a new frame with a different N never overwrites an unread decision.
+A word of a slot is released when the output unit has read it, identified by bank and address. A new frame's symbol may be written only into a released word, so a new frame with a different N never overwrites an unread decision. Symbols are written in order and a word lies beyond the output unit's read position until it is released, so the rule needs no comparison of the two frames' lengths.
 
 Output backpressure never stops an engine. It delays only the release of I/Q words, and with it the acceptance of a later input frame, so a stalled output cycle delays the end of a frame by at most one cycle.
 
@@ -407,7 +407,7 @@ Clocks, resets and modes
      - 40 ns
      - configuration ring, asynchronous to clk
 
-Each domain has an active-low asynchronous reset with synchronous release, rst_n for clk and ring_rst_n for ring_clk, each through a reset synchronizer. A core reset alone clears the frames in flight, the output and the dropped-frame count, keeps the ring's configuration, and loads it again before in_ready rises. A ring reset alone returns the shadow configuration to its reset values, which reach the core by a transfer and apply from the next in_start. No port accepts a transfer while the logic behind it is in reset.
+Each domain has an active-low asynchronous reset with synchronous release, rst_n for clk and ring_rst_n for ring_clk, each through a reset synchronizer. A core reset alone clears the frames in flight, the output and the dropped-frame count, keeps the ring's configuration, and loads it again before in_ready rises. A ring reset alone returns the shadow configuration to its reset values, which reach the core by a transfer and apply from the next in_start. No port accepts a transfer while the logic behind it is in reset. The handshakes assume that four ring_clk periods exceed three clk periods, which holds with a wide margin in both modes.
 
 The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz, every clock gate is open, and the flops' asynchronous resets come from the reset ports directly. There are eight scan chains on clk and one on ring_clk. Clock gates are RTL instances of sg13g2_slgcp_1 behind a wrapper, with scan_en on the test input.
 

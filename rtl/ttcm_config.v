@@ -1,0 +1,104 @@
+module ttcm_config (
+    input             clk,
+    input             rst_n,
+
+    input             config_request,
+    input      [26:0] config_transfer,
+    output            config_acknowledge,
+    output            config_ask,
+    output     [26:0] config_data,
+    output            config_valid,
+
+    input      [15:0] dropped_count,
+    output            count_request,
+    output     [15:0] count_hold,
+    input             count_acknowledge
+);
+
+    reg        ask_q;
+    reg        acknowledge_q;
+    reg        valid_q;
+    reg [26:0] config_q;
+    reg        count_request_q;
+    reg        count_sent_q;
+    reg [15:0] count_hold_q;
+    wire       request_sync;
+    wire       count_acknowledge_sync;
+
+    // configuration receive side
+    ttcm_sync u_request_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(config_request),
+        .q(request_sync)
+    );
+
+    wire capture = request_sync & ~acknowledge_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ask_q <= 1'b1;
+            acknowledge_q <= 1'b0;
+            valid_q <= 1'b0;
+        end else begin
+            if (capture) begin
+                ask_q <= 1'b0;
+                acknowledge_q <= 1'b1;
+                valid_q <= 1'b1;
+            end else if (~request_sync) begin
+                acknowledge_q <= 1'b0;
+            end
+        end
+    end
+
+    // loaded only under the handshake, so a core reset leaves the last configuration in place
+    always @(posedge clk) begin
+        if (capture) begin
+            config_q <= config_transfer;
+        end
+    end
+
+    assign config_acknowledge = acknowledge_q;
+    assign config_ask = ask_q;
+    assign config_data = config_q;
+    assign config_valid = valid_q;
+
+    // count send side
+    // the acknowledge synchronizer resets to 1, so that after a core reset the held count
+    // changes only once the ring has dropped its acknowledge
+    ttcm_sync #(
+        .RESET_VALUE(1'b1)
+    ) u_count_acknowledge_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(count_acknowledge),
+        .q(count_acknowledge_sync)
+    );
+
+    wire count_idle = ~count_request_q & ~count_acknowledge_sync;
+    wire count_send = count_idle & (~count_sent_q | (dropped_count != count_hold_q));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_request_q <= 1'b0;
+            count_sent_q <= 1'b0;
+        end else begin
+            if (count_send) begin
+                count_request_q <= 1'b1;
+                count_sent_q <= 1'b1;
+            end else if (count_acknowledge_sync) begin
+                count_request_q <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (count_send) begin
+            count_hold_q <= dropped_count;
+        end
+    end
+
+    assign count_request = count_request_q;
+    assign count_hold = count_hold_q;
+
+endmodule
