@@ -174,7 +174,7 @@ A byte is transferred at a rising edge of clk at which out_valid and out_ready a
 
 The bytes of a frame follow its decoded symbols in order. Bit 0 of the first byte is u0 of symbol 0, followed by u1, and in 16QAM by the uncoded bit c, then the bits of symbol 1. An 8PSK frame gives N/4 bytes and a 16QAM frame 3N/8 bytes, with no padding. Frames leave in the order in which they were accepted, with no marker between them. The deframer knows N from the configuration.
 
-A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N/2 + 40) + N/2 cycles after its last symbol when the engines are free. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
+A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N/2 + 28) + N/2 + 8 cycles after its last symbol when the engines are free. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
 
 Configuration ring
 ------------------

@@ -3,7 +3,7 @@ skara-ttcm specification
 
 skara-ttcm is the symbol-based turbo trellis-coded modulation (TTCM) decoder of the microwave backhaul modem. It is one flat hard macro in IHP SG13G2, clocked at 117.5 MHz, with two max-log-MAP engines, six SRAM macros and about 32,000 placed standard cells. Soft symbols arrive from the demodulator on the north edge as 6-bit I and Q values, and decoded bits leave towards the deframer on the south edge as bytes. A daisy-chained register ring on its own clock sets the mode, frame length, iteration count and interleaver coefficients.
 
-A frame of N symbols (N a multiple of 32 from 64 to 1,024) is decoded by two component decoders that take turns. Each half-iteration runs both engines side by side, each over one half of the frame, one trellis step a cycle. A 1,024-symbol frame at six iterations takes at most 6,700 cycles, which is 18 Msym/s against the link's 12 Msym/s.
+A frame of N symbols (N a multiple of 32 from 64 to 1,024) is decoded by two component decoders that take turns. Each half-iteration runs both engines side by side, each over one half of the frame, one trellis step a cycle. A 1,024-symbol frame at six iterations takes 6,480 cycles, within the limit of 6,700, which is 18.6 Msym/s against the link's 12 Msym/s.
 
 The Python model in ``model/`` implements every rule of this document bit-exactly and generates every test vector. The sign-off level is ``skara_ttcm``, and its top module has the same name. The macro has one level, so flat timing is the sign-off timing itself.
 
@@ -281,7 +281,9 @@ Each value is written after the word's own read in that half-iteration. In even 
 Iteration clamp
 ~~~~~~~~~~~~~~~
 
-A half-iteration takes N/2 + 16 + L cycles, where L is the pipeline fill and drain from the first address to the last write. Short frames pay the 16 + L tail in every half-iteration, so the core clamps the configured iteration count I to the largest count that sustains 12 Msym/s, that is, a frame period of at most N x 117.5 / 12 cycles. With the frame period taken as 2 I (N/2 + 16 + L) + 8 cycles and the design's L = 24, the clamp is
+A half-iteration takes N/2 + 16 + L cycles, where L is the pipeline fill and drain from the first read request to the last write. The design's L is 12: three cycles of read latency, a crossbar register, two symbol-metric stages, the branch-metric register, the a-posteriori pipeline, the exchange and the write crossbar. At N = 64 each engine has two windows, and the boundary metrics pass between the engines inside one half-iteration, so the control inserts an idle cycle after each window's reads and a half-iteration takes 62 cycles instead of 60. The next frame is taken in the last cycle of the previous frame's last half-iteration, so a frame adds no start overhead.
+
+Short frames pay the 16 + L tail in every half-iteration, so the core clamps the configured iteration count I to the largest count that sustains 12 Msym/s, that is, a frame period of at most N x 117.5 / 12 cycles. With the frame period 2 I (N/2 + 28), plus 4 I cycles at N = 64, the clamp is
 
 .. list-table::
    :header-rows: 1
@@ -289,22 +291,20 @@ A half-iteration takes N/2 + 16 + L cycles, where L is the pipeline fill and dra
    * - N
      - 64
      - 96 to 128
-     - 160 to 192
-     - 224 to 352
-     - 384 to 1,024
+     - 160 to 224
+     - 256 to 1,024
    * - largest iteration count
-     - 4
      - 5
      - 6
      - 7
      - 8
 
-The decoder runs min(I, clamp(N)) iterations. I is configured from 1 to 8.
+The decoder runs min(I, clamp(N)) iterations. I is configured from 1 to 8. At N = 64 five iterations take 620 cycles against 627.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-A 1,024-symbol frame at six iterations takes 12 x (512 + 16 + 24) = 6,624 cycles of half-iterations, plus the frame start. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames have a period of at most 6,700 cycles.
+A 1,024-symbol frame at six iterations takes 12 x (512 + 28) = 6,480 cycles. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames have a period of 6,480 cycles against the limit of 6,700.
 
 Frame flow
 ----------

@@ -86,7 +86,7 @@ def short64():
     decoder = model.Decoder()
     entries = [good_frame(decoder, configure(PSK if number % 2 == 0 else QAM, 64, 6), 300 + number, 4.5)
                for number in range(6)]
-    return "8psk and 16qam alternating, N = 64, 6 iterations configured and 4 run, sigma 4.5", entries
+    return "8psk and 16qam alternating, N = 64, 6 iterations configured and 5 run, sigma 4.5", entries
 
 
 def reconfig():

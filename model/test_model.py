@@ -151,7 +151,7 @@ class CleanFrameTest(unittest.TestCase):
 
 class ClampTest(unittest.TestCase):
     def test_table(self):
-        expected = {64: 4, 96: 5, 128: 5, 160: 6, 192: 6, 224: 7, 352: 7, 384: 8, 1024: 8}
+        expected = {64: 5, 96: 6, 128: 6, 160: 7, 192: 7, 224: 7, 256: 8, 384: 8, 1024: 8}
         for n, count in expected.items():
             self.assertEqual(model.iteration_clamp(n), count, "N = %d" % n)
 
@@ -160,7 +160,7 @@ class ClampTest(unittest.TestCase):
             self.assertEqual(model.clamp_formula(n), model.iteration_clamp(n), "N = %d" % n)
 
     def test_runs(self):
-        self.assertEqual(configure(PSK, 64, 6).runs, 4)
+        self.assertEqual(configure(PSK, 64, 6).runs, 5)
         self.assertEqual(configure(PSK, 1024, 6).runs, 6)
 
 

@@ -102,22 +102,23 @@ def is_valid_pair(n, f1, f2):
 
 CLOCK_MHZ = Fraction(235, 2)
 LINK_MSYMBOLS = 12
-PIPELINE_FILL = 24
-FRAME_OVERHEAD = 8
+PIPELINE_FILL = 12
+FRAME_OVERHEAD = 0
+# two windows an engine: one idle cycle after each window's reads
+SHORT_FRAME_IDLE = 2
 MAX_ITERATIONS = 8
 
 CLAMP_TABLE = (
-    (64, 64, 4),
-    (96, 128, 5),
-    (160, 192, 6),
-    (224, 352, 7),
-    (384, 1024, 8),
+    (64, 64, 5),
+    (96, 128, 6),
+    (160, 224, 7),
+    (256, 1024, 8),
 )
 
 
 def clamp_formula(n, fill=PIPELINE_FILL, overhead=FRAME_OVERHEAD):
     budget = n * CLOCK_MHZ / LINK_MSYMBOLS
-    half_iteration = n // 2 + WINDOW + fill
+    half_iteration = n // 2 + WINDOW + fill + (SHORT_FRAME_IDLE if n == 2 * WINDOW * 2 else 0)
     count = math.floor((budget - overhead) / (2 * half_iteration))
     return max(1, min(MAX_ITERATIONS, count))
 

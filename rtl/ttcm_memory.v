@@ -64,47 +64,49 @@ module ttcm_memory (
     reg [1:0]   output_macro1_q;
     reg [1:0]   output_macro2_q;
     reg [1:0]   output_select_q;
-    integer     m;
-    integer     k;
 
     // an input write wins over an output read of the same macro
     assign output_read_grant = ~(input_write & (input_write_slot == output_read_slot) & (input_write_bank == output_read_bank));
 
-    // request routing, macro m holds slot m[1], bank m[0]
-    always @* begin
-        for (m = 0; m < 4; m = m + 1) begin
-            engine_hit[m] = iq_read & (iq_read_slot == m[1]);
-            copy_hit[m] = iq_copy_write & (iq_copy_slot == m[1]);
-            input_hit[m] = input_write & (input_write_slot == m[1]) & (input_write_bank == m[0]);
-            output_hit[m] = output_read & (output_read_slot == m[1]) & (output_read_bank == m[0]);
-            ram_enable[m] = engine_hit[m] | copy_hit[m] | input_hit[m] | output_hit[m];
-            ram_write[m] = copy_hit[m] | input_hit[m];
-            if (input_hit[m]) begin
-                ram_address[m] = input_write_address;
-                ram_write_data[m] = {4'd0, input_write_data};
-                ram_write_mask[m] = 16'h0fff;
-            end else begin
-                if (copy_hit[m]) begin
-                    ram_address[m] = iq_copy_address;
-                end else if (engine_hit[m]) begin
-                    ram_address[m] = m[0] ? iq_read_address1 : iq_read_address0;
-                end else begin
-                    ram_address[m] = output_read_address;
-                end
-                ram_write_data[m] = {1'b0, m[0] ? iq_copy_data1 : iq_copy_data0, 12'd0};
-                ram_write_mask[m] = 16'h7000;
-            end
-        end
-    end
+    // request routing, macro m holds slot m / 2, bank m % 2
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : route
+            localparam [0:0] SLOT = m / 2;
+            localparam [0:0] BANK = m % 2;
 
-    // one access a cycle on each i/q macro
-    always @(posedge clk) begin
-        if (rst_n) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                assert ({2'd0, engine_hit[k]} + {2'd0, copy_hit[k]} + {2'd0, input_hit[k]} + {2'd0, output_hit[k] & output_read_grant} <= 3'd1);
+            always @* begin
+                engine_hit[m] = iq_read & (iq_read_slot == SLOT);
+                copy_hit[m] = iq_copy_write & (iq_copy_slot == SLOT);
+                input_hit[m] = input_write & (input_write_slot == SLOT) & (input_write_bank == BANK);
+                output_hit[m] = output_read & (output_read_slot == SLOT) & (output_read_bank == BANK);
+                ram_enable[m] = engine_hit[m] | copy_hit[m] | input_hit[m] | output_hit[m];
+                ram_write[m] = copy_hit[m] | input_hit[m];
+                if (input_hit[m]) begin
+                    ram_address[m] = input_write_address;
+                    ram_write_data[m] = {4'd0, input_write_data};
+                    ram_write_mask[m] = 16'h0fff;
+                end else begin
+                    if (copy_hit[m]) begin
+                        ram_address[m] = iq_copy_address;
+                    end else if (engine_hit[m]) begin
+                        ram_address[m] = BANK ? iq_read_address1 : iq_read_address0;
+                    end else begin
+                        ram_address[m] = output_read_address;
+                    end
+                    ram_write_data[m] = {1'b0, BANK ? iq_copy_data1 : iq_copy_data0, 12'd0};
+                    ram_write_mask[m] = 16'h7000;
+                end
+            end
+
+            // one access a cycle on each i/q macro
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert ({2'd0, engine_hit[m]} + {2'd0, copy_hit[m]} + {2'd0, input_hit[m]} + {2'd0, output_hit[m] & output_read_grant} <= 3'd1);
+                end
             end
         end
-    end
+    endgenerate
 
     ttcm_iq_ram iq_ram0 (
         .clk(clk),

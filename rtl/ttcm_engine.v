@@ -1,0 +1,315 @@
+module ttcm_engine #(
+    parameter ENGINE = 0
+) (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+
+    // half-iteration settings
+    input         mode,
+    input         decoder,
+    input         ascending,
+    input         first_iteration,
+    input         apriori,
+
+    // read crossbar
+    input         read_select,
+    input  [11:0] iq_data0,
+    input  [11:0] iq_data1,
+    input  [31:0] ext_data0,
+    input  [31:0] ext_data1,
+
+    // step
+    input         forward_valid,
+    input         backward_valid,
+    input  [3:0]  offset,
+    input         direction,
+    input         forward_first,
+    input         forward_last,
+    input         backward_first,
+    input         backward_last,
+
+    // boundary metrics at the middle of the frame: half-a from engine 0, half-b from engine 1
+    input  [87:0] remote_metric,
+    output [87:0] boundary_metric,
+
+    // a-posteriori results
+    output        result_valid,
+    output [38:0] result_difference,
+    output [1:0]  result_decision,
+    output        result_decided_c,
+    output [3:0]  result_uncoded,
+    output [10:0] result_spare,
+    output        result_own,
+    output        result_first
+);
+
+    localparam [87:0] FRAME_START = {{7{11'd1792}}, 11'd0};
+    localparam [87:0] EQUAL = 88'd0;
+
+    // step bundle fields above the offset in bits 3:0
+    localparam BACKWARD = 4;
+    localparam FORWARD = 5;
+    localparam DIRECTION = 6;
+    localparam BACKWARD_FIRST = 7;
+    localparam BACKWARD_LAST = 8;
+    localparam FORWARD_FIRST = 9;
+    localparam FORWARD_LAST = 10;
+
+    reg  [11:0] iq_q;
+    reg  [31:0] ext_q;
+    reg  [10:0] step5_q;
+    reg  [10:0] step6_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [10:0] step7_q;
+    reg  [10:0] step8_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [11:0] spare5_q;
+    reg  [11:0] spare6_q;
+    reg  [11:0] spare7_q;
+    reg  [87:0] collect_q;
+    reg  [87:0] stored_q;
+    reg  [87:0] half_q [0:1];
+    reg  [87:0] last_q [0:1];
+    reg  [87:0] forward_initial;
+    reg  [87:0] backward_initial;
+    reg         forward_load;
+    reg         backward_load;
+    wire [10:0] step4;
+    wire        own4;
+    wire        own5;
+    wire        own8;
+    wire [32:0] popped;
+    wire [63:0] forward_branch;
+    wire [63:0] backward_branch;
+    wire [7:0]  backward_cbest;
+    wire [26:0] backward_prior;
+    wire [87:0] alpha;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [87:0] alpha_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [87:0] alpha_stored;
+    wire [87:0] beta;
+    wire [87:0] beta_next;
+    wire [2:0]  spare_state;
+    wire        half_capture;
+    wire [87:0] half_metric;
+    wire [12:0] result_tag;
+
+    // step bundle
+    assign step4 = {forward_last, forward_first, backward_last, backward_first, direction, forward_valid, backward_valid, offset};
+
+    // decoder 1 owns the parity of even steps, decoder 2 of odd steps
+    assign own4 = offset[0] == decoder;
+    assign own5 = ~step5_q[0] == decoder;
+    assign own8 = ~step8_q[0] == decoder;
+
+    // read crossbar register
+    always @(posedge clk) begin
+        iq_q <= read_select ? iq_data1 : iq_data0;
+        ext_q <= {32{apriori}} & (read_select ? ext_data1 : ext_data0);
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step5_q <= 11'd0;
+            step6_q <= 11'd0;
+            step7_q <= 11'd0;
+            step8_q <= 11'd0;
+            spare5_q[11] <= 1'b0;
+            spare6_q[11] <= 1'b0;
+            spare7_q[11] <= 1'b0;
+        end else begin
+            step5_q <= step4;
+            step6_q <= step5_q;
+            step7_q <= step6_q;
+            step8_q <= step7_q;
+            spare5_q[11] <= forward_valid & own4;
+            spare6_q[11] <= spare5_q[11];
+            spare7_q[11] <= spare6_q[11];
+        end
+    end
+
+    always @(posedge clk) begin
+        spare5_q[10:0] <= ext_q[31:21];
+        spare6_q[10:0] <= spare5_q[10:0];
+        spare7_q[10:0] <= spare6_q[10:0];
+    end
+
+    // input stack
+    ttcm_stack #(
+        .WIDTH(33)
+    ) u_stack (
+        .clk(clk),
+        .scan_en(scan_en),
+        .push(forward_valid),
+        .pop(backward_valid),
+        .offset(offset),
+        .direction(direction),
+        .push_data({ext_q[20:0], iq_q}),
+        .pop_data(popped)
+    );
+
+    // branch metrics
+    ttcm_symbol_metric u_forward_metric (
+        .clk(clk),
+        .mode(mode),
+        .iq(iq_q),
+        .apriori(ext_q[20:0]),
+        .own(own4),
+        .branch(forward_branch),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .cbest(),
+        .prior()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    ttcm_symbol_metric u_backward_metric (
+        .clk(clk),
+        .mode(mode),
+        .iq(popped[11:0]),
+        .apriori(popped[32:12]),
+        .own(own5),
+        .branch(backward_branch),
+        .cbest(backward_cbest),
+        .prior(backward_prior)
+    );
+
+    // stored metrics from the spare bits of own-parity words. The shift trails the read by two
+    // cycles when descending and by three when ascending, so that a window's metrics stay in place
+    // until the initial-metric load that uses them.
+    always @(posedge clk) begin
+        if (ascending ? spare7_q[11] : spare6_q[11]) begin
+            collect_q <= {ascending ? spare7_q[10:0] : spare6_q[10:0], collect_q[87:11]};
+        end
+    end
+
+    // initial forward metric
+    always @* begin
+        forward_load = step6_q[FORWARD] & (step6_q[3:0] == 4'd0);
+        if (step6_q[FORWARD_FIRST]) begin
+            if (ENGINE == 0) begin
+                forward_initial = FRAME_START;
+            end else if (ascending & first_iteration) begin
+                forward_initial = EQUAL;
+            end else begin
+                forward_initial = remote_metric;
+            end
+        end else begin
+            forward_load = forward_load & ~ascending;
+            forward_initial = step6_q[FORWARD_LAST] ? last_q[decoder] : collect_q;
+        end
+    end
+
+    ttcm_forward u_forward (
+        .clk(clk),
+        .enable(step7_q[FORWARD]),
+        .load(forward_load),
+        .initial_metric(forward_initial),
+        .branch(forward_branch),
+        .metric(alpha),
+        .metric_next(alpha_next)
+    );
+
+    ttcm_window u_window (
+        .clk(clk),
+        .scan_en(scan_en),
+        .write(step7_q[FORWARD]),
+        .read(step7_q[BACKWARD]),
+        .offset(step7_q[3:0]),
+        .direction(step7_q[DIRECTION]),
+        .write_data(alpha),
+        .read_data(alpha_stored)
+    );
+
+    // initial backward metric
+    always @* begin
+        backward_load = step7_q[BACKWARD] & (step7_q[3:0] == 4'd0);
+        if (step7_q[BACKWARD_LAST]) begin
+            if (ENGINE == 1) begin
+                backward_initial = EQUAL;
+            end else begin
+                backward_initial = remote_metric;
+            end
+        end else begin
+            backward_load = backward_load & ascending;
+            backward_initial = first_iteration ? EQUAL : collect_q;
+        end
+    end
+
+    ttcm_backward u_backward (
+        .clk(clk),
+        .enable(step8_q[BACKWARD]),
+        .load(backward_load),
+        .initial_metric(backward_initial),
+        .branch(backward_branch),
+        .metric(beta),
+        .metric_next(beta_next)
+    );
+
+    // boundary registers: half-a in engine 0, half-b in engine 1, last-a in both
+    generate
+        if (ENGINE == 0) begin : forward_boundary
+            assign half_capture = step7_q[FORWARD] & (step7_q[3:0] == 4'd15) & step7_q[FORWARD_LAST];
+            assign half_metric = alpha_next;
+        end else begin : backward_boundary
+            assign half_capture = step8_q[BACKWARD] & (step8_q[3:0] == 4'd15) & step8_q[BACKWARD_FIRST];
+            assign half_metric = beta_next;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (half_capture) begin
+            half_q[decoder] <= half_metric;
+        end
+        if (ascending & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
+            last_q[decoder] <= alpha;
+        end
+    end
+
+    assign boundary_metric = half_q[decoder];
+
+    // metric for the spare bits of this window, the start of the previous window when ascending
+    // and the end of this window when descending
+    always @(posedge clk) begin
+        if (step7_q[BACKWARD] & (step7_q[3:0] == 4'd0)) begin
+            if (ascending) begin
+                stored_q <= alpha_stored;
+            end else begin
+                if (backward_load) begin
+                    stored_q <= backward_initial;
+                end else begin
+                    stored_q <= step8_q[BACKWARD] ? beta_next : beta;
+                end
+            end
+        end
+    end
+
+    assign spare_state = ~step8_q[3:1];
+
+    // a-posteriori unit
+    ttcm_app #(
+        .TAG_WIDTH(13)
+    ) u_app (
+        .clk(clk),
+        .rst_n(rst_n),
+        .valid(step8_q[BACKWARD]),
+        .alpha(alpha_stored),
+        .beta(beta),
+        .branch(backward_branch),
+        .cbest(backward_cbest),
+        .prior(backward_prior),
+        .tag({stored_q[11 * spare_state +: 11], own8, step8_q[BACKWARD_FIRST]}),
+        .result_valid(result_valid),
+        .result_difference(result_difference),
+        .result_decision(result_decision),
+        .result_decided_c(result_decided_c),
+        .result_uncoded(result_uncoded),
+        .result_tag(result_tag)
+    );
+
+    assign result_spare = result_tag[12:2];
+    assign result_own = result_tag[1];
+    assign result_first = result_tag[0];
+
+endmodule

@@ -1,0 +1,50 @@
+module ttcm_stack #(
+    parameter WIDTH = 33
+) (
+    input              clk,
+    input              scan_en,
+    input              push,
+    input              pop,
+    input  [3:0]       offset,
+    input              direction,
+    input  [WIDTH-1:0] push_data,
+    output [WIDTH-1:0] pop_data
+);
+
+    wire [3:0]       row;
+    wire [WIDTH-1:0] stored [0:15];
+    reg  [WIDTH-1:0] pop_q;
+
+    // pushed in one direction, popped in reverse while the next window is pushed in its place
+    assign row = direction ? ~offset : offset;
+
+    genvar r;
+    generate
+        for (r = 0; r < 16; r = r + 1) begin : step
+            wire             gated_clk;
+            reg  [WIDTH-1:0] entry_q;
+
+            ttcm_clock_gate u_gate (
+                .clk(clk),
+                .enable(push & (row == r)),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry_q <= push_data;
+            end
+
+            assign stored[r] = entry_q;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (pop) begin
+            pop_q <= stored[row];
+        end
+    end
+
+    assign pop_data = pop_q;
+
+endmodule
