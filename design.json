@@ -64,7 +64,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=short64",
+      "+test=reconfig",
+      "+test=longshort",
+      "+test=longshort +hold=1",
+      "+test=qam",
+      "+test=reset",
+      "+test=ring",
+      "+test=invalid",
+      "+test=clean"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ttcm_model.py",

@@ -1,0 +1,1227 @@
+`timescale 1ns / 1ps
+
+module skara_ttcm_tb;
+
+  localparam int VectorWords = 65536;
+  localparam int MaxFrames = 64;
+  localparam int MaxJobs = 512;
+  localparam int ChainBits = 43;
+  localparam logic [26:0] ResetConfig = {9'd32, 9'd15, 3'd5, 5'd31, 1'b0};
+  localparam real RingPeriod = 50.0;
+  localparam real RingPhase = 7.3;
+  localparam int ConfigSettle = 6;
+  localparam int CountSettle = 16;
+  localparam int RingResetSettle = 10;
+  localparam int WorkloadLimit = 6700;
+  localparam int ShortPeriodLimit = 627;
+  localparam int HoldCycles = 1500;
+  localparam int HoldAfterBytes = 16;
+  localparam int ReadLead = 64;
+  localparam int LatencyMargin = 32;
+  localparam int CopyToByte = 40;
+  localparam int BurstLongest = 24;
+  localparam int BufferedSymbols = 6;
+  localparam int ErrorsShown = 12;
+  localparam int ErrorsFatal = 60;
+
+  typedef enum int {OutAlways, OutRandom, OutHeld} out_policy_t;
+  typedef enum int {ResetInCopy, ResetHeldOutput, ResetAfterInput, ResetAnywhere} reset_moment_t;
+
+  // plusargs
+  string test_name = "workload";
+  string run_name;
+  int unsigned seed = 1;
+  int hold = 0;
+  real period_ns = 8.51;
+
+  // ports
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic [5:0] in_i = '0;
+  logic [5:0] in_q = '0;
+  logic in_start = 1'b0;
+  logic in_end = 1'b0;
+  logic in_ready;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [7:0] out_data;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_out;
+  logic [8:0] scan_out;
+
+  // the rtl carries its own assertion that no i/q macro sees two accesses in one cycle,
+  // so every run below also exercises that rule
+  skara_ttcm dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_i       (in_i),
+    .in_q       (in_q),
+    .in_start   (in_start),
+    .in_end     (in_end),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .ring_shift (ring_shift),
+    .ring_update(ring_update),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (9'd0),
+    .scan_out   (scan_out)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RingPhase);
+    forever #(RingPeriod / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // vectors
+  logic [31:0] vectors [VectorWords];
+  int frame_count;
+  logic [31:0] frame_config [MaxFrames];
+  int symbol_base [MaxFrames];
+  int symbol_count [MaxFrames];
+  int byte_base [MaxFrames];
+  int byte_count [MaxFrames];
+
+  // jobs: one pass of one frame of the vector file through the input
+  int job_total = 0;
+  int job_entry [MaxJobs];
+  bit job_write [MaxJobs];
+  bit job_probe [MaxJobs];
+  bit job_ready [MaxJobs];
+  bit job_started [MaxJobs];
+  bit job_accepted [MaxJobs];
+  bit job_input_done [MaxJobs];
+  int job_input_cycle [MaxJobs];
+  int job_length [MaxJobs];
+  int job_decode_limit [MaxJobs];
+  int job_read_limit [MaxJobs];
+  string job_decode_reason [MaxJobs];
+  string job_read_reason [MaxJobs];
+  int job_offer_cycle [MaxJobs];
+  bit job_offered [MaxJobs];
+  int job_end_cycle [MaxJobs];
+  int job_end_allowance [MaxJobs];
+
+  // run state
+  int cycle = 0;
+  int watchdog_cycles = 2_000_000;
+  int errors = 0;
+  string first_error = "";
+  bit finished = 0;
+  out_policy_t out_policy = OutAlways;
+  bit input_gaps = 0;
+  bit early_updates = 0;
+  bit zero_lengths = 0;
+  bit writer_busy = 0;
+  bit driver_busy = 0;
+  bit abort_input = 0;
+  int drive_job = 0;
+  int drive_index = 0;
+  bit symbol_taken = 0;
+  int out_burst = 0;
+  int in_burst = 0;
+
+  // core model
+  logic [26:0] core_config = ResetConfig;
+  bit config_settling = 1;
+  bit frame_open = 0;
+  int frame_job = 0;
+  int frame_symbols = 0;
+  int frame_size = 0;
+  logic [26:0] frame_setting = '0;
+  int dropped = 0;
+  int dropped_total = 0;
+  bit count_valid = 0;
+  realtime count_change_time = 0.0;
+  int out_queue [$];
+  int out_position = 0;
+  bit offer_seen = 0;
+  int previous_output = -1;
+  int entry_latency [MaxFrames];
+  int frames_accepted = 0;
+  int slot_job [2] = '{-1, -1};
+  int slot_margin = 1 << 30;
+  int latency_low_margin = 1 << 30;
+  int follow_margin = 1 << 30;
+  int latency_high_margin = 1 << 30;
+  int frames_done = 0;
+  int frames_lost = 0;
+  int bytes_checked = 0;
+  int bytes_counted = 0;
+  int mismatches = 0;
+
+  // output and reset watch
+  logic seen_in_ready = 1'b0;
+  logic seen_out_valid = 1'b0;
+  logic [7:0] seen_out_data = '0;
+  bit out_stalled = 0;
+  logic [7:0] stalled_data = '0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit awaiting_ready = 0;
+  bit core_running = 0;
+  bit first_offer_due = 0;
+  realtime release_time = 0.0;
+  int ready_delay_max = 0;
+
+  // pass measurement
+  int pass_first_job = -1;
+  int pass_start_cycle = 0;
+  bit measuring = 0;
+  bit input_finished = 0;
+  int stall_cycles = 0;
+  int idle_cycles = 0;
+  int stall_total = 0;
+  int held_total = 0;
+
+  // ring model
+  logic [ChainBits-1:0] chain = '0;
+  logic [ChainBits-1:0] chain_known = '0;
+  logic [26:0] shadow = ResetConfig;
+  int ring_bits_checked = 0;
+  int shifts_since_update = ChainBits;
+  logic [15:0] loaded_count = '0;
+  logic [15:0] count_seen = '0;
+  bit count_compared = 0;
+  int count_checks = 0;
+  int updates_since_ring_reset = 0;
+  int in_flight_at_update = 0;
+
+  function automatic int frame_length(logic [26:0] setting);
+    int length = int'(setting[5:1]);
+    if (length == 0) length = 1;
+    return 32 * (length + 1);
+  endfunction
+
+  function automatic int frame_bytes(logic [26:0] setting);
+    return setting[0] ? 3 * frame_length(setting) / 8 : frame_length(setting) / 4;
+  endfunction
+
+  function automatic int iterations_run(logic [26:0] setting);
+    int n = frame_length(setting);
+    int limit = n <= 64 ? 5 : n <= 128 ? 6 : n <= 224 ? 7 : 8;
+    int configured = int'(setting[8:6]) + 1;
+    return configured < limit ? configured : limit;
+  endfunction
+
+  function automatic int in_flight();
+    return out_queue.size() + int'(frame_open);
+  endfunction
+
+  // a length field of 0 reads as 1
+  function automatic logic [26:0] normal(logic [26:0] setting);
+    return setting[5:1] == 0 ? setting | 27'd2 : setting;
+  endfunction
+
+  // the setting written for a job, with the length field of 1 written as 0 on every other job
+  // of a run that asks for it
+  function automatic logic [26:0] job_setting(int job);
+    logic [26:0] setting = frame_config[job_entry[job]][26:0];
+    if (zero_lengths && job % 2 == 1 && setting[5:1] == 1) setting[5:1] = 0;
+    return setting;
+  endfunction
+
+  function automatic string describe(logic [26:0] setting);
+    string mode = setting[0] ? "16qam" : "8psk";
+    return $sformatf("%s N %0d iterations %0d f1 %0d f2 %0d", mode,
+                     frame_length(setting), int'(setting[8:6]) + 1,
+                     2 * int'(setting[17:9]) + 1, 2 * int'(setting[26:18]));
+  endfunction
+
+  // reporting
+  function automatic void summary();
+    $display("margins: latency %0d cycles above the shortest and %0d below the longest, following frames %0d, slot reuse %0d",
+             latency_low_margin, latency_high_margin, follow_margin, slot_margin);
+    $display("summary %s: frames %0d, bytes checked %0d, bytes counted %0d, mismatches %0d, lost frames %0d, dropped %0d, ring bits checked %0d, count checks %0d, cycles %0d",
+             run_name, frames_done, bytes_checked, bytes_counted, mismatches, frames_lost,
+             dropped_total, ring_bits_checked, count_checks, cycle);
+  endfunction
+
+  function automatic void fail(string reason);
+    if (finished) return;
+    finished = 1;
+    summary();
+    $display("BENCH FAIL: %s", reason);
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= ErrorsShown) $display("error at cycle %0d: %s", cycle, message);
+    if (errors >= ErrorsFatal) fail($sformatf("%0d errors, the first: %s", errors, first_error));
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    if (errors != 0) begin
+      fail($sformatf("%0d errors, the first: %s", errors, first_error));
+      return;
+    end
+    finished = 1;
+    summary();
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // vector file; returns what is wrong with it, or an empty string
+  function automatic string load_vectors(string path);
+    int position = 1;
+    foreach (vectors[i]) vectors[i] = '1;
+    $readmemh(path, vectors);
+    if (vectors[0] === '1) return $sformatf("no vectors read from %s", path);
+    frame_count = vectors[0];
+    if (frame_count < 1 || frame_count > MaxFrames) return $sformatf("%s: frame count %0d", path, frame_count);
+    for (int f = 0; f < frame_count; f++) begin
+      logic [26:0] setting;
+      if (position + 2 >= VectorWords) return $sformatf("%s: frame %0d runs past the end", path, f);
+      frame_config[f] = vectors[position];
+      setting = frame_config[f][26:0];
+      symbol_count[f] = vectors[position + 1];
+      symbol_base[f] = position + 2;
+      if (frame_config[f][29:27] != 0 || symbol_count[f] < 1 || symbol_count[f] > 4096)
+        return $sformatf("%s: frame %0d has a bad header", path, f);
+      position = symbol_base[f] + symbol_count[f];
+      if (position >= VectorWords) return $sformatf("%s: frame %0d runs past the end", path, f);
+      byte_count[f] = vectors[position];
+      byte_base[f] = position + 1;
+      if (byte_count[f] < 0 || byte_count[f] > 1024) return $sformatf("%s: frame %0d has a bad byte count", path, f);
+      position = byte_base[f] + byte_count[f];
+      if (position >= VectorWords) return $sformatf("%s: frame %0d runs past the end", path, f);
+      for (int w = symbol_base[f]; w < symbol_base[f] + symbol_count[f]; w++)
+        if (vectors[w][31:14] != 0) return $sformatf("%s: frame %0d has a bad symbol word", path, f);
+      for (int w = byte_base[f]; w < position; w++)
+        if (vectors[w][31:8] != 0) return $sformatf("%s: frame %0d has a bad byte word", path, f);
+      if (frame_config[f][31] && byte_count[f] != 0)
+        return $sformatf("%s: dropped frame %0d expects bytes", path, f);
+      if (!frame_config[f][31] && (symbol_count[f] != frame_length(setting) || byte_count[f] != frame_bytes(setting)))
+        return $sformatf("%s: frame %0d (%s) has %0d symbols and %0d bytes", path, f, describe(setting),
+                         symbol_count[f], byte_count[f]);
+    end
+    if (vectors[position] !== '1) return $sformatf("%s: words after the last frame", path);
+    return "";
+  endfunction
+
+  // cycles for every frame of the file to go through the ring, input, decoder and output,
+  // doubled, times the passes the run makes
+  function automatic int watchdog_budget();
+    int budget = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      logic [26:0] setting = frame_config[f][26:0];
+      int n = frame_length(setting);
+      budget += int'(60.0 * RingPeriod / period_ns) + symbol_count[f];
+      if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n / 2 + 40) + n / 2 + n;
+    end
+    budget *= test_name == "reset" ? 4 : test_name == "stall" || test_name == "ring" ? 3 : 1;
+    return 2 * budget + 8000;
+  endfunction
+
+  function automatic int add_job(int entry, bit write, bit probe);
+    int job = job_total;
+    if (job >= MaxJobs) fail("too many jobs");
+    job_entry[job] = entry;
+    job_write[job] = write;
+    job_probe[job] = probe;
+    job_total++;
+    return job;
+  endfunction
+
+  // one job per frame of the file, written to the ring before each frame
+  function automatic int add_file_jobs(bit always_write);
+    int first = job_total;
+    logic [26:0] planned = shadow;
+    for (int f = 0; f < frame_count; f++) begin
+      logic [26:0] setting = frame_config[f][26:0];
+      void'(add_job(f, always_write || setting != planned, 0));
+      planned = setting;
+    end
+    return first;
+  endfunction
+
+  // framing rules of the input, applied to every transferred symbol
+  function automatic void count_drop();
+    dropped = dropped < 65535 ? dropped + 1 : dropped;
+    dropped_total++;
+    count_valid = 1;
+    count_change_time = $realtime;
+  endfunction
+
+  function automatic void accept_frame();
+    int entry = job_entry[frame_job];
+    job_accepted[frame_job] = 1;
+    job_input_cycle[frame_job] = cycle;
+    job_length[frame_job] = frame_size;
+    job_decode_limit[frame_job] = 1 << 30;
+    job_read_limit[frame_job] = 1 << 30;
+    slot_job[frames_accepted % 2] = frame_job;
+    frames_accepted++;
+    if (normal(frame_setting) != normal(frame_config[entry][26:0]))
+      error($sformatf("bench: frame %0d started under %s", frame_job, describe(frame_setting)));
+    if (byte_count[entry] != 0) out_queue.push_back(frame_job);
+  endfunction
+
+  // Frames take the two slots in turn. A taken symbol may wait in the edge register and the
+  // four-symbol buffer, and the registered in_ready can lag by one, so when symbol k is taken,
+  // symbol k - BufferedSymbols has its place: the frame accepted two before is out of the
+  // decoder, and the output unit has read or passed the word. Both are bounded from that frame's
+  // first byte, which follows the decoder by at least the N/2-cycle copy and the first read by at
+  // most ReadLead cycles, with one read a cycle in natural order.
+  function automatic void check_slot(int symbol, int taken);
+    int old = slot_job[frames_accepted % 2];
+    int half = frame_size / 2;
+    int old_half, word, old_symbol, limit;
+    if (old < 0) return;
+    old_half = job_length[old] / 2;
+    limit = cycle + old_half + ReadLead;
+    if (limit < job_decode_limit[old]) begin
+      job_decode_limit[old] = limit;
+      job_decode_reason[old] = $sformatf("in_ready took symbol %0d of frame %0d at cycle %0d while frame %0d was still in its slot, waiting for or in decoding",
+                                         taken, frame_job, cycle, old);
+    end
+    word = symbol % half;
+    old_symbol = word < old_half ? symbol / half * old_half + word : (symbol / half + 1) * old_half - 1;
+    limit = cycle + ReadLead - old_symbol;
+    if (limit < job_read_limit[old]) begin
+      job_read_limit[old] = limit;
+      job_read_reason[old] = $sformatf("in_ready took symbol %0d of frame %0d at cycle %0d before the output unit reached symbol %0d of frame %0d, which holds the word of symbol %0d",
+                                       taken, frame_job, cycle, old_symbol, old, symbol);
+    end
+    if (job_offered[old]) check_slot_limits(old);
+  endfunction
+
+  function automatic void check_slot_limits(int job);
+    int limit = job_decode_limit[job] < job_read_limit[job] ? job_decode_limit[job] : job_read_limit[job];
+    if (limit - job_offer_cycle[job] < slot_margin) slot_margin = limit - job_offer_cycle[job];
+    if (job_offer_cycle[job] > job_decode_limit[job])
+      error($sformatf("%s (its first byte came at cycle %0d)", job_decode_reason[job], job_offer_cycle[job]));
+    else if (job_offer_cycle[job] > job_read_limit[job])
+      error($sformatf("%s (its first byte came at cycle %0d)", job_read_reason[job], job_offer_cycle[job]));
+    job_decode_limit[job] = 1 << 30;
+    job_read_limit[job] = 1 << 30;
+  endfunction
+
+  function automatic void take_symbol();
+    if (drive_index == 0) job_started[drive_job] = 1;
+    if (in_start) begin
+      if (config_settling) error("bench: in_start while a configuration transfer may be in flight");
+      if (frame_open) count_drop();
+      frame_open = 1;
+      frame_job = drive_job;
+      frame_symbols = 1;
+      frame_setting = core_config;
+      frame_size = frame_length(core_config);
+      if (in_end) begin
+        count_drop();
+        frame_open = 0;
+      end
+    end else if (frame_open) begin
+      frame_symbols++;
+      if (frame_symbols > BufferedSymbols) check_slot(frame_symbols - 1 - BufferedSymbols, frame_symbols - 1);
+      if (in_end) begin
+        if (frame_symbols == frame_size) accept_frame();
+        else count_drop();
+        frame_open = 0;
+      end else if (frame_symbols == frame_size) begin
+        count_drop();
+        frame_open = 0;
+      end
+    end
+  endfunction
+
+  // expected output, in order of acceptance
+  function automatic void take_byte(logic [7:0] data);
+    int job, entry;
+    logic [7:0] expected;
+    if (out_queue.size() == 0) begin
+      error($sformatf("unexpected output byte %02x with no frame pending", data));
+      return;
+    end
+    job = out_queue[0];
+    entry = job_entry[job];
+    expected = vectors[byte_base[entry] + out_position][7:0];
+    if (frame_config[entry][30]) bytes_counted++;
+    else begin
+      bytes_checked++;
+      if (data != expected) begin
+        mismatches++;
+        error($sformatf("mismatch frame %0d (file frame %0d) byte %0d: expected %02x, got %02x",
+                        job, entry, out_position, expected, data));
+      end
+    end
+    out_position++;
+    if (out_position == byte_count[entry]) begin
+      offer_seen = 0;
+      job_end_cycle[job] = cycle;
+      job_end_allowance[job] = stall_cycles + idle_cycles;
+      frames_done++;
+      out_position = 0;
+      void'(out_queue.pop_front());
+    end
+  endfunction
+
+  // A half-iteration takes N/2 + 28 cycles (two more at N = 64) and the decision copy N/2, so the
+  // first byte cannot come sooner than their sum after the last symbol. When the engines were
+  // free and the previous frame had left, it must come within LatencyMargin cycles of the sum
+  // plus the output unit's start.
+  //
+  // A frame cannot start decoding before the previous one has finished, which is at most
+  // CopyToByte cycles before the previous frame's N/2-cycle decision copy and first byte, and
+  // its second half-iteration waits for that copy. Its first byte therefore comes no sooner than
+  // the later of its first half-iteration and the copy, its other half-iterations and its own copy.
+  function automatic void check_latency(int job);
+    logic [26:0] setting = frame_config[job_entry[job]][26:0];
+    int n = frame_length(setting);
+    int runs = iterations_run(setting);
+    int half_iteration = n / 2 + 28 + (n == 64 ? 2 : 0);
+    int latency = cycle - job_input_cycle[job];
+    int shortest = 2 * runs * half_iteration + n / 2;
+    int longest = shortest + 8 + LatencyMargin;
+    bit free = previous_output < 0 || (job_input_cycle[job] >= job_offer_cycle[previous_output] &&
+                                       job_end_cycle[previous_output] <= job_input_cycle[job] + shortest);
+    if (previous_output >= 0) begin
+      int previous_copy = job_length[previous_output] / 2;
+      int earliest = job_offer_cycle[previous_output] - previous_copy - CopyToByte +
+                     (half_iteration > previous_copy ? half_iteration : previous_copy) +
+                     (2 * runs - 1) * half_iteration + n / 2;
+      if (cycle - earliest < follow_margin) follow_margin = cycle - earliest;
+      if (cycle < earliest)
+        error($sformatf("frame %0d offered its first byte at cycle %0d, sooner than cycle %0d after frame %0d",
+                        job, cycle, earliest, previous_output));
+    end
+    job_offer_cycle[job] = cycle;
+    job_offered[job] = 1;
+    check_slot_limits(job);
+    if (latency - shortest < latency_low_margin) latency_low_margin = latency - shortest;
+    if (latency < shortest)
+      error($sformatf("frame %0d offered its first byte %0d cycles after its last symbol, sooner than %0d for %s",
+                      job, latency, shortest, describe(setting)));
+    if (free) entry_latency[job_entry[job]] = latency;
+    if (free && longest - latency < latency_high_margin) latency_high_margin = longest - latency;
+    if (free && latency > longest)
+      error($sformatf("frame %0d offered its first byte %0d cycles after its last symbol, later than %0d for %s",
+                      job, latency, longest, describe(setting)));
+    previous_output = job;
+  endfunction
+
+  // sample the outputs half a cycle ahead of the edge that uses them
+  always @(negedge clk) begin
+    seen_in_ready = in_ready;
+    seen_out_valid = out_valid;
+    seen_out_data = out_data;
+    if (!rst_n) begin
+      reset_edges++;
+      if ((core_running || reset_edges > 2) && (in_ready || out_valid))
+        error($sformatf("in_ready %b, out_valid %b while rst_n is low", in_ready, out_valid));
+    end else if (awaiting_ready) begin
+      release_edges++;
+      if (in_ready) begin
+        awaiting_ready = 0;
+        core_running = 1;
+        if (release_edges > ready_delay_max) ready_delay_max = release_edges;
+        if (release_edges <= 4)
+          error($sformatf("in_ready rose %0d cycles after the core reset, before a configuration transfer could finish",
+                          release_edges));
+      end else if ($realtime - release_time > 12 * RingPeriod + 24 * period_ns) begin
+        fail($sformatf("in_ready still low %0.0f ns after the core reset was released", $realtime - release_time));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    bit out_taken;
+    cycle++;
+    symbol_taken = rst_n && in_valid && seen_in_ready;
+    out_taken = rst_n && out_ready && seen_out_valid;
+
+    if (rst_n && out_stalled && !(seen_out_valid && seen_out_data == stalled_data))
+      error($sformatf("out_valid %b, out_data %02x changed from %02x while out_ready was low",
+                      seen_out_valid, seen_out_data, stalled_data));
+    out_stalled = rst_n && seen_out_valid && !out_ready;
+    stalled_data = seen_out_data;
+
+    if (first_offer_due && rst_n && seen_in_ready) begin
+      first_offer_due = 0;
+      if (!symbol_taken) error("bench: no symbol offered in the first cycle that in_ready allowed");
+    end
+
+    if (out_stalled) stall_total++;
+    if (measuring && !out_ready) held_total++;
+    if (measuring && out_stalled) stall_cycles++;
+    if (measuring && !input_finished && rst_n && !in_valid && seen_in_ready) idle_cycles++;
+
+    if (rst_n && seen_out_valid && out_queue.size() != 0 && out_position == 0 && !offer_seen) begin
+      offer_seen = 1;
+      check_latency(out_queue[0]);
+    end
+    if (symbol_taken) take_symbol();
+    if (out_taken) take_byte(seen_out_data);
+
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog after %0d cycles: %0d frames done, %0d pending output, driving frame %0d symbol %0d",
+                     cycle, frames_done, out_queue.size(), drive_job, drive_index));
+  end
+
+  // configuration ring: the bench keeps its own copy of the chain and checks ring_out every cycle
+  function automatic bit count_trusted();
+    return count_valid && rst_n && ($realtime - count_change_time >= CountSettle * RingPeriod);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_shift) begin
+      chain = {ring_in, chain[ChainBits-1:1]};
+      chain_known = {1'b1, chain_known[ChainBits-1:1]};
+      shifts_since_update++;
+    end else if (ring_update) begin
+      if (chain_known[26:0] != '1) error("bench: ring_update with unknown configuration bits in the chain");
+      shadow = chain[26:0];
+      loaded_count = dropped[15:0];
+      chain[42:27] = loaded_count;
+      chain_known[42:27] = {16{count_trusted()}};
+      shifts_since_update = 0;
+      count_compared = 0;
+      updates_since_ring_reset++;
+      config_settling = 1;
+      if (in_flight() > in_flight_at_update) in_flight_at_update = in_flight();
+    end
+  end
+
+  // the count field is compared as a whole once its last bit has come out
+  always @(negedge ring_clk) begin
+    if (chain_known[0]) begin
+      ring_bits_checked++;
+      if (shifts_since_update >= 27 && shifts_since_update < ChainBits) begin
+        count_seen[shifts_since_update - 27] = ring_out;
+        if (shifts_since_update == ChainBits - 1 && !count_compared) begin
+          count_compared = 1;
+          count_checks++;
+          if (count_seen != loaded_count)
+            error($sformatf("dropped-frame count %0d read through the ring, expected %0d", count_seen, loaded_count));
+        end
+      end else if (ring_out !== chain[0]) begin
+        error($sformatf("ring_out %b, expected %b (%s)", ring_out, chain[0],
+                        shifts_since_update < 27 ? $sformatf("configuration bit %0d", shifts_since_update)
+                                                 : "shifted-in bit"));
+      end
+    end
+  end
+
+  task automatic ring_step(bit shift, bit update, bit data);
+    @(negedge ring_clk);
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = data;
+  endtask
+
+  // 43 shifts, bit 0 first
+  task automatic ring_shift_word(logic [ChainBits-1:0] word);
+    for (int b = 0; b < ChainBits && !abort_input; b++) ring_step(1'b1, 1'b0, word[b]);
+    ring_step(1'b0, 1'b0, 1'($urandom));
+  endtask
+
+  task automatic ring_load(logic [26:0] setting);
+    ring_shift_word({16'd0, setting});
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_step(1'b0, 1'b1, 1'($urandom));
+    ring_step(1'b0, 1'b0, 1'($urandom));
+  endtask
+
+  // The chain is loaded one bit high, so the first update sends a scrambled configuration and a
+  // single shift two ring cycles later brings in the real one, with bit 0 of the count moving
+  // into bit 26. The core must end up with the later update, which waits for the first
+  // transfer, so the settling time is doubled.
+  task automatic ring_double_update(logic [26:0] setting);
+    ring_shift_word({15'd0, setting, 1'b0});
+    ring_step(1'b0, 1'b1, 1'($urandom));
+    ring_step(1'b1, 1'b0, 1'b0);
+    if (!chain_known[27] || chain[27] != setting[26]) error("bench: the dropped-frame count does not allow a double update");
+    ring_step(1'b0, 1'b1, 1'($urandom));
+    ring_step(1'b0, 1'b0, 1'($urandom));
+    repeat (ConfigSettle) @(posedge ring_clk);
+    ring_settle();
+  endtask
+
+  task automatic ring_settle();
+    for (int c = 0; c < ConfigSettle && !abort_input; c++) @(posedge ring_clk);
+    core_config = shadow;
+    config_settling = 0;
+  endtask
+
+  task automatic ring_write(logic [26:0] setting);
+    ring_load(setting);
+    ring_pulse_update();
+    ring_settle();
+  endtask
+
+  // update first so that the chain captures the count, then shift it out while the
+  // same configuration goes back in
+  task automatic ring_read_count(logic [26:0] setting);
+    repeat (CountSettle + 1) @(posedge ring_clk);
+    ring_pulse_update();
+    if (chain_known[42:27] != '1) error("bench: the dropped-frame count was read before it settled");
+    ring_settle();
+    ring_write(setting);
+  endtask
+
+  task automatic ring_reset(realtime delay);
+    #(delay);
+    $display("ring reset at cycle %0d with %0d frames in flight", cycle, in_flight());
+    ring_rst_n = 1'b0;
+    shadow = ResetConfig;
+    updates_since_ring_reset = 0;
+    config_settling = 1;
+    repeat (3) @(posedge ring_clk);
+    #(RingPeriod * 0.37);
+    ring_rst_n = 1'b1;
+    repeat (RingResetSettle) @(posedge ring_clk);
+    core_config = ResetConfig;
+    config_settling = 0;
+  endtask
+
+  // core reset between a falling and a rising clock edge; frames in flight are lost and the
+  // bytes of the frame in output stop with it
+  task automatic core_reset(string moment, int low_cycles);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    $display("core reset %s at cycle %0d with %0d frames in flight, %0d ring updates since the ring reset",
+             moment, cycle, in_flight(), updates_since_ring_reset);
+    rst_n = 1'b0;
+    reset_edges = 0;
+    abort_input = 1;
+    frames_lost += out_queue.size() + int'(frame_open);
+    out_queue.delete();
+    out_position = 0;
+    offer_seen = 0;
+    previous_output = -1;
+    frame_open = 0;
+    frames_accepted = 0;
+    slot_job = '{-1, -1};
+    dropped = 0;
+    repeat (low_cycles) @(negedge clk);
+    while (writer_busy || driver_busy) @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    core_config = shadow;
+    config_settling = 0;
+    count_valid = 1;
+    count_change_time = $realtime;
+    release_time = $realtime;
+    release_edges = 0;
+    awaiting_ready = 1;
+    first_offer_due = 1;
+  endtask
+
+  task automatic power_up();
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(RingPeriod * 0.41);
+    ring_rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    count_valid = 1;
+    count_change_time = $realtime;
+    release_time = $realtime;
+    release_edges = 0;
+    awaiting_ready = 1;
+    while (awaiting_ready) @(negedge clk);
+    core_config = ResetConfig;
+    config_settling = 0;
+  endtask
+
+  // input side
+  function automatic bit input_gap();
+    if (!input_gaps) return 0;
+    if (in_burst > 0) begin
+      in_burst--;
+      return 1;
+    end
+    if ($urandom % 1000 < 5) begin
+      in_burst = 3 + $urandom % 37;
+      return 1;
+    end
+    return $urandom % 100 < 8;
+  endfunction
+
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    {in_end, in_start, in_q, in_i} = 14'($urandom);
+  endtask
+
+  // called at a falling edge; returns at the falling edge after the last symbol was taken
+  task automatic drive_symbols(int job);
+    int entry = job_entry[job];
+    drive_job = job;
+    for (int s = 0; s < symbol_count[entry]; s++) begin
+      drive_index = s;
+      forever begin
+        if (abort_input) return;
+        if (input_gap()) drive_idle();
+        else begin
+          in_valid = 1'b1;
+          {in_end, in_start, in_q, in_i} = vectors[symbol_base[entry] + s][13:0];
+        end
+        @(negedge clk);
+        if (symbol_taken) break;
+      end
+    end
+  endtask
+
+  task automatic drive_jobs(int first, int last);
+    driver_busy = 1;
+    @(negedge clk);
+    for (int job = first; job <= last; job++) begin
+      bit expected;
+      while (!job_ready[job] && !abort_input) begin
+        drive_idle();
+        @(negedge clk);
+      end
+      if (abort_input) break;
+      if (job == pass_first_job) begin
+        pass_start_cycle = cycle;
+        stall_cycles = 0;
+        idle_cycles = 0;
+        measuring = 1;
+        input_finished = 0;
+      end
+      drive_symbols(job);
+      if (abort_input) break;
+      job_input_done[job] = 1;
+      expected = !frame_config[job_entry[job]][31] && !job_probe[job];
+      if (job_accepted[job] != expected)
+        error($sformatf("bench: frame %0d (file frame %0d) %s by the framing rules but flagged %0d in the file",
+                        job, job_entry[job], job_accepted[job] ? "accepted" : "dropped",
+                        frame_config[job_entry[job]][31]));
+    end
+    drive_idle();
+    input_finished = 1;
+    driver_busy = 0;
+  endtask
+
+  // The next frame's configuration is sent once the previous frame's first symbol is taken. With
+  // early updates it is also shifted in before that symbol is offered, so the update lands while
+  // the previous frame is still coming in.
+  task automatic write_configs(int first, int last);
+    bit loaded = 0;
+    writer_busy = 1;
+    for (int job = first; job <= last && !abort_input; job++) begin
+      if (job_write[job]) begin
+        if (!loaded) ring_load(job_setting(job));
+        while (job > 0 && !job_started[job - 1] && !abort_input) @(negedge ring_clk);
+        if (abort_input) break;
+        ring_pulse_update();
+        ring_settle();
+      end
+      loaded = early_updates && job < last && job_write[job + 1];
+      if (loaded) ring_load(job_setting(job + 1));
+      job_ready[job] = 1;
+    end
+    writer_busy = 0;
+  endtask
+
+  task automatic run_jobs(int first, int last);
+    fork
+      write_configs(first, last);
+      drive_jobs(first, last);
+    join
+  endtask
+
+  task automatic wait_drained();
+    while (out_queue.size() != 0) @(negedge clk);
+  endtask
+
+  // output side
+  function automatic bit output_stall();
+    if (out_burst > 0) begin
+      out_burst--;
+      return 1;
+    end
+    if ($urandom % 1000 < 10) begin
+      out_burst = 3 + $urandom % 37;
+      return 1;
+    end
+    return $urandom % 100 < 15;
+  endfunction
+
+  always @(negedge clk) begin
+    case (out_policy)
+      OutRandom: out_ready = !output_stall();
+      OutHeld: out_ready = 1'b0;
+      default: out_ready = 1'b1;
+    endcase
+  end
+
+  // frame ends
+  function automatic int longest_interval(int first, int last);
+    int longest = 0;
+    for (int job = first + 1; job <= last; job++)
+      if (job_end_cycle[job] - job_end_cycle[job - 1] > longest)
+        longest = job_end_cycle[job] - job_end_cycle[job - 1];
+    return longest;
+  endfunction
+
+  task automatic final_idle();
+    out_policy = OutAlways;
+    repeat (300) @(negedge clk);
+    if (out_valid) error("out_valid high after the last expected byte");
+    if (!in_ready) error("in_ready low with both slots empty");
+    if (frame_open) error("bench: a frame is still open at the end of the run");
+  endtask
+
+  // tests
+  task automatic test_stream();
+    int first = add_file_jobs(1);
+    run_jobs(first, job_total - 1);
+    wait_drained();
+  endtask
+
+  task automatic test_workload();
+    int first = add_file_jobs(1);
+    int longest;
+    run_jobs(first, job_total - 1);
+    wait_drained();
+    longest = longest_interval(first, job_total - 1);
+    $display("FIGURE frame_cycles %0d", longest);
+    if (frame_count < 2) error("the workload needs at least two frames");
+    if (longest > WorkloadLimit)
+      error($sformatf("frame period %0d cycles exceeds %0d", longest, WorkloadLimit));
+  endtask
+
+  task automatic test_short64();
+    int first, longest;
+    zero_lengths = 1;
+    first = add_file_jobs(1);
+    run_jobs(first, job_total - 1);
+    wait_drained();
+    longest = longest_interval(first, job_total - 1);
+    $display("short frame period %0d cycles (limit %0d)", longest, ShortPeriodLimit);
+    if (longest > ShortPeriodLimit)
+      error($sformatf("short frame period %0d cycles exceeds %0d", longest, ShortPeriodLimit));
+  endtask
+
+  task automatic test_reconfig();
+    early_updates = 1;
+    test_stream();
+    $display("reconfig: up to %0d frames in flight at a ring update", in_flight_at_update);
+  endtask
+
+  // The output is held after the first HoldAfterBytes bytes of the long frame. The second frame
+  // has a free slot and must finish its input during the hold. The third frame's second half
+  // lies in bank 1 words whose symbols of the long frame (from N/2 on) are still unread, so it
+  // cannot finish before the output resumes.
+  task automatic test_longshort();
+    int first = add_file_jobs(1);
+    early_updates = 1;
+    if (hold == 0) begin
+      run_jobs(first, job_total - 1);
+    end else begin
+      if (frame_count < 3) fail("the hold run needs three frames");
+      fork
+        run_jobs(first, job_total - 1);
+        begin
+          while (bytes_checked < HoldAfterBytes) @(negedge clk);
+          out_policy = OutHeld;
+          repeat (HoldCycles) @(negedge clk);
+          if (!job_input_done[first + 1])
+            error("the second frame did not finish its input while the output was held");
+          if (job_input_done[first + 2])
+            error("the third frame finished its input over unread words of the first frame");
+          out_policy = OutAlways;
+        end
+      join
+    end
+    wait_drained();
+  endtask
+
+  // In the stalled pass each frame must end, counted from the pass start, no later than in the
+  // reference pass plus the stalled output cycles (out_valid high, out_ready low) and the idle
+  // input cycles (in_ready high, in_valid low, before the last symbol), both counted in the
+  // stalled pass up to that frame's end.
+  task automatic test_stall();
+    int first, second, reference_start, worst_slack;
+    early_updates = 1;
+    first = add_file_jobs(1);
+    pass_first_job = first;
+    run_jobs(first, first + frame_count - 1);
+    wait_drained();
+    reference_start = pass_start_cycle;
+    repeat (100) @(negedge clk);
+
+    second = add_file_jobs(1);
+    pass_first_job = second;
+    stall_total = 0;
+    held_total = 0;
+    out_policy = OutRandom;
+    input_gaps = 1;
+    run_jobs(second, second + frame_count - 1);
+    wait_drained();
+    out_policy = OutAlways;
+    input_gaps = 0;
+    measuring = 0;
+
+    worst_slack = 1 << 30;
+    for (int f = 0; f < frame_count; f++) begin
+      int reference = job_end_cycle[first + f] - reference_start;
+      int actual = job_end_cycle[second + f] - pass_start_cycle;
+      int allowed = reference + job_end_allowance[second + f];
+      $display("stall frame %0d: reference %0d, stalled %0d, allowed %0d", f, reference, actual, allowed);
+      if (allowed - actual < worst_slack) worst_slack = allowed - actual;
+      if (actual > allowed)
+        error($sformatf("frame %0d ends %0d cycles into the stalled pass, allowed %0d", f, actual, allowed));
+    end
+    $display("stall: out_ready low in %0d of %0d cycles, %0d stalled output cycles, least slack %0d cycles",
+             held_total, job_end_cycle[second + frame_count - 1] - pass_start_cycle, stall_total, worst_slack);
+  endtask
+
+  function automatic int entry_in_force();
+    for (int f = 0; f < frame_count; f++)
+      if (normal(frame_config[f][26:0]) == normal(shadow)) return f;
+    return -1;
+  endfunction
+
+  // four frames from the one whose configuration is in force, with a core reset at the given
+  // moment, or none
+  task automatic reset_round(reset_moment_t moment, bit reset);
+    int start = entry_in_force();
+    int job = job_total;
+    if (start < 0) fail("bench: no frame matches the configuration in force");
+    for (int k = 0; k < 4; k++) void'(add_job((start + k) % 4, k != 0, 0));
+    if (!reset) begin
+      run_jobs(job, job + 3);
+      return;
+    end
+    fork
+      run_jobs(job, job + 3);
+      begin
+        case (moment)
+          ResetInCopy: begin
+            int n = frame_length(frame_config[start][26:0]);
+            while (!job_input_done[job]) @(negedge clk);
+            if (entry_latency[start] == 0) error("bench: no latency known for a reset in the decision copy");
+            while (cycle < job_input_cycle[job] + entry_latency[start] - n / 4) @(negedge clk);
+          end
+          ResetHeldOutput: begin
+            out_policy = OutHeld;
+            while (!seen_out_valid) @(negedge clk);
+            repeat (4) @(negedge clk);
+          end
+          ResetAfterInput: while (!job_input_done[job + 1]) @(negedge clk);
+          default: repeat (200 + $urandom % 2000) @(negedge clk);
+        endcase
+        core_reset(moment == ResetInCopy ? "in a decision copy" :
+                   moment == ResetHeldOutput ? "with the output held" :
+                   moment == ResetAfterInput ? "after a frame's input" : "at a random moment", 3 + $urandom % 6);
+        out_policy = OutAlways;
+      end
+    join
+    abort_input = 0;
+  endtask
+
+  task automatic test_reset();
+    int job;
+    if (frame_count < 4) fail("the reset run needs four frames");
+
+    job = add_job(0, 1, 0);
+    void'(add_job(1, 1, 0));
+    run_jobs(job, job + 1);
+
+    // ring reset alone with frames in flight: the next frame, sent before reprogramming, meets
+    // the reset length of 1,024 symbols and is dropped
+    ring_write(frame_config[2][26:0]);
+    @(negedge ring_clk);
+    ring_reset(11.3);
+    job = add_job(2, 0, 1);
+    run_jobs(job, job);
+    ring_read_count(frame_config[2][26:0]);
+    job = add_job(2, 0, 0);
+    run_jobs(job, job);
+
+    // ring reset within two ring cycles of an update
+    ring_load(frame_config[3][26:0]);
+    ring_pulse_update();
+    ring_reset(40.0);
+    job = add_job(3, 0, 1);
+    run_jobs(job, job);
+    ring_read_count(frame_config[3][26:0]);
+    job = add_job(3, 0, 0);
+    run_jobs(job, job);
+
+    // core reset after an even number of updates, in the middle of a frame's input
+    ring_write(frame_config[0][26:0]);
+    if (updates_since_ring_reset % 2 != 0) begin
+      ring_pulse_update();
+      ring_settle();
+    end
+    job = add_job(0, 0, 0);
+    fork
+      run_jobs(job, job);
+      begin
+        while (!(drive_job == job && drive_index >= symbol_count[0] / 2)) @(negedge clk);
+        core_reset("in a frame's input", 6);
+      end
+    join
+    abort_input = 0;
+
+    // from the first cycle in_ready allows; core reset after an odd number of updates, with
+    // the last transfer still in flight
+    job = add_job(0, 0, 0);
+    for (int f = 1; f < 4; f++) void'(add_job(f, 1, 0));
+    fork
+      run_jobs(job, job + 3);
+      begin
+        while (!job_started[job + 3]) @(negedge clk);
+        ring_load(frame_config[0][26:0]);
+        ring_pulse_update();
+        if (updates_since_ring_reset % 2 == 0) ring_pulse_update();
+        @(negedge ring_clk);
+        #(RingPeriod * 0.2);
+        core_reset("in a configuration transfer", 6);
+      end
+    join
+    abort_input = 0;
+
+    // core resets during a decision copy, with the output held, after a frame's input and at
+    // a random moment
+    reset_round(ResetInCopy, 1);
+    reset_round(ResetHeldOutput, 1);
+    reset_round(ResetAfterInput, 1);
+    reset_round(ResetAnywhere, 1);
+    reset_round(ResetAnywhere, 0);
+    wait_drained();
+    $display("reset: in_ready rose at most %0d cycles after a core reset", ready_delay_max);
+  endtask
+
+  // shift a random pattern from the first ring_clk edge, through the ring reset release, with
+  // ring_update raised on some shifts (a shift edge never updates)
+  task automatic ring_pattern(int bits);
+    for (int b = 0; b < bits; b++) begin
+      ring_shift = 1'b1;
+      ring_in = 1'($urandom);
+      ring_update = $urandom % 4 == 0;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+  endtask
+
+  task automatic test_ring();
+    int first, expected, burst_drops;
+    int singles [$];
+    logic [26:0] setting;
+
+    // malformed frames back to back, then the count
+    first = add_file_jobs(0);
+    setting = frame_config[frame_count - 1][26:0];
+    run_jobs(first, job_total - 1);
+    wait_drained();
+    ring_read_count(setting);
+
+    // again, reading the count after every frame
+    for (int f = 0; f < frame_count; f++) begin
+      int job = add_job(f, frame_config[f][26:0] != shadow, 0);
+      run_jobs(job, job);
+      ring_read_count(frame_config[f][26:0]);
+    end
+
+    // two updates within one transfer, then the good frame again
+    begin
+      int job = add_job(frame_count - 1, 0, 0);
+      ring_double_update(frame_config[frame_count - 1][26:0]);
+      run_jobs(job, job);
+    end
+    wait_drained();
+
+    // Bursts of single-symbol frames, each dropped by the next in_start on the following cycle,
+    // change the count faster than it can cross. Bursts of growing length end at different
+    // points of the handshake, and the ring must settle on the total after each.
+    for (int f = 0; f < frame_count; f++)
+      if (frame_config[f][31] && symbol_count[f] == 1) singles.push_back(f);
+    if (singles.size() == 0) fail("bench: the file has no single-symbol frames for the bursts");
+    burst_drops = dropped_total;
+    for (int length = 1; length <= BurstLongest; length++) begin
+      first = job_total;
+      for (int k = 0; k < length; k++) void'(add_job(singles[k % singles.size()], 0, 0));
+      run_jobs(first, job_total - 1);
+      ring_read_count(setting);
+    end
+    first = add_job(frame_count - 1, 0, 0);
+    run_jobs(first, first);
+    wait_drained();
+    burst_drops = dropped_total - burst_drops;
+    ring_read_count(setting);
+
+    expected = 0;
+    for (int f = 0; f < frame_count; f++) expected += frame_config[f][31];
+    $display("ring: %0d frames dropped in all, %0d flagged in the file", dropped_total, expected);
+    if (dropped_total - burst_drops != 2 * expected)
+      error($sformatf("bench: the framing rules drop %0d frames in two passes, the file flags %0d in each",
+                      dropped_total - burst_drops, expected));
+  endtask
+
+  initial begin
+    string path, problem;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("hold=%d", hold));
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
+    void'($urandom(seed));
+    run_name = $sformatf("test=%s seed=%0d", test_name, seed);
+    if (hold != 0) run_name = {run_name, " hold=1"};
+    path = $sformatf("tests/cases/%s.hex", test_name == "ring" ? "drops" : test_name);
+    problem = load_vectors(path);
+    if (problem != "") begin
+      fail(problem);
+      wait (!finished);
+    end
+
+    watchdog_cycles = watchdog_budget();
+    $display("run %s: %0d frames from %s, watchdog %0d cycles, clk %0.3f ns", run_name, frame_count, path,
+             watchdog_cycles, period_ns);
+
+    if (test_name == "ring") begin
+      fork
+        power_up();
+        ring_pattern(3 * ChainBits);
+      join
+      if (ring_bits_checked < 2 * ChainBits)
+        error($sformatf("only %0d pattern bits came back through ring_out", ring_bits_checked));
+    end else begin
+      power_up();
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "stall": test_stall();
+      "short64": test_short64();
+      "reconfig": test_reconfig();
+      "longshort": test_longshort();
+      "reset": test_reset();
+      "ring": test_ring();
+      default: test_stream();
+    endcase
+    final_idle();
+    finish_run();
+  end
+
+endmodule
