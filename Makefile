@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 
-.PHONY: all model vectors test-model bench mutants function early check-floorplan signoff clean
+.PHONY: all ci model vectors vectors-check test-model bench mutants function clean
 
 all: bench
 
@@ -11,6 +11,9 @@ model: test-model
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
+
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --check
 
 test-model:
 	$(PYTHON) model/test_model.py
@@ -26,6 +29,11 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only function --out build/signoff/function
 
 -include flow/flow.mk
+
+# continuous integration: model, bench with coverage and mutants, flow through placement
+ci: test-model vectors-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) flow-check
 
 clean:
 	rm -rf build/*

@@ -60,8 +60,22 @@ module ttcm_app #(
     integer              group;
     integer              symbol;
 
-    // stage a: alpha(s) + beta(s'') maximised over the four states of each parity group. The
-    // candidates of a group differ by less than 1024, so the wrapped comparison is exact here too.
+    // larger of two metric sums by wrapped difference
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [10:0] wrapped_max;
+        input [10:0] first;
+        input [10:0] second;
+        reg   [10:0] gap;
+        begin
+            gap = first - second;
+            wrapped_max = gap[10] ? second : first;
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // stage a: alpha(s) + beta(s'') maximised over the four states of each parity group by a tree
+    // of two-input maxima. The candidates of a group differ by less than 1024, so the wrapped
+    // comparison is exact and the tree finds the same maximum as a full comparison.
     genvar p;
     genvar w;
     generate
@@ -74,20 +88,17 @@ module ttcm_app #(
                 localparam N2 = 4 * (1 ^ U0) + 2 * (0 ^ U1) + p;
                 localparam N3 = 4 * (1 ^ U0) + 2 * (1 ^ U1) + p;
 
+                wire [10:0] sum0;
+                wire [10:0] sum1;
+                wire [10:0] sum2;
+                wire [10:0] sum3;
+
                 // the four states 4p + 2B + C, listed by B and C
-                ttcm_acs #(
-                    .BRANCH_WIDTH(11)
-                ) u_group (
-                    .metric0(alpha[11 * (4 * p + 0) +: 11]),
-                    .metric1(alpha[11 * (4 * p + 1) +: 11]),
-                    .metric2(alpha[11 * (4 * p + 2) +: 11]),
-                    .metric3(alpha[11 * (4 * p + 3) +: 11]),
-                    .branch0(beta[11 * N0 +: 11]),
-                    .branch1(beta[11 * N1 +: 11]),
-                    .branch2(beta[11 * N2 +: 11]),
-                    .branch3(beta[11 * N3 +: 11]),
-                    .result(group_max[11 * (4 * p + w) +: 11])
-                );
+                assign sum0 = alpha[11 * (4 * p + 0) +: 11] + beta[11 * N0 +: 11];
+                assign sum1 = alpha[11 * (4 * p + 1) +: 11] + beta[11 * N1 +: 11];
+                assign sum2 = alpha[11 * (4 * p + 2) +: 11] + beta[11 * N2 +: 11];
+                assign sum3 = alpha[11 * (4 * p + 3) +: 11] + beta[11 * N3 +: 11];
+                assign group_max[11 * (4 * p + w) +: 11] = wrapped_max(wrapped_max(sum0, sum1), wrapped_max(sum2, sum3));
             end
         end
     endgenerate
@@ -97,22 +108,21 @@ module ttcm_app #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_a_q <= 1'b0;
-            valid_b_q <= 1'b0;
-            valid_c_q <= 1'b0;
+            group_a_q <= 88'd0;
+            reference_a_q <= 11'd0;
+            branch_a_q <= 64'd0;
+            cbest_a_q <= 8'd0;
+            prior_a_q <= 27'd0;
+            tag_a_q <= {TAG_WIDTH{1'b0}};
         end else begin
             valid_a_q <= valid;
-            valid_b_q <= valid_a_q;
-            valid_c_q <= valid_b_q;
+            group_a_q <= group_max;
+            reference_a_q <= reference;
+            branch_a_q <= branch;
+            cbest_a_q <= cbest;
+            prior_a_q <= prior;
+            tag_a_q <= tag;
         end
-    end
-
-    always @(posedge clk) begin
-        group_a_q <= group_max;
-        reference_a_q <= reference;
-        branch_a_q <= branch;
-        cbest_a_q <= cbest;
-        prior_a_q <= prior;
-        tag_a_q <= tag;
     end
 
     // stage b: rebase to state 0 and add the branch metric of the group
@@ -123,11 +133,20 @@ module ttcm_app #(
         end
     end
 
-    always @(posedge clk) begin
-        rebased_b_q <= rebased;
-        cbest_b_q <= cbest_a_q;
-        prior_b_q <= prior_a_q;
-        tag_b_q <= tag_a_q;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_b_q <= 1'b0;
+            rebased_b_q <= 96'd0;
+            cbest_b_q <= 8'd0;
+            prior_b_q <= 27'd0;
+            tag_b_q <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid_b_q <= valid_a_q;
+            rebased_b_q <= rebased;
+            cbest_b_q <= cbest_a_q;
+            prior_b_q <= prior_a_q;
+            tag_b_q <= tag_a_q;
+        end
     end
 
     // stage c: maximum over both groups, the winning parity for the uncoded bit, extrinsic difference
@@ -171,12 +190,22 @@ module ttcm_app #(
         end
     end
 
-    always @(posedge clk) begin
-        difference_c_q <= difference;
-        decision_c_q <= decision;
-        decided_c_q <= decided[decision];
-        uncoded_c_q <= decided;
-        tag_c_q <= tag_b_q;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_c_q <= 1'b0;
+            difference_c_q <= 39'd0;
+            decision_c_q <= 2'd0;
+            decided_c_q <= 1'b0;
+            uncoded_c_q <= 4'd0;
+            tag_c_q <= {TAG_WIDTH{1'b0}};
+        end else begin
+            valid_c_q <= valid_b_q;
+            difference_c_q <= difference;
+            decision_c_q <= decision;
+            decided_c_q <= decided[decision];
+            uncoded_c_q <= decided;
+            tag_c_q <= tag_b_q;
+        end
     end
 
     assign result_valid = valid_c_q;

@@ -95,10 +95,16 @@ module ttcm_copy (
     assign decision0 = decision(ext_read_data0, address_q[3][0]);
     assign decision1 = decision(ext_read_data1, address_q[3][0]);
 
-    always @(posedge clk) begin
-        write_address_q <= address_q[3];
-        data0_q <= decision0;
-        data1_q <= decision1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_address_q <= 9'd0;
+            data0_q <= 3'd0;
+            data1_q <= 3'd0;
+        end else begin
+            write_address_q <= address_q[3];
+            data0_q <= decision0;
+            data1_q <= decision1;
+        end
     end
 
     assign reading = reading_q;

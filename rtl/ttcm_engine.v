@@ -105,9 +105,14 @@ module ttcm_engine #(
     assign own8 = ~step8_q[0] == decoder;
 
     // read crossbar register
-    always @(posedge clk) begin
-        iq_q <= read_select ? iq_data1 : iq_data0;
-        ext_q <= {32{apriori}} & (read_select ? ext_data1 : ext_data0);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            iq_q <= 12'd0;
+            ext_q <= 32'd0;
+        end else begin
+            iq_q <= read_select ? iq_data1 : iq_data0;
+            ext_q <= {32{apriori}} & (read_select ? ext_data1 : ext_data0);
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -116,24 +121,18 @@ module ttcm_engine #(
             step6_q <= 11'd0;
             step7_q <= 11'd0;
             step8_q <= 11'd0;
-            spare5_q[11] <= 1'b0;
-            spare6_q[11] <= 1'b0;
-            spare7_q[11] <= 1'b0;
+            spare5_q <= 12'd0;
+            spare6_q <= 12'd0;
+            spare7_q <= 12'd0;
         end else begin
             step5_q <= step4;
             step6_q <= step5_q;
             step7_q <= step6_q;
             step8_q <= step7_q;
-            spare5_q[11] <= forward_valid & own4;
-            spare6_q[11] <= spare5_q[11];
-            spare7_q[11] <= spare6_q[11];
+            spare5_q <= {forward_valid & own4, ext_q[31:21]};
+            spare6_q <= spare5_q;
+            spare7_q <= spare6_q;
         end
-    end
-
-    always @(posedge clk) begin
-        spare5_q[10:0] <= ext_q[31:21];
-        spare6_q[10:0] <= spare5_q[10:0];
-        spare7_q[10:0] <= spare6_q[10:0];
     end
 
     // input stack
@@ -141,6 +140,7 @@ module ttcm_engine #(
         .WIDTH(33)
     ) u_stack (
         .clk(clk),
+        .rst_n(rst_n),
         .scan_en(scan_en),
         .push(forward_valid),
         .pop(backward_valid),
@@ -153,6 +153,7 @@ module ttcm_engine #(
     // branch metrics
     ttcm_symbol_metric u_forward_metric (
         .clk(clk),
+        .rst_n(rst_n),
         .mode(mode),
         .iq(iq_q),
         .apriori(ext_q[20:0]),
@@ -166,6 +167,7 @@ module ttcm_engine #(
 
     ttcm_symbol_metric u_backward_metric (
         .clk(clk),
+        .rst_n(rst_n),
         .mode(mode),
         .iq(popped[11:0]),
         .apriori(popped[32:12]),
@@ -178,8 +180,10 @@ module ttcm_engine #(
     // stored metrics from the spare bits of own-parity words. The shift trails the read by two
     // cycles when descending and by three when ascending, so that a window's metrics stay in place
     // until the initial-metric load that uses them.
-    always @(posedge clk) begin
-        if (ascending ? spare7_q[11] : spare6_q[11]) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            collect_q <= 88'd0;
+        end else if (ascending ? spare7_q[11] : spare6_q[11]) begin
             collect_q <= {ascending ? spare7_q[10:0] : spare6_q[10:0], collect_q[87:11]};
         end
     end
@@ -203,6 +207,7 @@ module ttcm_engine #(
 
     ttcm_forward u_forward (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(step7_q[FORWARD]),
         .load(forward_load),
         .initial_metric(forward_initial),
@@ -213,6 +218,7 @@ module ttcm_engine #(
 
     ttcm_window u_window (
         .clk(clk),
+        .rst_n(rst_n),
         .scan_en(scan_en),
         .write(step7_q[FORWARD]),
         .read(step7_q[BACKWARD]),
@@ -239,6 +245,7 @@ module ttcm_engine #(
 
     ttcm_backward u_backward (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(step8_q[BACKWARD]),
         .load(backward_load),
         .initial_metric(backward_initial),
@@ -258,12 +265,19 @@ module ttcm_engine #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (half_capture) begin
-            half_q[decoder] <= half_metric;
-        end
-        if (ascending & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
-            last_q[decoder] <= alpha;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_q[0] <= 88'd0;
+            half_q[1] <= 88'd0;
+            last_q[0] <= 88'd0;
+            last_q[1] <= 88'd0;
+        end else begin
+            if (half_capture) begin
+                half_q[decoder] <= half_metric;
+            end
+            if (ascending & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
+                last_q[decoder] <= alpha;
+            end
         end
     end
 
@@ -271,8 +285,10 @@ module ttcm_engine #(
 
     // metric for the spare bits of this window, the start of the previous window when ascending
     // and the end of this window when descending
-    always @(posedge clk) begin
-        if (step7_q[BACKWARD] & (step7_q[3:0] == 4'd0)) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stored_q <= 88'd0;
+        end else if (step7_q[BACKWARD] & (step7_q[3:0] == 4'd0)) begin
             if (ascending) begin
                 stored_q <= alpha_stored;
             end else begin

@@ -63,6 +63,7 @@ module ttcm_exchange (
         .WIDTH(10)
     ) u_address (
         .clk(clk),
+        .rst_n(rst_n),
         .scan_en(scan_en),
         .push(address_push),
         .pop(address_pop),
@@ -109,19 +110,22 @@ module ttcm_exchange (
         if (!rst_n) begin
             write0_q <= 1'b0;
             write1_q <= 1'b0;
+            address0_q <= 9'd0;
+            address1_q <= 9'd0;
+            data0_q <= 32'd0;
+            data1_q <= 32'd0;
+            mask0_q <= 32'd0;
+            mask1_q <= 32'd0;
         end else begin
             write0_q <= popped[9] ? mask1[0] : mask0[0];
             write1_q <= popped[9] ? mask0[0] : mask1[0];
+            address0_q <= popped[8:0];
+            address1_q <= popped[8:0];
+            data0_q <= popped[9] ? word1 : word0;
+            data1_q <= popped[9] ? word0 : word1;
+            mask0_q <= popped[9] ? mask1 : mask0;
+            mask1_q <= popped[9] ? mask0 : mask1;
         end
-    end
-
-    always @(posedge clk) begin
-        address0_q <= popped[8:0];
-        address1_q <= popped[8:0];
-        data0_q <= popped[9] ? word1 : word0;
-        data1_q <= popped[9] ? word0 : word1;
-        mask0_q <= popped[9] ? mask1 : mask0;
-        mask1_q <= popped[9] ? mask0 : mask1;
     end
 
     assign ext_write0 = write0_q;

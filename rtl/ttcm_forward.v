@@ -1,5 +1,6 @@
 module ttcm_forward (
     input         clk,
+    input         rst_n,
     input         enable,
     input         load,
     input  [87:0] initial_metric,
@@ -37,8 +38,10 @@ module ttcm_forward (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (load) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            metric_q <= 88'd0;
+        end else if (load) begin
             metric_q <= initial_metric;
         end else if (enable) begin
             metric_q <= metric_next;

@@ -2,6 +2,7 @@ module ttcm_stack #(
     parameter WIDTH = 33
 ) (
     input              clk,
+    input              rst_n,
     input              scan_en,
     input              push,
     input              pop,
@@ -31,16 +32,22 @@ module ttcm_stack #(
                 .gated_clk(gated_clk)
             );
 
-            always @(posedge gated_clk) begin
-                entry_q <= push_data;
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry_q <= {WIDTH{1'b0}};
+                end else begin
+                    entry_q <= push_data;
+                end
             end
 
             assign stored[r] = entry_q;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (pop) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_q <= {WIDTH{1'b0}};
+        end else if (pop) begin
             pop_q <= stored[row];
         end
     end

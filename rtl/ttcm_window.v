@@ -1,5 +1,6 @@
 module ttcm_window (
     input         clk,
+    input         rst_n,
     input         scan_en,
     input         write,
     input         read,
@@ -29,8 +30,12 @@ module ttcm_window (
                 .gated_clk(gated_clk)
             );
 
-            always @(posedge gated_clk) begin
-                metric_q <= write_data;
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    metric_q <= 88'd0;
+                end else begin
+                    metric_q <= write_data;
+                end
             end
 
             assign stored[r] = metric_q;
@@ -38,8 +43,10 @@ module ttcm_window (
     endgenerate
 
     // read before the write of the same row takes effect
-    always @(posedge clk) begin
-        if (read) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_q <= 88'd0;
+        end else if (read) begin
             read_q <= stored[row];
         end
     end
