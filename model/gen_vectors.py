@@ -77,9 +77,9 @@ def workload():
 def stall():
     decoder = model.Decoder()
     plan = [(256, 4, 15, 32), (512, 6, 31, 64), (128, 5, 15, 32), (384, 4, 23, 48)]
-    entries = [good_frame(decoder, configure(QAM, n, iterations, f1, f2), 200 + number, 4.5)
+    entries = [good_frame(decoder, configure(QAM, n, iterations, f1, f2), 200 + number, 5.8)
                for number, (n, iterations, f1, f2) in enumerate(plan)]
-    return "16qam, N = 256, 512, 128 and 384, 4 to 6 iterations, sigma 4.5", entries
+    return "16qam, N = 256, 512, 128 and 384, 4 to 6 iterations, sigma 5.8, with residual errors", entries
 
 
 def short64():
@@ -92,17 +92,17 @@ def short64():
 def reconfig():
     decoder = model.Decoder()
     plan = [(QAM, 768, 3), (PSK, 96, 5), (QAM, 256, 2), (PSK, 160, 6), (QAM, 512, 4), (PSK, 64, 8)]
-    entries = [good_frame(decoder, configure(mode, n, iterations), 400 + number, 4.5)
+    entries = [good_frame(decoder, configure(mode, n, iterations), 400 + number, 5.8 if mode == QAM else 8.2)
                for number, (mode, n, iterations) in enumerate(plan)]
-    return "six frames whose mode, N, iteration count and coefficients all change, sigma 4.5", entries
+    return "six frames whose mode, N, iteration count and coefficients all change, sigma 5.8 (16qam) and 8.2 (8psk), with residual errors", entries
 
 
 def longshort():
     decoder = model.Decoder()
-    entries = [good_frame(decoder, configure(PSK, 1024, 6), 500, 5.0)]
+    entries = [good_frame(decoder, configure(PSK, 1024, 6), 500, 8.2)]
     entries += [good_frame(decoder, configure(QAM if number % 2 == 0 else PSK, 64, 6), 501 + number, 4.5)
                 for number in range(5)]
-    return "one 8psk 1024-symbol frame at 6 iterations, then five 64-symbol frames of alternating mode", entries
+    return "one 8psk 1024-symbol frame at 6 iterations, then five 64-symbol frames of alternating mode, sigma 8.2 and 4.5", entries
 
 
 def qam():
