@@ -1,0 +1,121 @@
+skara-ttcm verification
+=======================
+
+The Python model in ``model/`` is the reference. It implements the specification with exact integers, models the extrinsic banks word by word with their masked writes in the hardware's order, and checks every number format at every step. It generates every vector file in ``tests/cases/`` from fixed seeds, and ``model/gen_vectors.py --check`` fails when a committed file differs from what it would write now.
+
+The top-level testbench ``tb/skara_ttcm_tb.sv`` was written from the specification and the interface description, not from the RTL. It drives the ports only, programs the ring before each frame, compares every output byte with the model's, and checks the protocol rules of the interface in every cycle (out_valid and out_data held while stalled, in_ready after resets, ring_out against its own copy of the chain). Every run has a watchdog and ends with BENCH PASS or BENCH FAIL.
+
+Model tests
+-----------
+
+``python3 model/test_model.py`` runs 21 tests in about five seconds and prints the count of passed and failed tests. They cover the code, the point tables and their partition distances, the permutation and its validity rule, the clamp table and its formula, noiseless frames of both modes at one and six iterations, the byte packing, the vector files, and these review cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - test
+   * - R6
+     - 16QAM even symbol sent at (-8, -8) and received at (-16, 10): a choice over the four points of u gives c = 1, the decoder gives c = 0
+   * - R11
+     - all-zero path with saturated channel metrics and extreme a-priori values: no format range is broken
+   * - R17
+     - one wrong u changes no other symbol's uncoded bit, where the plan's re-encoding output unit changes more than ten
+   * - R18
+     - La(1) = -64 with channel metrics 60 and 30: the branch metric stays in 0 to 255 and the extrinsic keeps its sign
+
+Each test was seen to fail once on a deliberately broken copy of the model.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - vectors
+     - checks
+   * - test=workload
+     - four 8PSK frames, N = 1,024, six iterations
+     - bit-exact; FIGURE frame_cycles, the largest interval between two frame ends, at most 6,700
+   * - test=stall, seeds 1 and 2
+     - 16QAM frames of 128 to 512 symbols with residual errors
+     - bit-exact under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it
+   * - test=short64
+     - six 64-symbol frames, six iterations configured
+     - R1: frame period at most 627 cycles; the length field 0 reads as 1
+   * - test=reconfig
+     - six frames whose mode, N, iterations and coefficients all differ
+     - R2 and R16: ring updates with up to four frames in flight
+   * - test=longshort
+     - a 1,024-symbol frame, then five 64-symbol frames
+     - R3: the second half-iteration of a following frame never starts before the decision copy ends
+   * - test=longshort, hold=1
+     - the same
+     - R4 and R16: out_ready held low until a short frame has been received behind the long frame's output
+   * - test=qam
+     - three 16QAM frames, N = 512, six iterations
+     - R6 and R17 on the hardware
+   * - test=reset
+     - frames of 128 and 256 symbols
+     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each
+   * - test=ring
+     - malformed frames, then a good frame
+     - R8: shifts from the first ring_clk edge after ring_rst_n rises, read back through ring_out; R9: in_start on consecutive symbols and bursts of short frames, then the dropped-frame count read back
+   * - test=invalid
+     - N = 96 with f2 = 2, then a valid frame
+     - R15: byte count of the invalid frame, no hang, the next frame bit-exact
+   * - test=clean
+     - two noiseless frames
+     - bit-exact
+
+R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle.
+
+Results
+-------
+
+The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` at commit e28ef07, which ``make ci`` repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - twelve runs pass, 27 s of Verilator time
+   * - frame_cycles
+     - 6,480 (limit 6,700)
+   * - short frame period
+     - 620 cycles (limit 627)
+   * - stall bound
+     - least slack 161 cycles (seed 1) and 320 (seed 2)
+   * - coverage
+     - 99.3% of lines, 99.0% of branches
+   * - mutants
+     - 28 of 30 caught, 17 of 20 control mutants caught
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason it survives
+   * - ttcm_copy: written_last_q without reset
+     - the register is written before it is read in every frame, so its reset value is never seen
+   * - ttcm_ring: count_q loaded whenever the capture strobe is low
+     - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same; the hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear
+   * - ttcm_output: next_slot_q toggling while idle
+     - at most one slot is ever waiting for the output unit, because the next frame in the other slot cannot be decoded before the slot's previous frame has been read out, so searching both slots gives the same order
+   * - ttcm_input: buffer_write_q without reset
+     - the register is written in every cycle after reset before it is used
+   * - ttcm_engine: the backward flag of engine 1's HALF-B capture stuck at 1
+     - the capture is also qualified by the first-window backward flag, which is set only on backward steps, so the term is redundant
+
+These reasons rest on reading the RTL; no proof of equivalence was run on them. None of them is a gap in the bench that a port-level test could close, except the ring count's capture time, which would need a specified earliest time.
+
+Not covered
+-----------
+
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
