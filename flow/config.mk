@@ -1,0 +1,62 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = skara_ttcm
+export DESIGN_NICKNAME = skara_ttcm
+export PLATFORM = ihp-sg13g2
+
+# sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v) $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+# Synthesis maps against the slow corner, where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+include $(PROJECT_DIR)/flow/synth.mk
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+# channel between neighbouring banks and keep-out beside them in um, pin-side band in rows
+export BANK_CHANNEL = 9.60
+export BANK_KEEPOUT = 4.80
+export BANK_BAND_ROWS = 4
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export PLACE_DENSITY = 0.60
+# Timing-driven global placement stays off while the netlist carries scan flops.
+export GPL_TIMING_DRIVEN = 0
+
+# clock tree
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,74 @@
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/base
+
+# sources from design.json, else every file in rtl/
+FLOW_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_PROJECT)/design.json"))["files"]))' 2>/dev/null)
+FLOW_RTL ?= $(if $(FLOW_LISTED),$(addprefix $(FLOW_PROJECT)/,$(FLOW_LISTED)),$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.v $(FLOW_PROJECT)/rtl/*.sv)))
+
+# The thread count is pinned because placement results depend on it.
+ORFS = cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+	VERILOG_FILES="$(FLOW_RTL)"
+
+# A change of flow/config.mk reruns the flow from the floorplan, one of flow/synth.mk from synthesis.
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/flow/synth.mk
+FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
+
+.PHONY: synth floorplan place cts route final flow-check flow-report
+
+synth: $(FLOW_WORK)/synth.odb
+floorplan: $(FLOW_WORK)/floorplan.odb
+place: $(FLOW_WORK)/placed.odb
+cts: $(FLOW_WORK)/cts.odb
+route: $(FLOW_WORK)/routed.odb
+final: $(FLOW_WORK)/final.odb
+
+$(FLOW_WORK)/synth.odb: $(FLOW_SYNTH_INPUTS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	ln -f $(FLOW_RESULTS)/1_synth.odb $@
+
+$(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb $(FLOW_FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_WORK)/placed.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_PLACE_INPUTS)
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	ln -f $(FLOW_RESULTS)/3_place.odb $@
+
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/placed.odb $(FLOW_PROJECT)/flow/cts.tcl
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	ln -f $(FLOW_RESULTS)/4_cts.odb $@
+
+$(FLOW_WORK)/routed.odb: $(FLOW_WORK)/cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	ln -f $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	ln -f $(FLOW_RESULTS)/6_final.odb $@
+
+# slow-corner setup after placement, and the layout picture
+flow-report: $(FLOW_WORK)/placed.odb
+	cd $(FLOW_PROJECT) && PLACED_DB=$< TIMING_SDC=constraints/func.sdc TIMING_REPORT=$(FLOW_WORK)/placed_timing.rpt \
+		openroad -no_splash -exit flow/report_timing.tcl
+	cd $(FLOW_PROJECT) && PLACED_DB=$< PICTURE_SCALE=4.0 PICTURE_MVG=$(FLOW_WORK)/placed.mvg \
+		openroad -no_splash -exit flow/picture.tcl
+	mkdir -p $(FLOW_PROJECT)/doc/figures
+	magick mvg:$(FLOW_WORK)/placed.mvg -colors 16 +dither $(FLOW_PROJECT)/doc/figures/placed.png
+
+# placement gate for CI
+flow-check: $(FLOW_WORK)/placed.odb
+	cd $(FLOW_PROJECT) && for sdc in func shift flow; do \
+		PLACED_DB=$(FLOW_WORK)/placed.odb CHECK_SDC=constraints/$$sdc.sdc openroad -no_splash -exit flow/check_constraints.tcl || exit 1; \
+	done
+	cd $(FLOW_PROJECT) && FLOORPLAN_DB=$(FLOW_WORK)/floorplan.odb PLACED_DB=$(FLOW_WORK)/placed.odb \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml --early $(FLOW_WORK)/placed.odb --out build/early
