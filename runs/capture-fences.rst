@@ -1,8 +1,8 @@
 Capture register fences in global placement
 ===========================================
 
-The first placements of the full RTL (commit 57b0bc1 with the working tree of
-17:00 to 17:25) fenced each bank's read capture register into the band along its
+The first placements of the full RTL (RTL edits between commits 57b0bc1 and
+210f379) fenced each bank's read capture register into the band along its
 pins with an exclusive region. Global placement never converged. With
 routability-driven placement on, the placer inflated the cells and then gave up::
 

@@ -4,8 +4,8 @@ Routability-driven placement
 Routability-driven global placement had been switched off after the first
 placement of the full RTL, when its inflation (+140%) came just before the fence
 divergence described in runs/capture-fences.rst. With the capture flops fixed and
-no fences, it was tried again on the same floorplan (commit 57b0bc1 with the
-working tree of 17:57). It now converges, and its congestion estimate hardly moves
+no fences, it was tried again on the same floorplan (commit 210f379). It now
+converges, and its congestion estimate hardly moves
 the cells::
 
     [INFO GPL-0042] Number of overflowed tiles: 339 (0.55%)

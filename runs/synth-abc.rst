@@ -3,7 +3,7 @@ ABC script for synthesis
 
 Synthesis maps with ABC's area script (ABC_AREA = 1), against the slow corner,
 with the hierarchy kept (SYNTH_HIERARCHICAL = 1). Both scripts were run on the
-same working tree (commit 57b0bc1 with the RTL edits of 17:57) to see what the
+same RTL (commit 210f379) to see what the
 choice costs in cells, since the placed count is compared with the plan's 32,000.
 
 =====================  ==============  ==============
@@ -25,4 +25,4 @@ Either way the netlist is well over twice the plan's estimate of about 30,000
 cells at synthesis. The engines hold most of it: each carries two symbol-metric
 units of about 3,900 cells, a forward window of about 5,200, forward and backward
 units of about 5,300 each, and an a-posteriori unit of about 7,700 (per-module
-counts of the earlier synthesis of 16:55).
+counts of an earlier synthesis, before commit 210f379).
