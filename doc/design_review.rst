@@ -125,5 +125,5 @@ The plan was reviewed against the requirements before design work, by working co
      - S
      - A ring reset alone, or a core reset alone, resets the transfer register or the held count copy while the other domain captures it, so the core stores a mixture of old and reset bits.
      - The transfer registers and the held count have no reset and are loaded only under their handshakes. Only the shadow configuration and the handshake flops reset.
-     - Bench run reset (ring reset during a transfer); the structure is checked by the crossings check of sign-off.
+     - Assertions in ttcm_config and ttcm_ring that the transfer register and the held count hold while the other domain may capture them; bench run reset (ring resets swept over the capture of a transfer); the crossings check of sign-off.
      - open

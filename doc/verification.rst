@@ -69,7 +69,7 @@ Bench runs
      - two noiseless frames
      - bit-exact
 
-R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle.
+R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n. No bench run resets the core during a count transfer, so the second assertion was seen to fire only in a unit-level simulation of ttcm_ring with the held count changed under the request.
 
 Results
 -------
@@ -118,4 +118,4 @@ These reasons rest on reading the RTL; no proof of equivalence was run on them. 
 Not covered
 -----------
 
-Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.

@@ -58,6 +58,25 @@ module ttcm_config (
         end
     end
 
+    // The ring domain must hold the transfer register for as long as the core may capture it.
+    // A reset of the ring domain alone must not change it, which only this check can show in
+    // a zero-delay simulation.
+    reg        request_seen_q;
+    reg [26:0] transfer_seen_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen_q <= 1'b0;
+            transfer_seen_q <= 27'd0;
+        end else begin
+            request_seen_q <= request_sync;
+            transfer_seen_q <= config_transfer;
+            if (request_sync & request_seen_q) begin
+                assert (config_transfer == transfer_seen_q);
+            end
+        end
+    end
+
     assign config_acknowledge = acknowledge_q;
     assign config_ask = ask_q;
     assign config_data = config_q;

@@ -123,6 +123,24 @@ module ttcm_ring (
         end
     end
 
+    // The core must hold its count copy for as long as the ring domain may capture it, also
+    // through a reset of the core domain alone.
+    reg        count_request_seen_q;
+    reg [15:0] count_seen_q;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            count_request_seen_q <= 1'b0;
+            count_seen_q <= 16'd0;
+        end else begin
+            count_request_seen_q <= count_request_sync;
+            count_seen_q <= count_hold;
+            if (count_request_sync & count_request_seen_q) begin
+                assert (count_hold == count_seen_q);
+            end
+        end
+    end
+
     assign count_acknowledge = count_acknowledge_q;
 
 endmodule

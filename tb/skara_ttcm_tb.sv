@@ -12,6 +12,7 @@ module skara_ttcm_tb;
   localparam int ConfigSettle = 6;
   localparam int CountSettle = 16;
   localparam int RingResetSettle = 10;
+  localparam real TransferResetDelays[5] = '{55.0, 65.0, 75.0, 90.0, 115.0};
   localparam int WorkloadLimit = 6700;
   localparam int ShortPeriodLimit = 627;
   localparam int HoldCycles = 1500;
@@ -1056,6 +1057,14 @@ module skara_ttcm_tb;
     ring_read_count(frame_config[2][26:0]);
     job = add_job(2, 0, 0);
     run_jobs(job, job);
+
+    // ring resets at several distances from an update, so that one falls while the core
+    // captures the transfer register; the register must hold (R19), which the RTL asserts
+    foreach (TransferResetDelays[d]) begin
+      ring_load(frame_config[3][26:0]);
+      ring_pulse_update();
+      ring_reset(TransferResetDelays[d]);
+    end
 
     // ring reset within two ring cycles of an update
     ring_load(frame_config[3][26:0]);
