@@ -411,6 +411,33 @@ Each domain has an active-low asynchronous reset with synchronous release, rst_n
 
 The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz, every clock gate is open, and the flops' asynchronous resets come from the reset ports directly. There are eight scan chains on clk and one on ring_clk. Clock gates are RTL instances of sg13g2_slgcp_1 behind a wrapper, with scan_en on the test input.
 
+Floorplan
+---------
+
+The outline is a 3:1 rectangle sized for 52% utilization at the start of placement. The starting utilization counts the netlist as it enters placement with every flop as its scan twin, because scan replacement follows the floorplan and adds 14.5 um2 to each flop, and it counts the tie cells that the flow gives each tied pin. The flow computes the outline from the synthesized netlist (flow/outline.tcl):
+
+.. code-block:: text
+
+   core area   = (standard cells + macros) / 0.52
+   core height = sqrt(core area / 3), rounded to whole 3.78 um rows
+   core width  = core area / core height, rounded to whole 0.48 um sites
+
+At commit 210f379 the standard cells come to 1,163,366 um2 (9,471 flops counted as scan flops) and the six macros to 482,538 um2, so the core is 3,078.72 x 1,028.16 um (272 rows) and the die, with margins of 7.68 um and 7.56 um that keep the core on the track grids, is 3,094.08 x 1,043.28 um. The plan's 2,700 x 900 um assumed 785,000 um2 of cells.
+
+The four I/Q macros stand along the north edge in R0 with their pins facing south, iq_ram0 and iq_ram2 at the north-west corner and iq_ram1 and iq_ram3 at the north-east corner. The two extrinsic banks stand along the south edge in MX with their pins facing north, ext_ram0 at the south-west and ext_ram1 at the south-east corner. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. Along each macro's pin edge a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge between the I/Q pairs, the byte pins on the south edge between the extrinsic banks, and clocks, resets, ring and test pins on the west edge between the two macro rows.
+
+Power grid
+----------
+
+Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south, 2.2 um wide at a pitch of 75.6 um, and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core. Each strap then serves 3.5 mA, which needs 0.23 um of width at the technology LEF's DC current limit. A 2.2 um strap fed from one end only drops 15 mV over the core's height, 1.25% of the supply, against the limit of 3%. A Metal1 rail between two straps drops about 0.1 mV, and each via stack carries under 0.03 mA. The measured power of the workload run replaces the assumed budget once the block is routed.
+
+Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid over each SRAM: stripes 1.8 um wide at a pitch of 9 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins in the band along its pin edge, where those pins lie, and join TopMetal1 above. The rest of each macro keeps Metal5 for signals.
+
+Size
+----
+
+The synthesized netlist at commit 210f379 has 76,170 cells with 9,561 flops and 80 clock gates, of which 3,695 are buffers that the flow removes before the floorplan, and the placed design has 82,124 standard cells. This is 2.6 times the planned 32,000 placed cells, with the engine count at two. One engine cannot meet the frame time of 6,700 cycles at six iterations, so the count stays at two. Most of the area lies in the engines: per engine two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400.
+
 Departures from the plan
 ------------------------
 
