@@ -5,6 +5,7 @@ module ttcm_app #(
     input                  rst_n,
     input                  valid,
     input  [87:0]          alpha,
+    input  [87:0]          alpha_copy,
     input  [87:0]          beta,
     input  [63:0]          branch,
     input  [7:0]           cbest,
@@ -88,16 +89,21 @@ module ttcm_app #(
                 localparam N2 = 4 * (1 ^ U0) + 2 * (0 ^ U1) + p;
                 localparam N3 = 4 * (1 ^ U0) + 2 * (1 ^ U1) + p;
 
+                wire [43:0] alpha_group;
                 wire [10:0] sum0;
                 wire [10:0] sum1;
                 wire [10:0] sum2;
                 wire [10:0] sum3;
 
+                // symbols 2 and 3 read alpha from a second copy of the window register, to halve
+                // the load on each
+                assign alpha_group = (w < 2) ? alpha[44 * p +: 44] : alpha_copy[44 * p +: 44];
+
                 // the four states 4p + 2B + C, listed by B and C
-                assign sum0 = alpha[11 * (4 * p + 0) +: 11] + beta[11 * N0 +: 11];
-                assign sum1 = alpha[11 * (4 * p + 1) +: 11] + beta[11 * N1 +: 11];
-                assign sum2 = alpha[11 * (4 * p + 2) +: 11] + beta[11 * N2 +: 11];
-                assign sum3 = alpha[11 * (4 * p + 3) +: 11] + beta[11 * N3 +: 11];
+                assign sum0 = alpha_group[10:0] + beta[11 * N0 +: 11];
+                assign sum1 = alpha_group[21:11] + beta[11 * N1 +: 11];
+                assign sum2 = alpha_group[32:22] + beta[11 * N2 +: 11];
+                assign sum3 = alpha_group[43:33] + beta[11 * N3 +: 11];
                 assign group_max[11 * (4 * p + w) +: 11] = wrapped_max(wrapped_max(sum0, sum1), wrapped_max(sum2, sum3));
             end
         end

@@ -6,7 +6,8 @@ module ttcm_backward (
     input  [87:0] initial_metric,
     input  [63:0] branch,
     output [87:0] metric,
-    output [87:0] metric_next
+    output [87:0] metric_next,
+    output [87:0] metric_update
 );
 
     reg  [87:0] metric_q;
@@ -37,13 +38,13 @@ module ttcm_backward (
         end
     endgenerate
 
+    assign metric_update = load ? initial_metric : metric_next;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_q <= 88'd0;
-        end else if (load) begin
-            metric_q <= initial_metric;
-        end else if (enable) begin
-            metric_q <= metric_next;
+        end else if (load | enable) begin
+            metric_q <= metric_update;
         end
     end
 

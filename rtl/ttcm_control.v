@@ -39,12 +39,11 @@ module ttcm_control (
     output [8:0]  ext_read_address0,
     output [8:0]  ext_read_address1,
 
-    // half-iteration settings
-    output        mode,
-    output        decoder,
+    // frame and half-iteration settings
+    output        frame_start,
+    output        frame_mode,
+    output        half_advance,
     output        ascending,
-    output        first_iteration,
-    output        apriori,
     output        decide,
     output        uncoded_write,
 
@@ -52,16 +51,16 @@ module ttcm_control (
     output        read_select,
     output        forward_valid,
     output        backward_valid,
-    output [3:0]  offset,
-    output        direction,
+    output [3:0]  next_offset,
+    output        next_direction,
     output        forward_first,
     output        forward_last,
     output        backward_first,
     output        backward_last,
     output        address_push,
     output        address_pop,
-    output [3:0]  address_offset,
-    output        address_direction,
+    output [3:0]  address_next_offset,
+    output        address_next_direction,
     output [8:0]  push_address,
     output        push_bank
 );
@@ -71,7 +70,6 @@ module ttcm_control (
     reg         busy_q;
     reg         take_q;
     reg         take_slot_q;
-    reg         mode_q;
     reg  [4:0]  windows_q;
     reg  [2:0]  runs_q;
     reg  [2:0]  iteration_q;
@@ -105,6 +103,7 @@ module ttcm_control (
     wire [3:0]  step_offset;
     wire [5:0]  window_count;
     wire        step_ascending;
+    wire        apriori;
     wire        step_forward;
     wire        step_backward;
     wire        step_forward_first;
@@ -156,7 +155,6 @@ module ttcm_control (
             busy_q <= 1'b0;
             take_q <= 1'b0;
             take_slot_q <= 1'b0;
-            mode_q <= 1'b0;
             windows_q <= 5'd1;
             runs_q <= 3'd0;
             iteration_q <= 3'd0;
@@ -172,7 +170,6 @@ module ttcm_control (
                 next_slot_q <= ~next_slot_q;
                 slot_q <= next_slot_q;
                 busy_q <= 1'b1;
-                mode_q <= record[0];
                 windows_q <= record_windows;
                 runs_q <= record_runs;
                 iteration_q <= 3'd0;
@@ -205,6 +202,7 @@ module ttcm_control (
     assign step_offset = step_q[3:0];
     assign window_count = {1'b0, windows_q} + 6'd1;
     assign step_ascending = ~iteration_q[0];
+    assign apriori = decoder_q | (iteration_q != 3'd0);
     assign step_forward = active_q & ~hole_q & (window < window_count);
     assign step_backward = active_q & ~hole_q & (window != 6'd0) & (window <= window_count);
     assign step_forward_first = step_ascending ? (window == 6'd0) : (window == {1'b0, windows_q});
@@ -282,27 +280,26 @@ module ttcm_control (
     assign ext_read_address0 = ext_address0_q;
     assign ext_read_address1 = ext_address1_q;
 
-    assign mode = mode_q;
-    assign decoder = decoder_q;
+    assign frame_start = take;
+    assign frame_mode = record[0];
+    assign half_advance = half_end & ~final_half;
     assign ascending = step_ascending;
-    assign first_iteration = iteration_q == 3'd0;
-    assign apriori = decoder_q | (iteration_q != 3'd0);
     assign decide = final_half;
     assign uncoded_write = ~decoder_q & (iteration_q == runs_q);
 
     assign read_select = stage_q[3][11];
     assign forward_valid = stage_q[4][4];
     assign backward_valid = stage_q[4][5];
-    assign offset = stage_q[4][3:0];
-    assign direction = stage_q[4][6];
+    assign next_offset = stage_q[3][3:0];
+    assign next_direction = stage_q[3][6];
     assign forward_first = stage_q[4][7];
     assign forward_last = stage_q[4][8];
     assign backward_first = stage_q[4][9];
     assign backward_last = stage_q[4][10];
     assign address_push = stage_q[10][4];
     assign address_pop = stage_q[10][5];
-    assign address_offset = stage_q[10][3:0];
-    assign address_direction = stage_q[10][6];
+    assign address_next_offset = stage_q[9][3:0];
+    assign address_next_direction = stage_q[9][6];
     assign push_address = stage_q[10][20:12];
     assign push_bank = stage_q[10][11];
 

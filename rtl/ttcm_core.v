@@ -62,26 +62,25 @@ module ttcm_core (
     wire        permute_capture_last;
     wire [8:0]  permute_address;
     wire        permute_bank;
-    wire        mode;
-    wire        decoder;
+    wire        frame_start;
+    wire        frame_mode;
+    wire        half_advance;
     wire        ascending;
-    wire        first_iteration;
-    wire        apriori;
     wire        decide;
     wire        uncoded_write;
     wire        read_select;
     wire        forward_valid;
     wire        backward_valid;
-    wire [3:0]  offset;
-    wire        direction;
+    wire [3:0]  next_offset;
+    wire        next_direction;
     wire        forward_first;
     wire        forward_last;
     wire        backward_first;
     wire        backward_last;
     wire        address_push;
     wire        address_pop;
-    wire [3:0]  address_offset;
-    wire        address_direction;
+    wire [3:0]  address_next_offset;
+    wire        address_next_direction;
     wire [8:0]  push_address;
     wire        push_bank;
     wire [87:0] boundary_metric0;
@@ -135,26 +134,25 @@ module ttcm_core (
         .ext_read1(ext_read1),
         .ext_read_address0(ext_read_address0),
         .ext_read_address1(ext_read_address1),
-        .mode(mode),
-        .decoder(decoder),
+        .frame_start(frame_start),
+        .frame_mode(frame_mode),
+        .half_advance(half_advance),
         .ascending(ascending),
-        .first_iteration(first_iteration),
-        .apriori(apriori),
         .decide(decide),
         .uncoded_write(uncoded_write),
         .read_select(read_select),
         .forward_valid(forward_valid),
         .backward_valid(backward_valid),
-        .offset(offset),
-        .direction(direction),
+        .next_offset(next_offset),
+        .next_direction(next_direction),
         .forward_first(forward_first),
         .forward_last(forward_last),
         .backward_first(backward_first),
         .backward_last(backward_last),
         .address_push(address_push),
         .address_pop(address_pop),
-        .address_offset(address_offset),
-        .address_direction(address_direction),
+        .address_next_offset(address_next_offset),
+        .address_next_direction(address_next_direction),
         .push_address(push_address),
         .push_bank(push_bank)
     );
@@ -183,11 +181,9 @@ module ttcm_core (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .mode(mode),
-        .decoder(decoder),
-        .ascending(ascending),
-        .first_iteration(first_iteration),
-        .apriori(apriori),
+        .frame_start(frame_start),
+        .frame_mode(frame_mode),
+        .half_advance(half_advance),
         .read_select(read_select),
         .iq_data0(iq_read_data0[11:0]),
         .iq_data1(iq_read_data1[11:0]),
@@ -195,8 +191,8 @@ module ttcm_core (
         .ext_data1(ext_read_data1),
         .forward_valid(forward_valid),
         .backward_valid(backward_valid),
-        .offset(offset),
-        .direction(direction),
+        .next_offset(next_offset),
+        .next_direction(next_direction),
         .forward_first(forward_first),
         .forward_last(forward_last),
         .backward_first(backward_first),
@@ -219,11 +215,9 @@ module ttcm_core (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .mode(mode),
-        .decoder(decoder),
-        .ascending(ascending),
-        .first_iteration(first_iteration),
-        .apriori(apriori),
+        .frame_start(frame_start),
+        .frame_mode(frame_mode),
+        .half_advance(half_advance),
         .read_select(~read_select),
         .iq_data0(iq_read_data0[11:0]),
         .iq_data1(iq_read_data1[11:0]),
@@ -231,8 +225,8 @@ module ttcm_core (
         .ext_data1(ext_read_data1),
         .forward_valid(forward_valid),
         .backward_valid(backward_valid),
-        .offset(offset),
-        .direction(direction),
+        .next_offset(next_offset),
+        .next_direction(next_direction),
         .forward_first(forward_first),
         .forward_last(forward_last),
         .backward_first(backward_first),
@@ -258,8 +252,8 @@ module ttcm_core (
         .uncoded_write(uncoded_write),
         .address_push(address_push),
         .address_pop(address_pop),
-        .offset(address_offset),
-        .direction(address_direction),
+        .next_offset(address_next_offset),
+        .next_direction(address_next_direction),
         .push_address(push_address),
         .push_bank(push_bank),
         .valid0(result_valid0),

@@ -5,12 +5,10 @@ module ttcm_engine #(
     input         rst_n,
     input         scan_en,
 
-    // half-iteration settings
-    input         mode,
-    input         decoder,
-    input         ascending,
-    input         first_iteration,
-    input         apriori,
+    // frame and half-iteration settings
+    input         frame_start,
+    input         frame_mode,
+    input         half_advance,
 
     // read crossbar
     input         read_select,
@@ -22,8 +20,8 @@ module ttcm_engine #(
     // step
     input         forward_valid,
     input         backward_valid,
-    input  [3:0]  offset,
-    input         direction,
+    input  [3:0]  next_offset,
+    input         next_direction,
     input         forward_first,
     input         forward_last,
     input         backward_first,
@@ -56,7 +54,13 @@ module ttcm_engine #(
     localparam FORWARD_FIRST = 9;
     localparam FORWARD_LAST = 10;
 
+    reg         decoder_q;
+    reg         ascending_q;
+    reg         first_iteration_q;
+    reg         apriori_q;
     reg  [11:0] iq_q;
+    reg  [3:0]  offset_q;
+    reg         direction_q;
     reg  [31:0] ext_q;
     reg  [10:0] step5_q;
     reg  [10:0] step6_q;
@@ -89,20 +93,47 @@ module ttcm_engine #(
     wire [87:0] alpha_next;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [87:0] alpha_stored;
+    wire [87:0] alpha_selected;
+    reg  [87:0] alpha_copy_q;
     wire [87:0] beta;
     wire [87:0] beta_next;
+    wire [87:0] beta_update;
+    reg  [87:0] beta_copy_q;
     wire [2:0]  spare_state;
     wire        half_capture;
     wire [87:0] half_metric;
     wire [12:0] result_tag;
 
+    // half-iteration settings, kept in step with the control unit's decoder and iteration count
+    // so that their wide fanout stays within the engine
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decoder_q <= 1'b0;
+            ascending_q <= 1'b1;
+            first_iteration_q <= 1'b1;
+            apriori_q <= 1'b0;
+        end else if (frame_start) begin
+            decoder_q <= 1'b0;
+            ascending_q <= 1'b1;
+            first_iteration_q <= 1'b1;
+            apriori_q <= 1'b0;
+        end else if (half_advance) begin
+            decoder_q <= ~decoder_q;
+            apriori_q <= 1'b1;
+            if (decoder_q) begin
+                ascending_q <= ~ascending_q;
+                first_iteration_q <= 1'b0;
+            end
+        end
+    end
+
     // step bundle
-    assign step4 = {forward_last, forward_first, backward_last, backward_first, direction, forward_valid, backward_valid, offset};
+    assign step4 = {forward_last, forward_first, backward_last, backward_first, direction_q, forward_valid, backward_valid, offset_q};
 
     // decoder 1 owns the parity of even steps, decoder 2 of odd steps
-    assign own4 = offset[0] == decoder;
-    assign own5 = ~step5_q[0] == decoder;
-    assign own8 = ~step8_q[0] == decoder;
+    assign own4 = offset_q[0] == decoder_q;
+    assign own5 = ~step5_q[0] == decoder_q;
+    assign own8 = ~step8_q[0] == decoder_q;
 
     // read crossbar register
     always @(posedge clk or negedge rst_n) begin
@@ -111,7 +142,18 @@ module ttcm_engine #(
             ext_q <= 32'd0;
         end else begin
             iq_q <= read_select ? iq_data1 : iq_data0;
-            ext_q <= {32{apriori}} & (read_select ? ext_data1 : ext_data0);
+            ext_q <= {32{apriori_q}} & (read_select ? ext_data1 : ext_data0);
+        end
+    end
+
+    // offset and direction of the step, registered here from the control unit's next step
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_q <= 4'd0;
+            direction_q <= 1'b0;
+        end else begin
+            offset_q <= next_offset;
+            direction_q <= next_direction;
         end
     end
 
@@ -144,8 +186,8 @@ module ttcm_engine #(
         .scan_en(scan_en),
         .push(forward_valid),
         .pop(backward_valid),
-        .offset(offset),
-        .direction(direction),
+        .next_offset(next_offset),
+        .next_direction(next_direction),
         .push_data({ext_q[20:0], iq_q}),
         .pop_data(popped)
     );
@@ -154,7 +196,8 @@ module ttcm_engine #(
     ttcm_symbol_metric u_forward_metric (
         .clk(clk),
         .rst_n(rst_n),
-        .mode(mode),
+        .mode_load(frame_start),
+        .mode_next(frame_mode),
         .iq(iq_q),
         .apriori(ext_q[20:0]),
         .own(own4),
@@ -168,7 +211,8 @@ module ttcm_engine #(
     ttcm_symbol_metric u_backward_metric (
         .clk(clk),
         .rst_n(rst_n),
-        .mode(mode),
+        .mode_load(frame_start),
+        .mode_next(frame_mode),
         .iq(popped[11:0]),
         .apriori(popped[32:12]),
         .own(own5),
@@ -183,8 +227,8 @@ module ttcm_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             collect_q <= 88'd0;
-        end else if (ascending ? spare7_q[11] : spare6_q[11]) begin
-            collect_q <= {ascending ? spare7_q[10:0] : spare6_q[10:0], collect_q[87:11]};
+        end else if (ascending_q ? spare7_q[11] : spare6_q[11]) begin
+            collect_q <= {ascending_q ? spare7_q[10:0] : spare6_q[10:0], collect_q[87:11]};
         end
     end
 
@@ -194,14 +238,14 @@ module ttcm_engine #(
         if (step6_q[FORWARD_FIRST]) begin
             if (ENGINE == 0) begin
                 forward_initial = FRAME_START;
-            end else if (ascending & first_iteration) begin
+            end else if (ascending_q & first_iteration_q) begin
                 forward_initial = EQUAL;
             end else begin
                 forward_initial = remote_metric;
             end
         end else begin
-            forward_load = forward_load & ~ascending;
-            forward_initial = step6_q[FORWARD_LAST] ? last_q[decoder] : collect_q;
+            forward_load = forward_load & ~ascending_q;
+            forward_initial = step6_q[FORWARD_LAST] ? last_q[decoder_q] : collect_q;
         end
     end
 
@@ -222,10 +266,11 @@ module ttcm_engine #(
         .scan_en(scan_en),
         .write(step7_q[FORWARD]),
         .read(step7_q[BACKWARD]),
-        .offset(step7_q[3:0]),
-        .direction(step7_q[DIRECTION]),
+        .next_offset(step6_q[3:0]),
+        .next_direction(step6_q[DIRECTION]),
         .write_data(alpha),
-        .read_data(alpha_stored)
+        .read_data(alpha_stored),
+        .read_next(alpha_selected)
     );
 
     // initial backward metric
@@ -238,8 +283,8 @@ module ttcm_engine #(
                 backward_initial = remote_metric;
             end
         end else begin
-            backward_load = backward_load & ascending;
-            backward_initial = first_iteration ? EQUAL : collect_q;
+            backward_load = backward_load & ascending_q;
+            backward_initial = first_iteration_q ? EQUAL : collect_q;
         end
     end
 
@@ -251,8 +296,25 @@ module ttcm_engine #(
         .initial_metric(backward_initial),
         .branch(backward_branch),
         .metric(beta),
-        .metric_next(beta_next)
+        .metric_next(beta_next),
+        .metric_update(beta_update)
     );
+
+    // copies of the window read and backward metric registers for the a-posteriori unit. They sit
+    // in this module so that synthesis does not merge them with the originals.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alpha_copy_q <= 88'd0;
+            beta_copy_q <= 88'd0;
+        end else begin
+            if (step7_q[BACKWARD]) begin
+                alpha_copy_q <= alpha_selected;
+            end
+            if (backward_load | step8_q[BACKWARD]) begin
+                beta_copy_q <= beta_update;
+            end
+        end
+    end
 
     // boundary registers: half-a in engine 0, half-b in engine 1, last-a in both
     generate
@@ -273,15 +335,15 @@ module ttcm_engine #(
             last_q[1] <= 88'd0;
         end else begin
             if (half_capture) begin
-                half_q[decoder] <= half_metric;
+                half_q[decoder_q] <= half_metric;
             end
-            if (ascending & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
-                last_q[decoder] <= alpha;
+            if (ascending_q & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
+                last_q[decoder_q] <= alpha;
             end
         end
     end
 
-    assign boundary_metric = half_q[decoder];
+    assign boundary_metric = half_q[decoder_q];
 
     // metric for the spare bits of this window, the start of the previous window when ascending
     // and the end of this window when descending
@@ -289,7 +351,7 @@ module ttcm_engine #(
         if (!rst_n) begin
             stored_q <= 88'd0;
         end else if (step7_q[BACKWARD] & (step7_q[3:0] == 4'd0)) begin
-            if (ascending) begin
+            if (ascending_q) begin
                 stored_q <= alpha_stored;
             end else begin
                 if (backward_load) begin
@@ -311,7 +373,8 @@ module ttcm_engine #(
         .rst_n(rst_n),
         .valid(step8_q[BACKWARD]),
         .alpha(alpha_stored),
-        .beta(beta),
+        .alpha_copy(alpha_copy_q),
+        .beta(beta_copy_q),
         .branch(backward_branch),
         .cbest(backward_cbest),
         .prior(backward_prior),

@@ -11,8 +11,8 @@ module ttcm_exchange (
     // word addresses of the steps, pushed in read order and popped in write order
     input         address_push,
     input         address_pop,
-    input  [3:0]  offset,
-    input         direction,
+    input  [3:0]  next_offset,
+    input         next_direction,
     input  [8:0]  push_address,
     input         push_bank,
 
@@ -67,8 +67,8 @@ module ttcm_exchange (
         .scan_en(scan_en),
         .push(address_push),
         .pop(address_pop),
-        .offset(offset),
-        .direction(direction),
+        .next_offset(next_offset),
+        .next_direction(next_direction),
         .push_data({push_bank, push_address}),
         .pop_data(popped)
     );

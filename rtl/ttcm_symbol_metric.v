@@ -1,7 +1,8 @@
 module ttcm_symbol_metric (
     input         clk,
     input         rst_n,
-    input         mode,
+    input         mode_load,
+    input         mode_next,
     input  [11:0] iq,
     input  [20:0] apriori,
     input         own,
@@ -10,6 +11,7 @@ module ttcm_symbol_metric (
     output [26:0] prior
 );
 
+    reg          mode_q;
     reg  [39:0]  high_i;
     reg  [39:0]  high_q;
     reg  [4:0]   odd_i;
@@ -114,12 +116,21 @@ module ttcm_symbol_metric (
         end
     endfunction
 
+    // mode of the frame, one register per unit so that its wide fanout stays local
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_q <= 1'b0;
+        end else if (mode_load) begin
+            mode_q <= mode_next;
+        end
+    end
+
     // stage 1: squared distances along each axis, kept as floor(e^2 / 16). The low four bits of
     // e^2 are 9 when e is 3 or 5 modulo 8 and 0, 1 or 4 otherwise, so floor(d2 / 16) is the sum of
     // the two axes' high parts plus one exactly when both axes are odd in that sense.
     always @* begin
         for (k = 0; k < 5; k = k + 1) begin
-            offset = axis_offset(mode, k[2:0]);
+            offset = axis_offset(mode_q, k[2:0]);
             distance_i = {iq[5], iq[5:0]} - offset;
             distance_q = {iq[11], iq[11:6]} - offset;
             magnitude_i = distance_i[6] ? 6'd0 - distance_i[5:0] : distance_i[5:0];
@@ -155,7 +166,7 @@ module ttcm_symbol_metric (
     // better point in 16qam
     always @* begin
         for (label = 0; label < 8; label = label + 1) begin
-            point0 = first_point(mode, label[2:0]);
+            point0 = first_point(mode_q, label[2:0]);
             point1 = second_point(label[2:0]);
             scaled_c0 = {1'b0, high_i_q[8 * point0[5:3] +: 8]} + {1'b0, high_q_q[8 * point0[2:0] +: 8]}
                       + {8'd0, odd_i_q[point0[5:3]] & odd_q_q[point0[2:0]]};
@@ -163,7 +174,7 @@ module ttcm_symbol_metric (
                       + {8'd0, odd_i_q[point1[5:3]] & odd_q_q[point1[2:0]]};
 
             // the second point wins only with a smaller distance that still gives a metric above 0
-            better[label] = mode & (scaled_c1 < scaled_c0) & (scaled_c1[8:7] == 2'd0);
+            better[label] = mode_q & (scaled_c1 < scaled_c0) & (scaled_c1[8:7] == 2'd0);
             scaled = better[label] ? scaled_c1 : scaled_c0;
             label_distance[8 * label +: 8] = scaled[8:7] != 2'd0 ? 8'd128 : {1'b0, scaled[6:0]};
         end
