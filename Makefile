@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 
-.PHONY: all ci model vectors vectors-check test-model bench mutants function clean
+.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function clean
 
 all: bench
 
@@ -31,9 +31,10 @@ function:
 -include flow/flow.mk
 
 # continuous integration: model, bench with coverage and mutants, flow through placement
-ci: test-model vectors-check
+ci: test-model vectors-check function-ci flow-check
+
+function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) flow-check
 
 clean:
 	rm -rf build/*
