@@ -29,6 +29,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only function --out build/signoff/function
 
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # continuous integration: model, bench with coverage and mutants, flow through placement
 ci: test-model vectors-check function-ci flow-check
