@@ -1,7 +1,33 @@
-# Port budgets follow the tree, so the constraints are read again once it is built and
-# timing is repaired here rather than in the stock step. SDC_FILE is unset by now.
+# Port budgets follow the built tree, so the constraints are read again before timing is
+# repaired here rather than in the stock step. SDC_FILE is unset by now, hence FLOW_SDC.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# open the bank pin bands
+# The input hold delay cells of each bank belong next to its pins, so the blockages that
+# kept placement out of the band are removed before hold repair. The capture flops stay FIRM.
+source $::env(PROJECT_FLOW)/banks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($::env(BANK_KEEPOUT) * $dbu)}]
+set opened 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    lassign [lmap value [pin_band $block $macro $::env(BANK_BAND_ROWS)] {expr {round($value * $dbu)}}] lx ly ux uy
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] || [$box xMin] < $lx - $keepout || [$box xMax] > $ux + $keepout
+            || [$box yMin] < $ly || [$box yMax] > $uy} continue
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+}
+utl::info FLW 930 "removed $opened band blockages, [llength [$block getBlockages]] left"
+
+# repair setup and hold at every corner
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+utl::info FLW 931 "placement violations after repair: [check_placement -verbose]"
+global_connect
+estimate_parasitics -placement

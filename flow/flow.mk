@@ -16,12 +16,13 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
 
-.PHONY: synth floorplan place cts route final flow-check flow-report
+.PHONY: synth floorplan place cts grt route final flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
 place: $(FLOW_WORK)/placed.odb
 cts: $(FLOW_WORK)/cts.odb
+grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/routed.odb
 final: $(FLOW_WORK)/final.odb
 
@@ -40,14 +41,23 @@ $(FLOW_WORK)/placed.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_PLACE_INPUTS)
 	$(ORFS) do-place
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/placed.odb $(FLOW_PROJECT)/flow/cts.tcl
+# The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
+FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl banks.tcl)
+FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
+
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/placed.odb $(FLOW_CTS_INPUTS)
 	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(FLOW_LATE) do-cts
 	ln -f $(FLOW_RESULTS)/4_cts.odb $@
 
-$(FLOW_WORK)/routed.odb: $(FLOW_WORK)/cts.odb
+$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb $(FLOW_GRT_INPUTS)
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(FLOW_LATE) do-grt
+	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb
+	$(FLOW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb
@@ -63,6 +73,21 @@ flow-report: $(FLOW_WORK)/placed.odb
 		openroad -no_splash -exit flow/picture.tcl
 	mkdir -p $(FLOW_PROJECT)/doc/figures
 	magick mvg:$(FLOW_WORK)/placed.mvg -colors 16 +dither $(FLOW_PROJECT)/doc/figures/placed.png
+
+# functional timing, clock and area figures after the tree and after global routing, at both corners
+FLOW_STAGE_REPORT = cd $(FLOW_PROJECT) && for corner in slow fast; do \
+	STAGE_CORNER=$$corner TIMING_SDC=constraints/func.sdc openroad -no_splash -exit flow/stage_report.tcl || exit 1; done
+
+cts-report: $(FLOW_WORK)/cts.odb
+	export STAGE_DB=$< STAGE_REPORT_DIR=$(FLOW_WORK) STAGE_NAME=cts; $(FLOW_STAGE_REPORT)
+
+grt-report: $(FLOW_WORK)/grt.odb
+	export STAGE_DB=$< STAGE_REPORT_DIR=$(FLOW_WORK) STAGE_NAME=grt ROUTE_AGAIN=1 PROJECT_FLOW=$(FLOW_PROJECT)/flow; $(FLOW_STAGE_REPORT)
+	rm -f $(FLOW_WORK)/congestion.mvg
+	cd $(FLOW_PROJECT) && GRT_DB=$< PROJECT_FLOW=$(FLOW_PROJECT)/flow PICTURE_SCALE=4.0 PICTURE_MVG=$(FLOW_WORK)/congestion.mvg \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_picture.tcl
+	test -s $(FLOW_WORK)/congestion.mvg
+	magick mvg:$(FLOW_WORK)/congestion.mvg -colors 16 +dither $(FLOW_PROJECT)/doc/figures/congestion.png
 
 # placement gate for CI
 flow-check: $(FLOW_WORK)/placed.odb

@@ -8,3 +8,6 @@ place-norout,210f379,detail place,-0.268,-3.734,-0.662,0.0989,,1235420,82096,rou
 place-gate,210f379,detail place,-0.268,-3.734,-0.662,0.0989,,1235420,82096,routability off; flow-check passes after global_connect in the post-placement hook; early sign-off PARTIAL with 4 passed
 place-routability,210f379,detail place,-0.151,-7.9,,0.0999,,,,flow SDC; routability-driven placement on again; trial with 4 threads in global placement
 place-record,210f379,detail place,-0.096,-0.629,-0.662,0.0999,,1235768,82124,placement of record; func SDC at slow corner; ideal clocks; flow SDC -3.182 before and -0.151 after setup repair; utilization 54.28%; die 3094.08 x 1043.28 um
+cts-tree,8cb34f3,cts,0.011,0,0.012,,,1379653,86402,placement of record from 210f379; func SDC at slow (setup) and fast (hold); placement RC; sg13g2_buf_16 tree; 1094 hold delay cells; skew 0.396 ns slow; bank clock pins -0.161 to +0.180 ns from the mean; utilization 58.83%
+cts-buffers,8cb34f3,cts,-0.088,-0.673,0.028,,,1319849,86305,trial with CTS_BUF_LIST sg13g2_buf_4 sg13g2_buf_8; skew 0.535 ns slow; rejected
+grt-layers,8cb34f3,global route,-0.130,-0.734,-0.015,0,,1388377,86933,adjustments 0.65/0.5/0.15; func SDC; parasitics from a second global route; 522 more hold cells; 0 antenna violations after 141 jumpers and 4 diodes; utilization 59.10%; 32 min
