@@ -422,7 +422,7 @@ The outline is a 3:1 rectangle sized for 52% utilization at the start of placeme
    core height = sqrt(core area / 3), rounded to whole 3.78 um rows
    core width  = core area / core height, rounded to whole 0.48 um sites
 
-At commit 210f379 the standard cells come to 1,163,366 um2 (9,471 flops counted as scan flops) and the six macros to 482,538 um2, so the core is 3,078.72 x 1,028.16 um (272 rows) and the die, with margins of 7.68 um and 7.56 um that keep the core on the track grids, is 3,094.08 x 1,043.28 um. The plan's 2,700 x 900 um assumed 785,000 um2 of cells.
+At commit c4b268e the standard cells come to 1,193,590 um2 (9,917 flops counted as scan flops) and the six macros to 482,538 um2, so the core is 3,112.32 x 1,035.72 um (274 rows) and the die, with margins of 7.68 um and 7.56 um that keep the core on the track grids, is 3,127.68 x 1,050.84 um. The plan's 2,700 x 900 um assumed 785,000 um2 of cells.
 
 The four I/Q macros stand along the north edge in R0 with their pins facing south, iq_ram0 and iq_ram2 at the north-west corner and iq_ram1 and iq_ram3 at the north-east corner. The two extrinsic banks stand along the south edge in MX with their pins facing north, ext_ram0 at the south-west and ext_ram1 at the south-east corner. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. Along each macro's pin edge a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge between the I/Q pairs, the byte pins on the south edge between the extrinsic banks, and clocks, resets, ring and test pins on the west edge between the two macro rows.
 
@@ -436,7 +436,7 @@ Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid 
 Size
 ----
 
-The synthesized netlist at commit 210f379 has 76,170 cells with 9,561 flops and 80 clock gates, of which 3,695 are buffers that the flow removes before the floorplan, and the placed design has 82,124 standard cells. This is 2.6 times the planned 32,000 placed cells, with the engine count at two. One engine cannot meet the frame time of 6,700 cycles at six iterations, so the count stays at two. Most of the area lies in the engines: per engine two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400.
+The synthesized netlist at commit c4b268e has 76,159 cells with 10,007 flops and 80 clock gates, of which 3,604 are buffers that the flow removes before the floorplan, and the placed design has 83,686 standard cells (run place-wires). This is 2.6 times the planned 32,000 placed cells, with the engine count at two. One engine cannot meet the frame time of 6,700 cycles at six iterations, so the count stays at two. Most of the area lies in the engines: per engine two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400.
 
 Departures from the plan
 ------------------------

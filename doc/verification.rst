@@ -74,7 +74,7 @@ R5 is an assertion in the memory interface, active in every run, that no I/Q mac
 Results
 -------
 
-The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` at commit e28ef07, which ``make ci`` repeats.
+The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` at commit c4b268e (the RTL of this state), which ``make ci`` repeats.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,de
    * - check
      - result
    * - bench
-     - twelve runs pass, 27 s of Verilator time
+     - twelve runs pass, 25 s of Verilator time
    * - frame_cycles
      - 6,480 (limit 6,700)
    * - short frame period
@@ -90,7 +90,7 @@ The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,de
    * - stall bound
      - least slack 161 cycles (seed 1) and 320 (seed 2)
    * - coverage
-     - 99.3% of lines, 99.0% of branches
+     - 99.4% of lines, 99.1% of branches
    * - mutants
      - 28 of 30 caught, 17 of 20 control mutants caught
 

@@ -16,6 +16,26 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
 
+# The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
+FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl banks.tcl)
+FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
+
+# Stages follow the content of their inputs, not their dates: a fresh checkout dates every file
+# anew, and a build folder kept from an earlier checkout is reused while nothing has changed.
+# Each stage keeps a digest of its inputs beside its database, and a stage whose digest still
+# matches is dated after its inputs before make compares dates.
+flow_digest = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-16)
+FLOW_STAGE_INPUTS_synth = $(FLOW_SYNTH_INPUTS)
+FLOW_STAGE_INPUTS_floorplan = $(FLOW_STAGE_INPUTS_synth) $(FLOW_FLOORPLAN_INPUTS)
+FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_floorplan) $(FLOW_PLACE_INPUTS)
+FLOW_STAGE_INPUTS_cts = $(FLOW_STAGE_INPUTS_placed) $(FLOW_CTS_INPUTS)
+FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
+flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
+flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
+flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
+$(foreach stage,synth floorplan placed cts grt,$(call flow_keep,$(stage)))
+
 .PHONY: synth floorplan place cts grt route final flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
@@ -30,31 +50,31 @@ $(FLOW_WORK)/synth.odb: $(FLOW_SYNTH_INPUTS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	ln -f $(FLOW_RESULTS)/1_synth.odb $@
+	$(call flow_record,synth)
 
 $(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb $(FLOW_FLOORPLAN_INPUTS)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
+	$(call flow_record,floorplan)
 
 $(FLOW_WORK)/placed.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_PLACE_INPUTS)
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
-
-# The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
-FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl banks.tcl)
-FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
+	$(call flow_record,placed)
 
 $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/placed.odb $(FLOW_CTS_INPUTS)
 	$(ORFS) clean_cts
 	$(FLOW_LATE) do-cts
 	ln -f $(FLOW_RESULTS)/4_cts.odb $@
+	$(call flow_record,cts)
 
 $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb $(FLOW_GRT_INPUTS)
 	$(ORFS) clean_route
 	$(FLOW_LATE) do-grt
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
+	$(call flow_record,grt)
 
 $(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb
 	$(FLOW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

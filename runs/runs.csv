@@ -11,3 +11,5 @@ place-record,210f379,detail place,-0.096,-0.629,-0.662,0.0999,,1235768,82124,pla
 cts-tree,8cb34f3,cts,0.011,0,0.012,,,1379653,86402,placement of record from 210f379; func SDC at slow (setup) and fast (hold); placement RC; sg13g2_buf_16 tree; 1094 hold delay cells; skew 0.396 ns slow; bank clock pins -0.161 to +0.180 ns from the mean; utilization 58.83%
 cts-buffers,8cb34f3,cts,-0.088,-0.673,0.028,,,1319849,86305,trial with CTS_BUF_LIST sg13g2_buf_4 sg13g2_buf_8; skew 0.535 ns slow; rejected
 grt-layers,8cb34f3,global route,-0.130,-0.734,-0.015,0,,1388377,86933,adjustments 0.65/0.5/0.15; func SDC; parasitics from a second global route; 522 more hold cells; 0 antenna violations after 141 jumpers and 4 diodes; utilization 59.10%; 32 min
+place-copies,c4b268e,detail place,-0.422,-3.114,-0.659,,,,,register copies and local mode registers; func SDC at slow corner; ideal clocks; worst path ends in a 1.5 ns edge on a 0.155 pF net driven by one sg13g2_a21oi_1
+place-wires,c4b268e,detail place,-0.025,-0.025,-0.659,,,1296465,83686,repair_design -max_wire_length 400 before the setup repair; func SDC at slow corner; ideal clocks; 76159 cells at synthesis; core 3112.32 x 1035.72 um; utilization 55.19%
