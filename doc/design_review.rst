@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome of that test on the design at commit ea8f150, where it has run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome of that test on the design at commit c4b268e, where it has run.
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +84,13 @@ The plan was reviewed against the requirements before design work, by working co
      - The 30,000-cell synthesis estimate places at about 35,000 with buffer trees, ties and hold cells.
      - The placed count of the trial placement is compared with 32,000; one engine would place about 20,000.
      - Cell counts in runs/ at synthesis and trial placement.
-     - recorded: 76,170 at synthesis, 82,124 placed
+     - recorded: 76,159 at synthesis, 83,686 placed, 2.6 times the plan
    * - R13
      - M
      - SRAM inputs miss hold by about 0.3 ns at the fast corner and 0.6 ns at the slow one, and the two-port read path has 0.9 ns left, not 1.2.
      - Delay cells on the SRAM inputs are budgeted in the pin-side halo, the SRAM clock pins are balanced with the registers, and the read data is captured beside the pins.
      - Placed and routed timing at both corners.
-     - open: not routed; placement shows -0.66 ns of hold on the extrinsic banks' inputs
+     - open: not routed; at global route (flow of 0a6463e) hold is met at both corners (+0.100 ns slow, +0.018 ns fast) and the bank clock pins lie within 0.11 ns of the registers' mean arrival
    * - R14
      - M
      - Metal1 and Metal5 both run east to west, so full-width Metal5 straps feed no rail and only take tracks.

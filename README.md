@@ -6,7 +6,7 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 The picture is the placement of record (run place-wires, commit c4b268e with the flow of this commit): I/Q banks along the north edge, extrinsic banks along the south edge, engine 0 (blue) mostly west and engine 1 (green) mostly east.
 
-The design is **not signed off**. The RTL, model, testbench, constraints and the flow through placement are done, and a clock tree and global route have been run on an earlier placement; detailed routing, GDS and the full `signoff run` are open.
+The design is **not signed off**. The RTL, model, testbench, constraints and the flow through the clock tree and global route are done, with timing met at global route; detailed routing, GDS and the full `signoff run` are open.
 
 ## Targets
 
@@ -17,14 +17,15 @@ The design is **not signed off**. The RTL, model, testbench, constraints and the
 | bit-exact with the model, stall bound | every run | 12 of 12 runs pass | bench, c4b268e | met |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | mutants, c4b268e | met |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | coverage, c4b268e | met |
-| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns met at sign-off | -0.025 ns at placement, ideal clocks; on the earlier placement +0.011 ns after the clock tree and -0.130 ns at global route | place-wires, c4b268e; cts-tree and grt-layers, 210f379 | open |
+| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns met at sign-off | -0.025 ns at placement with ideal clocks, +0.020 ns after the clock tree, +0.006 ns at global route | place-wires, cts-wires, grt-wires, 0a6463e | open until routed and extracted |
 | placement timing for this stage | within 5% of the period (-0.43 ns) | -0.025 ns | place-wires, c4b268e | met |
-| hold at slow and fast | met at sign-off | after the tree +0.026 ns slow, +0.012 ns fast; -0.015 ns fast at global route | cts-tree and grt-layers, 210f379 | open |
+| hold at slow and fast | met at sign-off | +0.100 ns slow, +0.018 ns fast at global route | grt-wires, 0a6463e | open until routed and extracted |
 | size | about 32,000 placed cells | 83,686 placed, 76,159 at synthesis | place-wires, c4b268e | off plan |
 | outline | 3:1, 52% starting utilization | 3,112.32 x 1,035.72 um core, 52.00% | place-wires, c4b268e | met (not yet frozen) |
 | pins | symbols north, bytes south, ring, clocks and test west | as specified | check_floorplan, c4b268e | met |
-| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops on 8 chains of 1,224 or 1,225 and one of 124; all nine shift correctly in the placed netlist of ea8f150 | check_floorplan, c4b268e; scan_shift.py, ea8f150 | met at placement |
-| clock skew in the core domain | at most 0.6 ns | 0.396 ns slow, 0.226 ns fast after the tree; 0.531 ns slow at global route | cts-tree and grt-layers, 210f379 | open until routed |
+| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops on 8 chains of 1,224 or 1,225 and one of 124; all nine shift correctly in the placed netlist | check_floorplan and scan_shift.py, c4b268e | met at placement |
+| reset | no control output unknown after reset (four-state) | none unknown; in_ready rises 275 ns after release | reset_sim.py, c4b268e | met at placement |
+| clock skew in the core domain | at most 0.6 ns | 0.335 ns slow, 0.183 ns fast after the tree; 0.583 ns slow, 0.243 ns fast at global route | cts-wires, grt-wires, 0a6463e | open until routed |
 | static IR drop, electromigration | 3% per rail, LEF DC limits | derived for an assumed 150 mW, not analysed | | open |
 | layers | Metal1 to TopMetal1 | not routed | | open |
 | sign-off | SIGNOFF PASS | not run in full | | open |
@@ -62,8 +63,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Open
 
-- Detailed routing, GDS and the full sign-off run in both modes; the clock tree and global route were run on the earlier placement of 210f379 only.
-- Setup at global route (-0.130 ns in the a-posteriori unit's first stage) and fast-corner hold on one I/Q macro input (-0.015 ns) on that placement.
+- Detailed routing, GDS and the full sign-off run in both modes (`make signoff` does not exist yet).
+- Setup margin at global route is 6 ps and skew 0.583 ns against 0.6; both will move with detailed routing.
 - Skew, IR drop and electromigration checks of the routed block; the scan shift and four-state reset checks have run on a placed netlist, not yet on the final one.
 - The engines are only partly separated into the planned west and east halves.
 - The size is off the plan (see Targets).
