@@ -32,7 +32,16 @@ function:
 -include scripts/checks.mk
 
 # continuous integration: model, bench with coverage and mutants, flow through placement
-ci: test-model vectors-check function-ci flow-check
+CI_STEPS = test-model vectors-check function-ci flow-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else echo "ci step failed: $$step"; failed=$$((failed + 1)); break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

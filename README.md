@@ -4,7 +4,7 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![placed layout](doc/figures/placed.png)
 
-The picture is the placement of record (run place-wires, commit c4b268e with the flow of this commit): I/Q banks along the north edge, extrinsic banks along the south edge, engine 0 (blue) mostly west and engine 1 (green) mostly east.
+The picture is the placement of record (run place-wires: the RTL of c4b268e with the flow of 0a6463e): I/Q banks along the north edge, extrinsic banks along the south edge, engine 0 (blue) mostly west and engine 1 (green) mostly east.
 
 The design is **not signed off**. The RTL, model, testbench, constraints and the flow through the clock tree and global route are done, with timing met at global route; detailed routing, GDS and the full `signoff run` are open.
 
@@ -38,7 +38,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, and `signoff run --early` on it. It takes about half an hour on 15 cores.
+It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, and `signoff run --early` on it. It takes about half an hour on 15 cores.
 
 Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make scan-shift`, `make reset-sim`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
 
