@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 
-.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function clean
+.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run own-checks clean
 
 all: bench
 
@@ -45,6 +45,39 @@ ci:
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# sign-off: the layout from the committed files to GDS, the sign-off run in both modes,
+# then the project's own checks on the final database and the run's extraction
+SIGNOFF_OUT = build/signoff/skara_ttcm
+SIGNOFF_ARGS ?=
+OWN_CHECKS = scan-shift reset-sim final-checks em-check
+OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# An own check that fails stands only if signoff/pending lists it as skara_ttcm:own:NAME.
+own-checks:
+	@mkdir -p build/checks; passed=0; failed=0; open=0; \
+	for check in $(OWN_CHECKS); do \
+		log=build/checks/$$check.log; \
+		if $(MAKE) --no-print-directory $$check $(OWN_ENV) > $$log 2>&1; then \
+			echo "own check $$check: pass"; passed=$$((passed + 1)); continue; fi; \
+		items=$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $$log | sort -u); \
+		[ -n "$$items" ] || items=$$check; \
+		listed=1; \
+		for item in $$items; do grep -q "^skara_ttcm:own:$$item " signoff/pending 2>/dev/null || listed=0; done; \
+		if [ $$listed -eq 1 ]; then echo "own check $$check: open ($$items pending)"; open=$$((open + 1)); \
+		else echo "own check $$check: FAIL (see $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*

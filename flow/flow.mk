@@ -20,6 +20,10 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl p
 FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl banks.tcl)
 FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_PROJECT)/flow/route.mk
+
+# Route settings sit in their own file, so that a change there reruns routing alone.
+FLOW_ROUTE = $(subst flow/config.mk,flow/route.mk,$(FLOW_LATE))
 
 # Stages follow the content of their inputs, not their dates: a fresh checkout dates every file
 # anew, and a build folder kept from an earlier checkout is reused while nothing has changed.
@@ -31,10 +35,12 @@ FLOW_STAGE_INPUTS_floorplan = $(FLOW_STAGE_INPUTS_synth) $(FLOW_FLOORPLAN_INPUTS
 FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_floorplan) $(FLOW_PLACE_INPUTS)
 FLOW_STAGE_INPUTS_cts = $(FLOW_STAGE_INPUTS_placed) $(FLOW_CTS_INPUTS)
 FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
+FLOW_STAGE_INPUTS_routed = $(FLOW_STAGE_INPUTS_grt) $(FLOW_ROUTE_INPUTS)
+FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_routed)
 flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
 flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
-$(foreach stage,synth floorplan placed cts grt,$(call flow_keep,$(stage)))
+$(foreach stage,synth floorplan placed cts grt routed final,$(call flow_keep,$(stage)))
 
 .PHONY: synth floorplan place cts grt route final flow-check flow-report cts-report grt-report
 
@@ -76,14 +82,17 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb $(FLOW_GRT_INPUTS)
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
 	$(call flow_record,grt)
 
-$(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb
-	$(FLOW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb $(FLOW_ROUTE_INPUTS)
+	$(FLOW_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
+	$(call flow_record,routed)
 
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb
-	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(FLOW_ROUTE) clean_finish
+	$(FLOW_ROUTE) finish
+	test -s $(FLOW_RESULTS)/6_final.gds
 	ln -f $(FLOW_RESULTS)/6_final.odb $@
+	$(call flow_record,final)
 
 # slow-corner setup after placement, and the layout picture
 flow-report: $(FLOW_WORK)/placed.odb
