@@ -51,7 +51,7 @@ function-ci:
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
 OWN_CHECKS = scan-shift reset-sim final-checks em-check
-OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final
+OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final FINAL_DB=$(CURDIR)/build/flow/final.odb
 
 signoff: final
 	@status=0; \

@@ -25,6 +25,8 @@ FLOW_ROUTE_INPUTS = $(FLOW_PROJECT)/flow/route.mk
 # Route settings sit in their own file, so that a change there reruns routing alone.
 FLOW_ROUTE = $(subst flow/config.mk,flow/route.mk,$(FLOW_LATE))
 
+# Only the flow's do- targets are called, because its own targets follow file dates and
+# would rerun every stage after a kept database has been touched.
 # Stages follow the content of their inputs, not their dates: a fresh checkout dates every file
 # anew, and a build folder kept from an earlier checkout is reused while nothing has changed.
 # Each stage keeps a digest of its inputs beside its database, and a stage whose digest still
@@ -36,13 +38,15 @@ FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_floorplan) $(FLOW_PLACE_INPUTS)
 FLOW_STAGE_INPUTS_cts = $(FLOW_STAGE_INPUTS_placed) $(FLOW_CTS_INPUTS)
 FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
 FLOW_STAGE_INPUTS_routed = $(FLOW_STAGE_INPUTS_grt) $(FLOW_ROUTE_INPUTS)
-FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_routed)
+FLOW_ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl
+FLOW_STAGE_INPUTS_eco = $(FLOW_STAGE_INPUTS_routed) $(FLOW_ECO_INPUTS)
+FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_eco)
 flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
 flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
-$(foreach stage,synth floorplan placed cts grt routed final,$(call flow_keep,$(stage)))
+$(foreach stage,synth floorplan placed cts grt routed eco final,$(call flow_keep,$(stage)))
 
-.PHONY: synth floorplan place cts grt route final flow-check flow-report cts-report grt-report
+.PHONY: synth floorplan place cts grt route eco final flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
@@ -50,6 +54,7 @@ place: $(FLOW_WORK)/placed.odb
 cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/routed.odb
+eco: $(FLOW_WORK)/eco.odb
 final: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.odb: $(FLOW_SYNTH_INPUTS)
@@ -87,11 +92,30 @@ $(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb $(FLOW_ROUTE_INPUTS)
 	ln -f $(FLOW_RESULTS)/5_route.odb $@
 	$(call flow_record,routed)
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/routed.odb
-	$(FLOW_ROUTE) clean_finish
-	$(FLOW_ROUTE) finish
-	test -s $(FLOW_RESULTS)/6_final.gds
-	ln -f $(FLOW_RESULTS)/6_final.odb $@
+# ECO on the routed block against the sign-off extraction, in a flow variant of its own
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
+FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
+
+$(FLOW_ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_WORK)/routed.odb
+	signoff run $(FLOW_PROJECT)/signoff/skara_ttcm.toml -D results=$(FLOW_RESULTS) -D layout=5_route \
+		--only parasitics --out $(FLOW_WORK)/eco_parasitics
+	test -s $@
+
+$(FLOW_WORK)/eco.odb: $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef $(FLOW_ECO_INPUTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cd $(FLOW_PROJECT) && ECO_START=$(FLOW_RESULTS)/5_route.odb ECO_RESULT=$(FLOW_ECO_RESULTS)/5_route.odb \
+		ECO_SPEF_SLOW=$(FLOW_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(FLOW_ECO_SPEF)/fast_1p32V_m40C.spef \
+		FLOW_SDC=$(FLOW_PROJECT)/constraints/flow.sdc PROJECT_FLOW=$(FLOW_PROJECT)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+		openroad -no_splash -exit flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	ln -f $(FLOW_ECO_RESULTS)/5_route.odb $@
+	$(call flow_record,eco)
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/eco.odb
+	$(FLOW_ROUTE) FLOW_VARIANT=eco clean_finish
+	$(FLOW_ROUTE) FLOW_VARIANT=eco do-finish do-gds
+	test -s $(FLOW_ECO_RESULTS)/6_final.gds
+	ln -f $(FLOW_ECO_RESULTS)/6_final.odb $@
 	$(call flow_record,final)
 
 # slow-corner setup after placement, and the layout picture
