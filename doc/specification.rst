@@ -424,7 +424,7 @@ The outline is a 3:1 rectangle sized for 52% utilization at the start of placeme
 
 At commit c4b268e the standard cells come to 1,193,590 um2 (9,917 flops counted as scan flops) and the six macros to 482,538 um2, so the core is 3,112.32 x 1,035.72 um (274 rows) and the die, with margins of 7.68 um and 7.56 um that keep the core on the track grids, is 3,127.68 x 1,050.84 um. The plan's 2,700 x 900 um assumed 785,000 um2 of cells.
 
-The four I/Q macros stand along the north edge in R0 with their pins facing south, iq_ram0 and iq_ram2 at the north-west corner and iq_ram1 and iq_ram3 at the north-east corner. The two extrinsic banks stand along the south edge in MX with their pins facing north, ext_ram0 at the south-west and ext_ram1 at the south-east corner. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. Along each macro's pin edge a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge between the I/Q pairs, the byte pins on the south edge between the extrinsic banks, and clocks, resets, ring and test pins on the west edge between the two macro rows.
+The four I/Q macros stand along the north edge in R0 with their pins facing south, iq_ram0 and iq_ram2 at the north-west corner and iq_ram1 and iq_ram3 at the north-east corner. The two extrinsic banks stand along the south edge in MX with their pins facing north, ext_ram0 at the south-west and ext_ram1 at the south-east corner. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge between the I/Q pairs, the byte pins on the south edge between the extrinsic banks, and clocks, resets, ring and test pins on the west edge between the two macro rows.
 
 Power grid
 ----------

@@ -115,6 +115,32 @@ Surviving mutants
 
 These reasons rest on reading the RTL; no proof of equivalence was run on them. None of them is a gap in the bench that a port-level test could close, except the ring count's capture time, which would need a specified earliest time.
 
+Netlist and layout checks
+-------------------------
+
+Sign-off (``signoff run``) judges the final netlist and layout: gate-level simulation of every bench run, equivalence with the synthesis netlist and the RTL, crossings, timing in both modes at three corners, power, static IR drop, routing, antennas, DRC and LVS. The project's own scripts cover what it does not, and ``make signoff`` runs them on the final database after the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - seen to fail on
+   * - ``scripts/scan_shift.py``
+     - shifts a pattern through each of the nine chains of the netlist in Icarus, with scan_en and test_mode at 1, and compares what comes out of every scan_out
+     - a netlist with one chain cut
+   * - ``scripts/reset_sim.py``
+     - four-state simulation of the netlist in Icarus from an all-X start; after both resets no control output (in_ready, out_valid, ring_out and the scan outputs) may be X
+     - a netlist with one control flop's reset removed
+   * - ``scripts/final_checks.tcl``
+     - clk skew as the spread of the clock arrivals at every register and bank clock pin, one corner per session on the sign-off extraction (limit 0.6 ns at slow and fast); utilization; pin sides (in\_ north, out\_ south, the rest west); placed cells against the planned 32,000 (within 10%)
+     - no SPEF, a SPEF cut to half its nets, one clock net's RC scaled by 200, an in\_ pin moved west, a database without standard cells
+   * - ``scripts/em_check.py``
+     - current density of every VDD and VSS segment and via of the sign-off IR run against the technology LEF's DCCURRENTDENSITY, with widths and cut counts from the final database
+     - a segment over its limit, a doctored via limit, an unknown layer, an unparsed line, a missing file
+
+An own check that cannot run fails. ``make signoff`` counts an own check as open only where ``signoff/pending`` lists its item.
+
 Not covered
 -----------
 

@@ -23,7 +23,7 @@ foreach row_object [$block getRows] {
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set name [$macro getName]
-    lassign [pin_band $block $macro $::env(BANK_BAND_ROWS)] lx low ux high
+    lassign [pin_band $block $macro $::env(BANK_BAND_ROWS) $::env(BANK_CLEARANCE)] lx low ux high
     if {$low < [[$macro getBBox] yMin] / double($dbu)} {
         set lanes [list [expr {$high - $row}] [expr {$high - 2 * $row}]]
     } else {

@@ -49,9 +49,9 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The band along a bank's pin edge, {x0 y0 x1 y1} in um: rows from the first row boundary past
-# the pins, as wide as the bank.
-proc pin_band {block macro rows} {
+# The band along a bank's pin edge, {x0 y0 x1 y1} in um: rows from the first row boundary at
+# least the clearance past the pins, as wide as the bank.
+proc pin_band {block macro rows clearance} {
     set dbu [$block getDbUnitsPerMicron]
     set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
     set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -62,9 +62,9 @@ proc pin_band {block macro rows} {
     set uy [expr {[$box yMax] / double($dbu)}]
     set pin_y [lindex [pin_centre [lindex [read_pins $macro] 0]] 1]
     if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
-        set high [snap $ly $core_ly $row floor]
+        set high [snap [expr {$ly - $clearance}] $core_ly $row floor]
         return [list $lx [expr {$high - $rows * $row}] $ux $high]
     }
-    set low [snap $uy $core_ly $row ceil]
+    set low [snap [expr {$uy + $clearance}] $core_ly $row ceil]
     return [list $lx $low $ux [expr {$low + $rows * $row}]]
 }

@@ -43,6 +43,9 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export BANK_CHANNEL = 9.60
 export BANK_KEEPOUT = 4.80
 export BANK_BAND_ROWS = 4
+# Rows keep this far from a bank's edge in um. A row that abuts the bank puts its Metal1 rail,
+# and the rails of its cells, 0.22 um into the bank's own Metal1.
+export BANK_CLEARANCE = 0.50
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement

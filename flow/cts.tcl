@@ -13,7 +13,7 @@ set keepout [expr {round($::env(BANK_KEEPOUT) * $dbu)}]
 set opened 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
-    lassign [lmap value [pin_band $block $macro $::env(BANK_BAND_ROWS)] {expr {round($value * $dbu)}}] lx ly ux uy
+    lassign [lmap value [pin_band $block $macro $::env(BANK_BAND_ROWS) $::env(BANK_CLEARANCE)] {expr {round($value * $dbu)}}] lx ly ux uy
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         if {[$blockage isSoft] || [$box xMin] < $lx - $keepout || [$box xMax] > $ux + $keepout

@@ -36,16 +36,31 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# repair
+# Hold cells come after the setup repair, so that a resized driver cannot undo them.
+remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-
-# repair
-# Hold cells come after the setup repair, so that a resized driver cannot undo them.
-remove_fillers
 global_route -start_incremental
+
+# The routed block's worst paths lose up to 0.9 ns in each sg13g2_buf_1 of the fanout trees
+# that placement repair built for estimated wires, which extract at 50 to 130 fF. Every
+# small buffer within 0.2 ns of failing is therefore made an sg13g2_buf_4 before the repair.
+set upsized 0
+foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+    if {$slack < 0.2} {
+        replace_cell $inst sg13g2_buf_4
+        incr upsized
+    }
+}
+utl::info FLW 942 "$upsized small buffers within 0.2 ns of failing made sg13g2_buf_4"
+report_worst_slack -max -digits 3
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 detailed_placement
@@ -81,7 +96,8 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
-filler_placement sg13g2_fill_1 sg13g2_fill_2
+write_db $::env(ECO_RESULT).unfilled.odb
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_antennas
 write_db $::env(ECO_RESULT)

@@ -101,6 +101,9 @@ $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_WORK)/routed.odb
 		--only parasitics --out $(FLOW_WORK)/eco_parasitics
 	test -s $@
 
+# The extraction follows the routed database, which is kept by content like the stages.
+$(if $(call flow_current,routed),$(shell touch -c $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef))
+
 $(FLOW_WORK)/eco.odb: $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef $(FLOW_ECO_INPUTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cd $(FLOW_PROJECT) && ECO_START=$(FLOW_RESULTS)/5_route.odb ECO_RESULT=$(FLOW_ECO_RESULTS)/5_route.odb \

@@ -1,3 +1,3 @@
 # Rows are cut under each bank and one keep-out width to its sides, so that no rail
 # is left unconnected in the channels between banks.
-cut_rows -halo_width_x $::env(BANK_KEEPOUT) -halo_width_y 0 -row_min_width 10
+cut_rows -halo_width_x $::env(BANK_KEEPOUT) -halo_width_y $::env(BANK_CLEARANCE) -row_min_width 10

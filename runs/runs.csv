@@ -17,3 +17,4 @@ cts-wires,0a6463e,cts,0.020,0,0.021,,,1444206,87913,placement of place-wires; fu
 grt-wires,0a6463e,global route,0.006,0,0.018,0,,1446059,88042,no overflow; 0 antenna violations after repair; slow hold +0.100 ns; skew 0.583 ns slow and 0.243 ns fast; 6.12 m of wire; Metal2 and Metal3 54% used; 17 min
 route-prefill,bf3959e+route.mk,detail route,,,,0,0,,,fill placed before detailed_route; 0 router violations after 37 min; 8 antenna violations; diode placement failed (DPL-0036) for want of free sites; no database written
 route-first,e6b3a4c,detail route,-0.489,-10.34,-0.028,0,0,,,46 min detailed route plus 10 min antenna round; signoff timing on its own extraction; setup misses on weak fanout buffers of the forward metrics; hold misses on iq_ram1 inputs; skew 0.477 ns (signoff figure)
+signoff-route,e6b3a4c,sign-off,-0.489,-10.34,-0.037,,,,,full signoff run before ECO; lvs fails on rails 0.22 um inside the I/Q banks; power 132 mW; IR 0.42% VDD 0.14% VSS; EM 35.5% of limit; DRC stopped after 80 min

@@ -26,7 +26,7 @@ while {[gets $config line] >= 0} {
     }
 }
 close $config
-foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANK_CHANNEL BANK_KEEPOUT BANK_BAND_ROWS} {
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANK_CHANNEL BANK_KEEPOUT BANK_BAND_ROWS BANK_CLEARANCE} {
     if {![dict exists $settings $key]} {
         puts "FAIL flow/config.mk does not set $key"
         exit 1
@@ -140,7 +140,7 @@ set reserved {}
 set captured {}
 dict for {bank where} $plan {
     lassign $box($bank) lx ly ux uy
-    set band_box [lmap value [pin_band $block $macro($bank) [dict get $settings BANK_BAND_ROWS]] {expr {round($value * $dbu)}}]
+    set band_box [lmap value [pin_band $block $macro($bank) [dict get $settings BANK_BAND_ROWS] [dict get $settings BANK_CLEARANCE]] {expr {round($value * $dbu)}}]
     lassign $band_box - low - -
     if {([lindex $where 1] eq "north") != ($low < $ly)} {
         fail "the band of $bank does not lie on its pin side"
@@ -182,6 +182,15 @@ dict for {bank where} $plan {
             }
         }
         lappend reserved [list $x0 $ly $x1 $uy]
+    }
+
+    # clearance between the rows and the bank's edges
+    set clearance [expr {round([dict get $settings BANK_CLEARANCE] * $dbu)}]
+    foreach row_object [$block getRows] {
+        if {[overlaps [list $lx [expr {$ly - $clearance}] $ux [expr {$uy + $clearance}]] [corners [$row_object getBBox]]]} {
+            fail "row [$row_object getName] comes within the clearance of $bank"
+            break
+        }
     }
     lappend reserved $strip_box
 }

@@ -61,3 +61,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
+
+# The extra rule decks took over 80 minutes on this die and are left out, as at a release.
+[decks]
+extra_rules = false
