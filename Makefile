@@ -62,7 +62,7 @@ signoff: final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# An own check that fails stands only if signoff/pending lists it as skara_ttcm:own:NAME.
+# An own check that fails stands only if signoff/pending lists it as own:NAME.
 own-checks:
 	@mkdir -p build/checks; passed=0; failed=0; open=0; \
 	for check in $(OWN_CHECKS); do \
@@ -72,7 +72,7 @@ own-checks:
 		items=$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $$log | sort -u); \
 		[ -n "$$items" ] || items=$$check; \
 		listed=1; \
-		for item in $$items; do grep -q "^skara_ttcm:own:$$item " signoff/pending 2>/dev/null || listed=0; done; \
+		for item in $$items; do grep -q "^own:$$item " signoff/pending 2>/dev/null || listed=0; done; \
 		if [ $$listed -eq 1 ]; then echo "own check $$check: open ($$items pending)"; open=$$((open + 1)); \
 		else echo "own check $$check: FAIL (see $$log)"; failed=$$((failed + 1)); fi; \
 	done; \

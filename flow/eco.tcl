@@ -62,7 +62,8 @@ utl::info FLW 942 "$upsized small buffers within 0.2 ns of failing made sg13g2_b
 report_worst_slack -max -digits 3
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+# Rerouting the touched nets moved fast-corner hold by up to 0.05 ns after a 0.03 ns margin.
+repair_timing -hold -hold_margin 0.06
 detailed_placement
 utl::info FLW 940 "placement violations after the repair: [check_placement -verbose]"
 

@@ -46,7 +46,7 @@ flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
 $(foreach stage,synth floorplan placed cts grt routed eco final,$(call flow_keep,$(stage)))
 
-.PHONY: synth floorplan place cts grt route eco final flow-check flow-report cts-report grt-report
+.PHONY: synth floorplan place cts grt route eco final layout-picture flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
@@ -97,7 +97,7 @@ FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
 FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
 
 $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_WORK)/routed.odb
-	signoff run $(FLOW_PROJECT)/signoff/skara_ttcm.toml -D results=$(FLOW_RESULTS) -D layout=5_route \
+	signoff run $(FLOW_PROJECT)/signoff/skara_ttcm.toml -D flow=$(dir $(FLOW_RESULTS)) -D variant=base -D layout=5_route \
 		--only parasitics --out $(FLOW_WORK)/eco_parasitics
 	test -s $@
 
@@ -153,3 +153,10 @@ flow-check: $(FLOW_WORK)/placed.odb
 	cd $(FLOW_PROJECT) && FLOORPLAN_DB=$(FLOW_WORK)/floorplan.odb PLACED_DB=$(FLOW_WORK)/placed.odb \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml --early $(FLOW_WORK)/placed.odb --out build/early
+
+# picture of the final GDS, Metal2 to TopMetal1
+layout-picture: $(FLOW_WORK)/final.odb
+	mkdir -p $(FLOW_WORK)/picture $(FLOW_PROJECT)/doc/figures
+	cd $(FLOW_PROJECT) && klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_ECO_RESULTS)/6_final.gds \
+		-rd png=$(FLOW_WORK)/picture/routed.png -rd width=2400
+	magick $(FLOW_WORK)/picture/routed.png -resize 1600x -colors 32 $(FLOW_PROJECT)/doc/figures/routed.png

@@ -48,13 +48,14 @@ to = ["u_ring.count_q"]
 reason = "the held count stays still while its request is up; the ring loads it only after the synchronized request"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/skara_ttcm/base"
+flow = "build/flow/results/ihp-sg13g2/skara_ttcm"
+variant = "eco"
 layout = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/$layout.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb = "$flow/$variant/$layout.odb"
+gds = "$flow/$variant/$layout.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

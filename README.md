@@ -2,35 +2,43 @@
 
 skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a microwave backhaul modem, hardened as one flat macro in IHP SG13G2 at 117.5 MHz. Two max-log-MAP engines each decode half of a frame of up to 1,024 symbols (8PSK, or 16QAM with an uncoded bit), one trellis step a cycle, with six SRAM macros holding the received symbols and the extrinsic values. Soft symbols enter on the north edge and decoded bytes leave on the south edge; a register ring on its own clock sets the mode, frame length, iterations and interleaver coefficients.
 
-![placed layout](doc/figures/placed.png)
+![routed layout](doc/figures/routed.png)
 
-The picture is the placement of record (run place-wires: the RTL of c4b268e with the flow of 0a6463e): I/Q banks along the north edge, extrinsic banks along the south edge, engine 0 (blue) mostly west and engine 1 (green) mostly east.
+The picture is the routed block of record (run signoff-eco), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
 
-The design is **not signed off**. The RTL, model, testbench, constraints and the flow through the clock tree and global route are done, with timing met at global route; detailed routing, GDS and the full `signoff run` are open.
+The design is **not signed off**. The last full sign-off run (signoff-eco) ends in SIGNOFF FAIL: 26 checks passed, and drc, lvs, slack and record failed (record because runs/signoff.csv had no row yet). Its open items are listed under Open and in `signoff/pending`.
 
 ## Targets
 
+Figures of run signoff-eco come from `signoff run signoff/skara_ttcm.toml` on the layout built from the RTL of c4b268e with the flow of e6b3a4c (floorplan to detailed route) and the ECO of 2e1fe92 (flow/eco.tcl); runs/signoff-eco.rst has the details.
+
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| frame time, 1,024 symbols, six iterations | at most 6,700 cycles | 6,480 cycles | bench workload, c4b268e | met |
-| frame period, 64 symbols (link rate 12 Msym/s) | at most 627 cycles | 620 cycles | bench short64, c4b268e | met |
-| bit-exact with the model, stall bound | every run | 12 of 12 runs pass | bench, c4b268e | met |
+| frame time, 1,024 symbols, six iterations | at most 6,700 cycles | 6,480 cycles | bench workload, signoff-eco | met |
+| frame period, 64 symbols (link rate 12 Msym/s) | at most 627 cycles | 620 cycles | bench short64, signoff-eco | met |
+| bit-exact with the model, stall bound | every run, RTL and both netlists | 12 of 12 runs; gatesim 24 of 24 | bench, gatesim, signoff-eco | met |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | mutants, c4b268e | met |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | coverage, c4b268e | met |
-| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns met at sign-off | -0.025 ns at placement with ideal clocks, +0.020 ns after the clock tree, +0.006 ns at global route | place-wires, cts-wires, grt-wires, 0a6463e | open until routed and extracted |
-| placement timing for this stage | within 5% of the period (-0.43 ns) | -0.025 ns | place-wires, c4b268e | met |
-| hold at slow and fast | met at sign-off | +0.100 ns slow, +0.018 ns fast at global route | grt-wires, 0a6463e | open until routed and extracted |
-| size | about 32,000 placed cells | 83,686 placed, 76,159 at synthesis | place-wires, c4b268e | off plan |
-| outline | 3:1, 52% starting utilization | 3,112.32 x 1,035.72 um core, 52.00% | place-wires, c4b268e | met (not yet frozen) |
-| pins | symbols north, bytes south, ring, clocks and test west | as specified | check_floorplan, c4b268e | met |
-| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops on 8 chains of 1,224 or 1,225 and one of 124; all nine shift correctly in the placed netlist | check_floorplan and scan_shift.py, c4b268e | met at placement |
-| reset | no control output unknown after reset (four-state) | none unknown; in_ready rises 275 ns after release | reset_sim.py, c4b268e | met at placement |
-| clock skew in the core domain | at most 0.6 ns | 0.335 ns slow, 0.183 ns fast after the tree; 0.583 ns slow, 0.243 ns fast at global route | cts-wires, grt-wires, 0a6463e | open until routed |
-| static IR drop, electromigration | 3% per rail, LEF DC limits | derived for an assumed 150 mW, not analysed | | open |
-| layers | Metal1 to TopMetal1 | not routed | | open |
-| sign-off | SIGNOFF PASS | not run in full | | open |
+| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.190 ns (func, slow, extracted) | signoff-eco | met |
+| hold at every corner | no miss | -0.018 ns at fast on 2 bank inputs of ext_ram1; +0.032 slow, +0.002 typical | signoff-eco | open |
+| size | about 32,000 placed cells | 88,084 placed (65,941 without buffers, inverters, delay and clock cells); 76,153 at synthesis | final_checks, signoff-eco | off plan |
+| outline | 3:1, 52% starting utilization | core 3,112.32 x 1,035.72 um, die 3,127.68 x 1,050.84 um; 52.00% at the floorplan, 52.86% routed | check_floorplan, final_checks | met |
+| pins | symbols north, bytes south, ring, clocks and test west | 16 north, 10 south, 28 west | final_checks, signoff-eco | met |
+| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops; all nine chains shift in the final netlist | scan_shift.py, signoff-eco | met |
+| reset | no control output unknown after reset (four-state) | none unknown in the final netlist | reset_sim.py, signoff-eco | met |
+| clock skew in the core domain | at most 0.6 ns at every corner | 0.500 ns slow, 0.183 ns fast | final_checks, signoff-eco | met |
+| power, static IR drop | 3% per rail | 132.2 mW from the workload at the typical corner; 0.42% on VDD, 0.13% on VSS | signoff-eco | met |
+| electromigration | LEF DC current limits | 35.5% of the limit at worst, a VSS Metal1 rail | em_check.py, signoff-eco | met |
+| layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing, signoff-eco | met |
+| routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna, signoff-eco | met |
+| DRC, LVS | clean | DRC: one M2.b notch; LVS: 4 faults where the rows abut the I/Q banks | drc, lvs, signoff-eco | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, drc, lvs, slack and record failed | signoff-eco | open |
 
-The size is 2.6 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
+The size is 2.75 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
+
+## RTL freeze
+
+The RTL is frozen at c4b268e, the last commit that changed `rtl/`. No report of the routed block called for an RTL change. From here an RTL change needs a reason from a report, a review or a failing test. The outline at freeze is a core of 3,112.32 x 1,035.72 um (3.223 mm2) in a die of 3,127.68 x 1,050.84 um (3.287 mm2).
 
 ## Using it
 
@@ -40,32 +48,41 @@ The test command, which `.ci/run` calls:
 
 It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, and `signoff run --early` on it. It takes about half an hour on 15 cores.
 
-Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make scan-shift`, `make reset-sim`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
+The full sign-off:
+
+    make signoff
+
+It builds the layout from the committed files (synthesis, floorplan, placement, clock tree, global and detailed route, the ECO on the routed block against the sign-off extraction, fill and GDS), runs `signoff run signoff/skara_ttcm.toml` (every group, both modes, three corners, extracted parasitics), then the project's own checks on the final database: scan shift through every chain, the four-state reset simulation, skew, utilization, pin sides, the cell count and the supply current density. From a clean checkout it takes about four hours on 15 cores, of which detailed routing and the ECO's routing take two. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make route`, `make eco`, `make final`, `make layout-picture`, `make scan-shift`, `make reset-sim`, `make final-checks`, `make em-check`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13 (for the scan shift and reset checks), Python 3 (standard library only) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys with read_slang, KLayout (GDS and its picture), Verilator 5, Icarus Verilog 13 (for the scan shift and reset checks), Python 3 (standard library only), ImageMagick (pictures) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review, verification |
+| doc/ | specification, interface, design review, verification, figures |
 | model/ | bit-exact Python model, vector generator, model tests |
 | tests/cases/ | test vectors written by model/gen_vectors.py |
 | rtl/ | Verilog, one module per file, top skara_ttcm |
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for the func and shift modes and for the flow |
-| flow/ | OpenROAD-flow-scripts configuration and hooks |
-| scripts/ | floorplan check, scan shift through every chain, four-state reset simulation |
-| signoff/ | sign-off configuration and the specification's limits |
-| runs/ | table of runs and a record of each run that decided something |
+| flow/ | OpenROAD-flow-scripts configuration, hooks and the ECO |
+| scripts/ | floorplan check, scan shift, four-state reset simulation, final layout checks, current density |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv |
 
 ## Open
 
-- Detailed routing, GDS and the full sign-off run in both modes (`make signoff` does not exist yet).
-- Setup margin at global route is 6 ps and skew 0.583 ns against 0.6; both will move with detailed routing.
-- Skew, IR drop and electromigration checks of the routed block; the scan shift and four-state reset checks have run on a placed netlist, not yet on the final one.
-- The engines are only partly separated into the planned west and east halves.
-- The size is off the plan (see Targets).
+Each failing item of the last sign-off run stands in `signoff/pending` with its figure and cause.
+
+- LVS: the Metal1 rails of the row under each I/Q bank reach 0.22 um into the macro's own Metal1 (4 faults). Rows now keep 0.5 um from every bank edge, and `check_floorplan.tcl` fails otherwise; the layout of record predates that floorplan, and the new one is being rebuilt (runs/signoff-route.rst).
+- Hold at the fast corner: -0.018 ns on two inputs of ext_ram1 after the ECO's rerouting (runs/signoff-eco.rst). The ECO's hold margin is now 60 ps.
+- DRC: one Metal2 notch (M2.b) on a net that the ECO rerouted.
+- Size: 88,084 placed cells against the planned 32,000 (own check cell_count, listed as own:cell_count).
+- The extra DRC rule decks are left out of the sign-off run, as at a release; four of the six ran clean on the layout before the ECO, and two did not finish in 80 minutes.
+- `make signoff` has not yet run end to end from a clean checkout: the layout of record was built stage by stage, with its finish run outside make's stage digests after a floorplan change (runs/signoff-eco.rst).
 - Five surviving mutants, each with its reason in doc/verification.rst.
