@@ -46,8 +46,9 @@ exceptions, sdc, goals) passed; frozen, rebuilt, levels and faults had nothing t
 The static drop is 0.42% on VDD and 0.13% on VSS, and scripts/em_check.py put the densest
 supply segment at 35.5% of its DC limit. The DRC marker is a 5 nm step between a Via1
 landing and a Via2 pad on one net that the ECO rerouted; the router's own checker
-(routing) passed it. Record failed because runs/signoff.csv had no row yet; the run was
-repeated with --record.
+(routing) passed it. Record failed because runs/signoff.csv had no row yet. The run was repeated with
+--record, with the same results on every check, and ended in SIGNOFF OPEN: drc, lvs and
+slack fail only on the items of signoff/pending, and runs/signoff.csv holds its figures.
 
 =====================================  ====================  ====================
                                        routed, before ECO    after ECO
