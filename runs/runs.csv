@@ -21,3 +21,4 @@ signoff-route,e6b3a4c,sign-off,-0.489,-10.34,-0.037,,,,,full signoff run before 
 eco-buffers,2e1fe92,eco,0.190,0,-0.018,,1,1448809,88084,321 sg13g2_buf_1/2 within 0.2 ns made sg13g2_buf_4 then repair_timing; 1725 nets rerouted; signoff setup +0.190 slow; hold -0.018 fast on 2 ext_ram1 inputs; skew 0.500/0.183 ns
 signoff-eco,2e1fe92,sign-off,0.190,0,-0.018,,1,1448809,88084,SIGNOFF FAIL 26 passed; drc M2.b notch; lvs I/Q bank edge rails; hold fast; record missing; power 132.2 mW; IR 0.42%/0.13%; EM 35.5%
 signoff-eco-record,2e1fe92,sign-off,0.190,0,-0.018,,1,1448809,88084,repeated with --record; SIGNOFF OPEN 26 passed; drc lvs slack open on the pending items
+route-clearance,2e1fe92,detail route,,,,0,0,,,whole flow again with rows 0.5 um clear of the banks; 50 min detailed route plus one antenna round for 12 nets (83 min); ECO from -0.505/-0.075 ns: 305 buffers upsized; 3380 nets rerouted
