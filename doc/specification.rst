@@ -429,7 +429,7 @@ The four I/Q macros stand along the north edge in R0 with their pins facing sout
 Power grid
 ----------
 
-Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south, 2.2 um wide at a pitch of 75.6 um, and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core. Each strap then serves 3.5 mA, which needs 0.23 um of width at the technology LEF's DC current limit. A 2.2 um strap fed from one end only drops 15 mV over the core's height, 1.25% of the supply, against the limit of 3%. A Metal1 rail between two straps drops about 0.1 mV, and each via stack carries under 0.03 mA. The workload run of the routed block (run signoff-eco) gives 132 mW at the typical corner, within the budget. Fed over the full length of every strap, as the chip's TopMetal2 will feed it, the static drop is 0.42% on VDD and 0.13% on VSS, and the densest supply segment, a Metal1 rail, carries 35% of its DC current limit.
+Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south, 2.2 um wide at a pitch of 75.6 um, and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core. Each strap then serves 3.5 mA, which needs 0.23 um of width at the technology LEF's DC current limit. A 2.2 um strap fed from one end only drops 15 mV over the core's height, 1.25% of the supply, against the limit of 3%. A Metal1 rail between two straps drops about 0.1 mV, and each via stack carries under 0.03 mA. The workload run of the routed block (run signoff-clearance) gives 132 mW at the typical corner, within the budget. Fed over the full length of every strap, as the chip's TopMetal2 will feed it, the static drop is 0.12% on VDD and 0.17% on VSS, and the densest supply segment, a Metal1 rail, carries 32% of its DC current limit.
 
 Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid over each SRAM: stripes 1.8 um wide at a pitch of 9 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins in the band along its pin edge, where those pins lie, and join TopMetal1 above. The rest of each macro keeps Metal5 for signals.
 

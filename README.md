@@ -4,35 +4,35 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The picture is the routed block of record (run signoff-eco), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
+The picture is the routed block of record (run signoff-clearance), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
 
-The design is **not signed off**. The last full sign-off run (signoff-eco) ends in SIGNOFF OPEN: 26 checks passed, and drc, lvs and slack fail on the items that `signoff/pending` lists. Its figures are in `runs/signoff.csv`. Its open items are listed under Open and in `signoff/pending`.
+The design passes its sign-off run. The last full sign-off run (signoff-clearance) ends in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), with the extra DRC rule decks left out as at a release. Its figures are in `runs/signoff.csv`, and what is open is listed under Open and in `signoff/pending`. Its open items are listed under Open and in `signoff/pending`.
 
 ## Targets
 
-Figures of run signoff-eco come from `signoff run signoff/skara_ttcm.toml` on the layout built from the RTL of c4b268e with the flow of e6b3a4c (floorplan to detailed route) and the ECO of 2e1fe92 (flow/eco.tcl); runs/signoff-eco.rst has the details.
+Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml` on the layout that `make final` built from the RTL of c4b268e and the flow of 4ec565a, synthesis to GDS with the ECO on the routed block (runs/route-clearance.rst, runs/signoff-clearance.rst). The earlier layout of runs/signoff-eco.rst predates the row clearance.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| frame time, 1,024 symbols, six iterations | at most 6,700 cycles | 6,480 cycles | bench workload, signoff-eco | met |
-| frame period, 64 symbols (link rate 12 Msym/s) | at most 627 cycles | 620 cycles | bench short64, signoff-eco | met |
-| bit-exact with the model, stall bound | every run, RTL and both netlists | 12 of 12 runs; gatesim 24 of 24 | bench, gatesim, signoff-eco | met |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | mutants, c4b268e | met |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | coverage, c4b268e | met |
-| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.190 ns (func, slow, extracted) | signoff-eco | met |
-| hold at every corner | no miss | -0.018 ns at fast on 2 bank inputs of ext_ram1; +0.032 slow, +0.002 typical | signoff-eco | open |
-| size | about 32,000 placed cells | 88,084 placed (65,941 without buffers, inverters, delay and clock cells); 76,153 at synthesis | final_checks, signoff-eco | off plan |
-| outline | 3:1, 52% starting utilization | core 3,112.32 x 1,035.72 um, die 3,127.68 x 1,050.84 um; 52.00% at the floorplan, 52.86% routed | check_floorplan, final_checks | met |
-| pins | symbols north, bytes south, ring, clocks and test west | 16 north, 10 south, 28 west | final_checks, signoff-eco | met |
-| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops; all nine chains shift in the final netlist | scan_shift.py, signoff-eco | met |
-| reset | no control output unknown after reset (four-state) | none unknown in the final netlist | reset_sim.py, signoff-eco | met |
-| clock skew in the core domain | at most 0.6 ns at every corner | 0.500 ns slow, 0.183 ns fast | final_checks, signoff-eco | met |
-| power, static IR drop | 3% per rail | 132.2 mW from the workload at the typical corner; 0.42% on VDD, 0.13% on VSS | signoff-eco | met |
-| electromigration | LEF DC current limits | 35.5% of the limit at worst, a VSS Metal1 rail | em_check.py, signoff-eco | met |
-| layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing, signoff-eco | met |
-| routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna, signoff-eco | met |
-| DRC, LVS | clean | DRC: one M2.b notch; LVS: 4 faults where the rows abut the I/Q banks | drc, lvs, signoff-eco | open |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, drc, lvs and slack open | signoff-eco | open |
+| frame time, 1,024 symbols, six iterations | at most 6,700 cycles | 6,480 cycles | bench workload, signoff-clearance | met |
+| frame period, 64 symbols (link rate 12 Msym/s) | at most 627 cycles | 620 cycles | bench short64, signoff-clearance | met |
+| bit-exact with the model, stall bound | every run, RTL and both netlists | 12 of 12 runs; gatesim 24 of 24 | bench, gatesim, signoff-clearance | met |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | mutants, signoff-clearance | met |
+| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | coverage, signoff-clearance | met |
+| core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.044 ns (func, slow, extracted) | signoff-clearance | met |
+| hold at every corner | no miss | +0.022 ns fast, +0.076 typical, +0.105 slow | signoff-clearance | met |
+| size | about 32,000 placed cells | 88,296 placed (65,949 without buffers, inverters, delay and clock cells); 76,153 at synthesis | final_checks, signoff-clearance | off plan |
+| outline | 3:1, 52% starting utilization | core 3,112.32 x 1,035.72 um, die 3,127.68 x 1,050.84 um; 52.00% at the floorplan, 52.98% routed | check_floorplan, final_checks, signoff-clearance | met |
+| pins | symbols north, bytes south, ring, clocks and test west | 16 north, 10 south, 28 west | final_checks, signoff-clearance | met |
+| scan | full scan, 8 chains on clk and 1 on ring_clk | 9,917 flops; all nine chains shift in the final netlist | scan_shift.py, signoff-clearance | met |
+| reset | no control output unknown after reset (four-state) | none unknown in the final netlist | reset_sim.py, signoff-clearance | met |
+| clock skew in the core domain | at most 0.6 ns at every corner | 0.480 ns slow, 0.186 ns fast | final_checks, signoff-clearance | met |
+| power, static IR drop | 3% per rail | 132 mW from the workload at the typical corner; 0.12% on VDD, 0.17% on VSS | signoff-clearance | met |
+| electromigration | LEF DC current limits | 31.7% of the limit at worst, a VDD Metal1 rail | em_check.py, signoff-clearance | met |
+| layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing, signoff-clearance | met |
+| routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna, signoff-clearance | met |
+| DRC, LVS | clean | DRC clean (main rules), LVS clean | drc, lvs, signoff-clearance | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-clearance | met (extra DRC decks not run) |
 
 The size is 2.75 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
 
@@ -77,12 +77,10 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Open
 
-Each failing item of the last sign-off run stands in `signoff/pending` with its figure and cause.
+The last sign-off run passed, so `signoff/pending` holds only the project's own open item.
 
-- LVS: the Metal1 rails of the row under each I/Q bank reach 0.22 um into the macro's own Metal1 (4 faults). Rows now keep 0.5 um from every bank edge, and `check_floorplan.tcl` fails otherwise; the layout of record predates that floorplan, and the new one is being rebuilt (runs/signoff-route.rst).
-- Hold at the fast corner: -0.018 ns on two inputs of ext_ram1 after the ECO's rerouting (runs/signoff-eco.rst). The ECO's hold margin is now 60 ps.
-- DRC: one Metal2 notch (M2.b) on a net that the ECO rerouted.
-- Size: 88,084 placed cells against the planned 32,000 (own check cell_count, listed as own:cell_count).
-- The extra DRC rule decks are left out of the sign-off run, as at a release; four of the six ran clean on the layout before the ECO, and two did not finish in 80 minutes.
-- `make signoff` has not yet run end to end from a clean checkout: the layout of record was built stage by stage, with its finish run outside make's stage digests after a floorplan change (runs/signoff-eco.rst).
+- Size: 88,296 placed cells against the planned 32,000 (own check cell_count, listed as own:cell_count). The engine count stays at two, since one engine cannot meet the frame time.
+- The extra DRC rule decks are left out of the sign-off run, as at a release. Four of the six ran clean on an earlier layout (runs/signoff-route.rst), and two did not finish in 80 minutes.
+- `make signoff` has not yet run end to end from a clean checkout. The layout of record was built by `make route` and `make final` in a separate build folder, from the committed flow, and signed off by `signoff run` and the own checks run one by one (runs/signoff-clearance.rst).
+- Setup margin at the slow corner is 44 ps and hold margin at the fast corner 22 ps, both on the sign-off extraction.
 - Five surviving mutants, each with its reason in doc/verification.rst.
