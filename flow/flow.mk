@@ -44,7 +44,12 @@ FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_eco)
 flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
 flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
-$(foreach stage,synth floorplan placed cts grt routed eco final,$(call flow_keep,$(stage)))
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
+FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
+$(foreach stage,synth floorplan placed cts grt routed,$(call flow_keep,$(stage)))
+# The ECO's extraction follows the routed database, and is kept by content like the stages.
+$(if $(call flow_current,routed),$(shell touch -c $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef))
+$(foreach stage,eco final,$(call flow_keep,$(stage)))
 
 .PHONY: synth floorplan place cts grt route eco final layout-picture flow-check flow-report cts-report grt-report
 
@@ -93,16 +98,11 @@ $(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb $(FLOW_ROUTE_INPUTS)
 	$(call flow_record,routed)
 
 # ECO on the routed block against the sign-off extraction, in a flow variant of its own
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
-FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
 
 $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_WORK)/routed.odb
 	signoff run $(FLOW_PROJECT)/signoff/skara_ttcm.toml -D flow=$(dir $(FLOW_RESULTS)) -D variant=base -D layout=5_route \
 		--only parasitics --out $(FLOW_WORK)/eco_parasitics
 	test -s $@
-
-# The extraction follows the routed database, which is kept by content like the stages.
-$(if $(call flow_current,routed),$(shell touch -c $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef))
 
 $(FLOW_WORK)/eco.odb: $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef $(FLOW_ECO_INPUTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
