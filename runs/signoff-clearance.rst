@@ -34,3 +34,12 @@ reset pass, skew 0.480 ns slow and 0.186 ns fast, utilization 52.98% (60.02% wit
 banks), pins 16 north, 10 south and 28 west, current density 31.7% of the LEF's limit at
 worst, and 88,296 placed cells against the planned 32,000, which fails and is listed as
 own:cell_count.
+
+``make own-checks``, run afterwards on the same database and the run's extraction, repeats
+them as one step::
+
+    own check scan-shift: pass
+    own check reset-sim: pass
+    own check final-checks: open (cell_count pending)
+    own check em-check: pass
+    own checks: 3 passed, 1 open, 0 failed
