@@ -47,7 +47,7 @@ function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # sign-off: the layout from the committed files to GDS, the sign-off run in both modes,
-# then the project's own checks on the final database and the run's extraction
+# then the project's own checks on the final database and the run's extraction, and the hand-off views
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
 OWN_CHECKS = scan-shift reset-sim final-checks em-check
@@ -57,6 +57,7 @@ signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 signoff-run:

@@ -160,3 +160,33 @@ layout-picture: $(FLOW_WORK)/final.odb
 	cd $(FLOW_PROJECT) && klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_ECO_RESULTS)/6_final.gds \
 		-rd png=$(FLOW_WORK)/picture/routed.png -rd width=2400
 	magick $(FLOW_WORK)/picture/routed.png -resize 1600x -colors 32 $(FLOW_PROJECT)/doc/figures/routed.png
+
+# Hand-off views for the chip's top level, from the final layout and the sign-off run's extraction:
+# GDS, LEF abstract, netlist, a Liberty model and the SPEF at each corner, and the constraints of
+# both modes with their figures resolved. One session for each corner (see flow/views.tcl).
+VIEWS_DIR = $(FLOW_PROJECT)/build/views
+VIEWS_LOGS = $(FLOW_WORK)/views_logs
+VIEWS_SPEF ?= $(FLOW_PROJECT)/build/signoff/skara_ttcm/parasitics
+VIEWS_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+VIEWS_SESSION = VIEWS_DB=$(FLOW_WORK)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) openroad -no_splash -exit flow/views.tcl
+
+.PHONY: views
+views: $(FLOW_WORK)/final.odb
+	@for corner in $(VIEWS_CORNERS); do test -s $(VIEWS_SPEF)/$$corner.spef || \
+		{ echo "FAIL no extraction $(VIEWS_SPEF)/$$corner.spef: run the sign-off run first"; exit 1; }; done
+	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	cd $(FLOW_PROJECT) && for corner in $(VIEWS_CORNERS); do \
+		write=lib; if [ $$corner = slow_1p08V_125C ]; then write="lib lef sdc"; fi; \
+		VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_SPEF)/$$corner.spef VIEWS_SDC=constraints/func.sdc VIEWS_WRITE="$$write" \
+			$(VIEWS_SESSION) > $(VIEWS_LOGS)/$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/$$corner.log; exit 1; }; \
+		grep "^worst slack" $(VIEWS_LOGS)/$$corner.log | sed "s/^/$$corner: /"; \
+	done
+	cd $(FLOW_PROJECT) && VIEWS_CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_SPEF)/slow_1p08V_125C.spef VIEWS_SDC=constraints/shift.sdc \
+		VIEWS_WRITE=sdc $(VIEWS_SESSION) > $(VIEWS_LOGS)/shift.log 2>&1 || { tail -20 $(VIEWS_LOGS)/shift.log; exit 1; }
+	python3 $(FLOW_PROJECT)/scripts/lef_antenna.py $(VIEWS_DIR)/skara_ttcm.lef $(VIEWS_LOGS)/skara_ttcm.port_pins \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	cp $(FLOW_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/skara_ttcm.gds
+	cp $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/skara_ttcm.v
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/skara_ttcm_$$corner.spef; done
+	python3 $(FLOW_PROJECT)/scripts/views_check.py $(VIEWS_DIR) $(VIEWS_CORNERS)

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Antenna areas for the ports of the block's LEF abstract.
+
+OpenROAD's write_abstract_lef gives the block's pins no antenna values, so a chip-level antenna
+check would see no gate behind an input and no diffusion behind an output. This script adds to
+each signal pin of the abstract, on the layer of its port:
+  ANTENNAGATEAREA  the sum of the gate areas of the cell inputs on the port's net, and
+  ANTENNADIFFAREA  the sum of the diffusion areas of the cell outputs and diodes on it,
+taken from the cell library's LEF. The metal inside the block is not given
+(ANTENNAPARTIALMETALAREA), so the chip's check counts only its own metal on these nets.
+
+Usage: lef_antenna.py ABSTRACT_LEF PORT_PINS CELL_LEF [CELL_LEF ...]
+PORT_PINS holds one line 'port master pin' for each cell pin on a port's net (flow/views.tcl).
+The abstract is rewritten in place. Every port must have at least one cell pin, every cell pin
+must be found in a cell LEF with an antenna value, and every signal pin of the abstract must be
+annotated; otherwise the script fails and leaves the file as it was.
+"""
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+
+def cell_antennas(text):
+    """{(master, pin): (gate area, diffusion area)} from a cell library LEF."""
+    found = {}
+    for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
+            body = pin.group(2)
+            gate = sum(float(v) for v in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", body))
+            diff = sum(float(v) for v in re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", body))
+            if gate or diff:
+                found[(macro.group(1), pin.group(1))] = (gate, diff)
+    return found
+
+
+def main(argv):
+    if len(argv) < 4:
+        print(__doc__)
+        return 2
+    abstract = Path(argv[1])
+    text = abstract.read_text()
+    cells = {}
+    for path in argv[3:]:
+        cells.update(cell_antennas(Path(path).read_text()))
+    if not cells:
+        print("FAIL no antenna values in the cell LEFs")
+        return 1
+
+    areas = defaultdict(lambda: [0.0, 0.0])
+    problems = []
+    for number, line in enumerate(Path(argv[2]).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            problems.append(f"line {number} of the port pins is not 'port master pin': {line!r}")
+            continue
+        port, master, pin = fields
+        if (master, pin) not in cells:
+            problems.append(f"{port}: {master}/{pin} has no antenna value in the cell LEFs")
+            continue
+        gate, diff = cells[(master, pin)]
+        areas[port][0] += gate
+        areas[port][1] += diff
+
+    annotated = 0
+
+    def annotate(match):
+        nonlocal annotated
+        name, body = match.group(1), match.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            return match.group(0)
+        if name not in areas:
+            problems.append(f"pin {name} of the abstract has no cell pin on its net")
+            return match.group(0)
+        if "ANTENNA" in body:
+            problems.append(f"pin {name} of the abstract already has antenna values")
+            return match.group(0)
+        layer = re.search(r"LAYER\s+(\S+)\s*;", body)
+        if not layer:
+            problems.append(f"pin {name} of the abstract has no port layer")
+            return match.group(0)
+        gate, diff = areas.pop(name)
+        lines = []
+        if diff:
+            lines.append(f"    ANTENNADIFFAREA {diff:.4f} LAYER {layer.group(1)} ;")
+        if gate:
+            lines.append("    ANTENNAMODEL OXIDE1 ;")
+            lines.append(f"      ANTENNAGATEAREA {gate:.4f} LAYER {layer.group(1)} ;")
+        annotated += 1
+        head, port = body.split("    PORT", 1)
+        return f"  PIN {name}{head}" + "\n".join(lines) + "\n    PORT" + port + f"  END {name}"
+
+    result = re.sub(r"^  PIN\s+(\S+)(.*?)^  END\s+\1$", annotate, text, flags=re.M | re.S)
+    for port in sorted(areas):
+        problems.append(f"port {port} has cell pins but no pin in the abstract")
+    if annotated == 0:
+        problems.append("no pin of the abstract was annotated")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        return 1
+    abstract.write_text(result)
+    print(f"lef_antenna: {annotated} pins annotated in {abstract}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Consistency of the hand-off views in one folder.
+
+The LEF abstract, the netlist and each Liberty model must name the same signal ports with the
+same directions, and the supply pins VDD and VSS must be in the LEF and the models. Each signal pin
+of the LEF carries an antenna gate area (inputs) or diffusion area (outputs). In each model
+every output has a clock-to-output arc, and every input other than the clocks, the asynchronous
+resets and the test controls (held by case analysis in the functional mode) has a setup and a hold
+arc; the resets have a recovery (setup) arc. Every expected file must exist and parse.
+
+Usage: views_check.py FOLDER CORNER [CORNER ...]
+Prints one line for each finding and 'views: pass' or 'views: FAIL'; the exit status follows.
+"""
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TOP = "skara_ttcm"
+CLOCKS = {"clk", "ring_clk"}
+RESETS = {"rst_n", "ring_rst_n"}
+HELD = {"scan_en", "test_mode"}
+SUPPLIES = {"VDD", "VSS"}
+
+
+def bits(name, width_from, width_to):
+    low, high = sorted((width_from, width_to))
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
+def lef_ports(text, problems):
+    ports = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.group(1), match.group(2)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        if not direction:
+            raise ValueError(f"LEF pin {name} has no direction")
+        ports[name] = direction.group(1).lower()
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        wanted = {"input": "ANTENNAGATEAREA", "output": "ANTENNADIFFAREA"}.get(ports[name])
+        if wanted and not re.search(rf"{wanted}\s+[\d.]+", body):
+            problems.append(f"LEF pin {name} has no {wanted}")
+    if not ports:
+        raise ValueError("LEF has no pins")
+    return ports
+
+
+def netlist_ports(text):
+    module = re.search(rf"^module\s+{TOP}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        raise ValueError(f"netlist has no module {TOP}")
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", module.group(2), re.M):
+        direction, high, low, name = match.groups()
+        names = bits(name, int(high), int(low)) if high is not None else [name]
+        for bit in names:
+            ports[bit] = direction
+    if not ports:
+        raise ValueError("netlist module has no port declarations")
+    return ports
+
+
+def group_body(text, start, what):
+    """The text of a Liberty group whose opening brace ends just before start."""
+    depth, index = 1, start
+    while depth and index < len(text):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    if depth:
+        raise ValueError(f"Liberty group {what} is not closed")
+    return text[start:index - 1]
+
+
+def liberty_pins(text):
+    """{pin: (direction, [(related_pin, timing_type)])} for the cell TOP."""
+    cell = re.search(rf'cell\s*\(\s*"?{TOP}"?\s*\)\s*\{{', text)
+    if not cell:
+        raise ValueError(f"Liberty has no cell {TOP}")
+    cell_text = group_body(text, cell.end(), TOP)
+    pins = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', cell_text):
+        body = group_body(cell_text, match.end(), match.group(1))
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)\s*;", body, re.M)
+        if not direction:
+            raise ValueError(f"Liberty pin {match.group(1)} has no direction")
+        arcs = []
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            arc = group_body(body, timing.end(), f"timing of {match.group(1)}")
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', arc)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+            # the first entry of each table: no load for delays, scalar for constraints
+            values = [float(v.split(",")[0]) for v in re.findall(
+                r'\b(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*"([^"]+)"', arc)]
+            arcs.append((related.group(1) if related else None, kind.group(1) if kind else None, values))
+        pins[match.group(1)] = (direction.group(1), arcs)
+    if not pins:
+        raise ValueError("Liberty cell has no pins")
+    return pins
+
+
+def main(argv):
+    if len(argv) < 3:
+        print(__doc__)
+        return 2
+    folder = Path(argv[1])
+    corners = argv[2:]
+    problems = []
+
+    def present(path):
+        if not path.is_file() or path.stat().st_size == 0:
+            problems.append(f"missing or empty: {path}")
+            return False
+        return True
+
+    def read(path):
+        return path.read_text() if present(path) else None
+
+    for extra in [f"{TOP}.gds", f"{TOP}_func.sdc", f"{TOP}_shift.sdc"] + [f"{TOP}_{c}.spef" for c in corners]:
+        present(folder / extra)
+
+    try:
+        lef_text = read(folder / f"{TOP}.lef")
+        netlist_text = read(folder / f"{TOP}.v")
+        if lef_text is None or netlist_text is None:
+            raise ValueError("LEF or netlist missing")
+        lef = lef_ports(lef_text, problems)
+        netlist = netlist_ports(netlist_text)
+    except ValueError as error:
+        problems.append(str(error))
+        lef, netlist = None, None
+
+    if lef is not None:
+        signals = {name: direction for name, direction in lef.items() if name not in SUPPLIES}
+        for supply in sorted(SUPPLIES - set(lef)):
+            problems.append(f"LEF lacks supply pin {supply}")
+        for name in sorted(set(signals) | set(netlist)):
+            if signals.get(name) != netlist.get(name):
+                problems.append(f"port {name}: LEF {signals.get(name)}, netlist {netlist.get(name)}")
+        print(f"LEF and netlist: {len(signals)} and {len(netlist)} signal ports")
+
+        for corner in corners:
+            text = read(folder / f"{TOP}_{corner}.lib")
+            if text is None:
+                continue
+            try:
+                pins = liberty_pins(text)
+            except ValueError as error:
+                problems.append(f"{corner}: {error}")
+                continue
+            for supply in sorted(SUPPLIES - set(pins)):
+                problems.append(f"{corner}: model lacks supply pin {supply}")
+            checked = 0
+            for name, direction in sorted(signals.items()):
+                if name not in pins:
+                    problems.append(f"{corner}: model lacks port {name}")
+                    continue
+                lib_direction, arcs = pins[name]
+                if lib_direction != direction:
+                    problems.append(f"{corner}: port {name} is {lib_direction} in the model, {direction} in the LEF")
+                kinds = {kind for _, kind, _ in arcs}
+                if name in CLOCKS or name in HELD:
+                    pass
+                elif direction == "output":
+                    if "rising_edge" not in kinds:
+                        problems.append(f"{corner}: output {name} has no clock-to-output arc")
+                elif name in RESETS:
+                    if not kinds & {"setup_rising", "recovery_rising"}:
+                        problems.append(f"{corner}: reset {name} has no recovery arc")
+                elif not {"setup_rising", "hold_rising"} <= kinds:
+                    problems.append(f"{corner}: input {name} lacks a setup or hold arc ({sorted(k for k in kinds if k)})")
+                checked += 1
+            extra = sorted(set(pins) - set(signals) - SUPPLIES)
+            for name in extra:
+                problems.append(f"{corner}: model port {name} is not in the LEF")
+            print(f"{corner}: {checked} ports with their arcs checked")
+            figures = defaultdict(list)
+            for name, (_, arcs) in pins.items():
+                for related, kind, values in arcs:
+                    if values:
+                        figures[(related or name, kind)].extend(values)
+            for (clock, kind), values in sorted(figures.items()):
+                print(f"{corner}: {clock} {kind}: {min(values):.3f} to {max(values):.3f} ns")
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print("views: pass" if not problems else f"views: FAIL ({len(problems)} findings)")
+    return 0 if not problems else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
