@@ -52,9 +52,9 @@ The full sign-off:
 
     make signoff
 
-It builds the layout from the committed files (synthesis, floorplan, placement, clock tree, global and detailed route, the ECO on the routed block against the sign-off extraction, fill and GDS), runs `signoff run signoff/skara_ttcm.toml` (every group, both modes, three corners, extracted parasitics), then the project's own checks on the final database: scan shift through every chain, the four-state reset simulation, skew, utilization, pin sides, the cell count and the supply current density. From a clean checkout it takes about four hours on 15 cores, of which detailed routing and the ECO's routing take two. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+It builds the layout from the committed files (synthesis, floorplan, placement, clock tree, global and detailed route, the ECO on the routed block against the sign-off extraction, fill and GDS), runs `signoff run signoff/skara_ttcm.toml` (every group, both modes, three corners, extracted parasitics), then the project's own checks on the final database: scan shift through every chain, the four-state reset simulation, skew, utilization, pin sides, the cell count and the supply current density. Last it writes the hand-off views into `build/views/`: GDS, LEF abstract, netlist, and Liberty and SPEF at three corners, SDC for both modes (doc/integration.rst). From a clean checkout it takes about four hours on 15 cores, of which detailed routing and the ECO's routing take two. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make route`, `make eco`, `make final`, `make layout-picture`, `make scan-shift`, `make reset-sim`, `make final-checks`, `make em-check`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
+Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make route`, `make eco`, `make final`, `make layout-picture`, `make views` (hand-off views, doc/integration.rst), `make scan-shift`, `make reset-sim`, `make final-checks`, `make em-check`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
 
 ## Tools
 
@@ -64,14 +64,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review, verification, figures |
+| doc/ | specification, interface, integration notes, design review, verification, figures |
 | model/ | bit-exact Python model, vector generator, model tests |
 | tests/cases/ | test vectors written by model/gen_vectors.py |
 | rtl/ | Verilog, one module per file, top skara_ttcm |
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration, hooks and the ECO |
-| scripts/ | floorplan check, scan shift, four-state reset simulation, final layout checks, current density |
+| scripts/ | floorplan check, scan shift, four-state reset simulation, final layout checks, current density, hand-off view antenna areas and check |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv |
 
