@@ -163,7 +163,8 @@ layout-picture: $(FLOW_WORK)/final.odb
 
 # Hand-off views for the chip's top level, from the final layout and the sign-off run's extraction:
 # GDS, LEF abstract, netlist, a Liberty model and the SPEF at each corner, and the constraints of
-# both modes with their figures resolved. One session for each corner (see flow/views.tcl).
+# both modes with their figures resolved. Each corner's model is written in a session of its own,
+# because with several corners loaded the fast model takes the slow corner's clock-to-output delays.
 VIEWS_DIR = $(FLOW_PROJECT)/build/views
 VIEWS_LOGS = $(FLOW_WORK)/views_logs
 VIEWS_SPEF ?= $(FLOW_PROJECT)/build/signoff/skara_ttcm/parasitics

@@ -1,10 +1,5 @@
-# Hand-off views of the final layout for the chip's top level, at one corner and in one mode:
-# the Liberty timing model (lib), the LEF abstract (lef) and the constraints written out with
-# their figures resolved (sdc). flow/flow.mk runs one session for each corner, because with several
-# corners loaded the fast model takes the slow corner's clock-to-output delays.
-# From flow/flow.mk: VIEWS_DB, VIEWS_CORNER (a corner of the cell library, such as slow_1p08V_125C),
-# VIEWS_SPEF, VIEWS_SDC (a file in constraints/, whose name gives the mode), VIEWS_WRITE (some of
-# lib lef sdc), VIEWS_DIR, and VIEWS_WORK for intermediate files.
+# VIEWS_DB, VIEWS_CORNER, VIEWS_SPEF, VIEWS_SDC, VIEWS_WRITE (some of lib lef sdc), VIEWS_DIR and
+# VIEWS_WORK come from flow/flow.mk. The mode is the name of the SDC file.
 foreach name {VIEWS_DB VIEWS_CORNER VIEWS_SPEF VIEWS_SDC VIEWS_WRITE VIEWS_DIR VIEWS_WORK} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"

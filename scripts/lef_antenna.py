@@ -1,20 +1,7 @@
 #!/usr/bin/env python3
-"""Antenna areas for the ports of the block's LEF abstract.
+"""Give the signal pins of the block's LEF abstract the antenna gate and diffusion areas of the cell pins on their nets."""
 
-OpenROAD's write_abstract_lef gives the block's pins no antenna values, so a chip-level antenna
-check would see no gate behind an input and no diffusion behind an output. This script adds to
-each signal pin of the abstract, on the layer of its port:
-  ANTENNAGATEAREA  the sum of the gate areas of the cell inputs on the port's net, and
-  ANTENNADIFFAREA  the sum of the diffusion areas of the cell outputs and diodes on it,
-taken from the cell library's LEF. The metal inside the block is not given
-(ANTENNAPARTIALMETALAREA), so the chip's check counts only its own metal on these nets.
-
-Usage: lef_antenna.py ABSTRACT_LEF PORT_PINS CELL_LEF [CELL_LEF ...]
-PORT_PINS holds one line 'port master pin' for each cell pin on a port's net (flow/views.tcl).
-The abstract is rewritten in place. Every port must have at least one cell pin, every cell pin
-must be found in a cell LEF with an antenna value, and every signal pin of the abstract must be
-annotated; otherwise the script fails and leaves the file as it was.
-"""
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -34,22 +21,24 @@ def cell_antennas(text):
     return found
 
 
-def main(argv):
-    if len(argv) < 4:
-        print(__doc__)
-        return 2
-    abstract = Path(argv[1])
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("abstract", type=Path, help="rewritten in place, or left as it was on any failure")
+    parser.add_argument("port_pins", type=Path, help="lines of 'port master pin' from flow/views.tcl")
+    parser.add_argument("cell_lefs", type=Path, nargs="+")
+    args = parser.parse_args()
+    abstract = args.abstract
     text = abstract.read_text()
     cells = {}
-    for path in argv[3:]:
-        cells.update(cell_antennas(Path(path).read_text()))
+    for path in args.cell_lefs:
+        cells.update(cell_antennas(path.read_text()))
     if not cells:
         print("FAIL no antenna values in the cell LEFs")
         return 1
 
     areas = defaultdict(lambda: [0.0, 0.0])
     problems = []
-    for number, line in enumerate(Path(argv[2]).read_text().splitlines(), 1):
+    for number, line in enumerate(args.port_pins.read_text().splitlines(), 1):
         fields = line.split()
         if len(fields) != 3:
             problems.append(f"line {number} of the port pins is not 'port master pin': {line!r}")
@@ -105,4 +94,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    sys.exit(main())

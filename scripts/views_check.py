@@ -1,16 +1,7 @@
 #!/usr/bin/env python3
-"""Consistency of the hand-off views in one folder.
+"""Hold the hand-off views to one port list: LEF, netlist and each corner's Liberty model, with their arcs and antenna areas."""
 
-The LEF abstract, the netlist and each Liberty model must name the same signal ports with the
-same directions, and the supply pins VDD and VSS must be in the LEF and the models. Each signal pin
-of the LEF carries an antenna gate area (inputs) or diffusion area (outputs). In each model
-every output has a clock-to-output arc, and every input other than the clocks, the asynchronous
-resets and the test controls (held by case analysis in the functional mode) has a setup and a hold
-arc; the resets have a recovery (setup) arc. Every expected file must exist and parse.
-
-Usage: views_check.py FOLDER CORNER [CORNER ...]
-Prints one line for each finding and 'views: pass' or 'views: FAIL'; the exit status follows.
-"""
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -99,12 +90,13 @@ def liberty_pins(text):
     return pins
 
 
-def main(argv):
-    if len(argv) < 3:
-        print(__doc__)
-        return 2
-    folder = Path(argv[1])
-    corners = argv[2:]
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("corners", nargs="+")
+    args = parser.parse_args()
+    folder = args.folder
+    corners = args.corners
     problems = []
 
     def present(path):
@@ -189,4 +181,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    sys.exit(main())
