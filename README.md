@@ -6,7 +6,7 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 The picture is the routed block of record (run signoff-clearance), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
 
-The design passes its sign-off run. The last full sign-off run (signoff-clearance) ends in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), with the extra DRC rule decks left out as at a release. Its figures are in `runs/signoff.csv`, and what is open is listed under Open and in `signoff/pending`. Its open items are listed under Open and in `signoff/pending`.
+The design passes its sign-off run. The last full sign-off run (signoff-clearance) ends in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), with the extra DRC rule decks left out as at a release. Its figures are in `runs/signoff.csv`, and what is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
@@ -34,7 +34,7 @@ Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml`
 | DRC, LVS | clean | DRC clean (main rules), LVS clean | drc, lvs, signoff-clearance | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-clearance | met (extra DRC decks not run) |
 
-The size is 2.75 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
+The size is 2.76 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
 
 ## RTL freeze
 
@@ -84,3 +84,5 @@ The last sign-off run passed, so `signoff/pending` holds only the project's own 
 - `make signoff` has not yet run end to end from a clean checkout. The layout of record was built by `make route` and `make final` in a separate build folder, from the committed flow, and signed off by `signoff run` and the own checks run one by one (runs/signoff-clearance.rst).
 - Setup margin at the slow corner is 44 ps and hold margin at the fast corner 22 ps, both on the sign-off extraction.
 - Five surviving mutants, each with its reason in doc/verification.rst.
+- A stricter reading of the kit's antenna deck, with a diode counted at a layer only once the net reaches it, finds one gate at a cumulative ratio of 200.5 against 200 from Metal1 to Metal4 (u_core/u_engine0/fanout7796, before its diode joins on Metal5). The kit's deck and sign-off's antenna check pass it (runs/antenna-strict.rst).
+- The LEF abstract gives each pin's antenna gate and diffusion areas but not the block's metal on the port nets (doc/integration.rst).
