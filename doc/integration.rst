@@ -33,7 +33,7 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``; the block meets it at 25 MHz. The block met its own constraints with inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-Figures in ns from ``make views`` on the layout of run signoff-clearance, as scripts/views_check.py prints them (each table's first entry):
+Figures in ns from ``make views`` on the layout of runs signoff-clearance and signoff-clean, as scripts/views_check.py prints them (each table's first entry):
 
 .. list-table::
    :header-rows: 1

@@ -4,13 +4,13 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The picture is the routed block of record (run signoff-clearance), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
+The picture is the routed block of record (runs signoff-clearance and signoff-clean), Metal2 to TopMetal1: I/Q banks at the north corners, extrinsic banks at the south corners, TopMetal1 supply straps running north to south.
 
-The design passes its sign-off run. The last full sign-off run (signoff-clearance) ends in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge), with the extra DRC rule decks left out as at a release. Its figures are in `runs/signoff.csv`, and what is open is listed under Open and in `signoff/pending`.
+The design passes its sign-off. `make signoff` from a clean checkout of 83ffa6f (run signoff-clean, 4 hours) rebuilt the layout from the committed files, ended in SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record had nothing to judge) and ran the own checks, of which the cell count is open as listed. It gave the same layout and figures as run signoff-clearance, in which lock passed too (29 checks). The extra DRC rule decks are left out as at a release. The figures are in `runs/signoff.csv`, and what is open is listed under Open and in `signoff/pending`.
 
 ## Targets
 
-Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml` on the layout that `make final` built from the RTL of c4b268e and the flow of 4ec565a, synthesis to GDS with the ECO on the routed block (runs/route-clearance.rst, runs/signoff-clearance.rst). The earlier layout of runs/signoff-eco.rst predates the row clearance.
+Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml` on the layout that `make final` built from the RTL of c4b268e and the flow of 4ec565a, synthesis to GDS with the ECO on the routed block (runs/route-clearance.rst, runs/signoff-clearance.rst). Run signoff-clean, `make signoff` from a clean checkout of 83ffa6f, repeated every figure on the same layout (runs/signoff-clean.rst). The earlier layout of runs/signoff-eco.rst predates the row clearance.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -32,7 +32,8 @@ Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml`
 | layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing, signoff-clearance | met |
 | routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna, signoff-clearance | met |
 | DRC, LVS | clean | DRC clean (main rules), LVS clean | drc, lvs, signoff-clearance | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-clearance | met (extra DRC decks not run) |
+| hand-off views | GDS, LEF abstract, netlist, constraints, Liberty at both corners | all written, SPEF and a typical model too; ports and arcs agree (views_check.py) | make views after signoff-clean | met |
+| sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 28 checks (29 with lock in signoff-clearance) | signoff-clean | met (extra DRC decks not run) |
 
 The size is 2.76 times the plan with the engine count at two. One engine cannot meet the frame time at six iterations, so the count stays at two; the specification's Size section gives the breakdown.
 
@@ -46,7 +47,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, and `signoff run --early` on it. It takes about half an hour on 15 cores.
+It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, and `signoff run --early` on it. It takes about 36 minutes on 15 cores (2,139 s on a fresh clone of 83ffa6f).
 
 The full sign-off:
 
@@ -81,8 +82,8 @@ The last sign-off run passed, so `signoff/pending` holds only the project's own 
 
 - Size: 88,296 placed cells against the planned 32,000 (own check cell_count, listed as own:cell_count). The engine count stays at two, since one engine cannot meet the frame time.
 - The extra DRC rule decks are left out of the sign-off run, as at a release. Four of the six ran clean on an earlier layout (runs/signoff-route.rst), and two did not finish in 80 minutes.
-- `make signoff` has not yet run end to end from a clean checkout. The layout of record was built by `make route` and `make final` in a separate build folder, from the committed flow, and signed off by `signoff run` and the own checks run one by one (runs/signoff-clearance.rst).
 - Setup margin at the slow corner is 44 ps and hold margin at the fast corner 22 ps, both on the sign-off extraction.
+- CI takes 36 minutes against an aim of 20; synthesis and placement of the full design take about 25 of them.
 - Five surviving mutants, each with its reason in doc/verification.rst.
 - A stricter reading of the kit's antenna deck, with a diode counted at a layer only once the net reaches it, finds one gate at a cumulative ratio of 200.5 against 200 from Metal1 to Metal4 (u_core/u_engine0/fanout7796, before its diode joins on Metal5). The kit's deck and sign-off's antenna check pass it (runs/antenna-strict.rst).
 - The LEF abstract gives each pin's antenna gate and diffusion areas but not the block's metal on the port nets (doc/integration.rst).
