@@ -25,3 +25,4 @@ route-clearance,2e1fe92,detail route,,,,0,0,,,whole flow again with rows 0.5 um 
 signoff-clearance,4ec565a,sign-off,0.044,0,0.022,,0,1452095,88296,SIGNOFF PASS 29 passed; extra DRC decks left out; power 132.25 mW; IR 0.12%/0.17%; EM 31.7%; skew 0.480/0.186 ns
 antenna-strict,4ec565a,probe,,,,,1,,,stricter copy of the kit's antenna deck on the GDS of signoff-clearance: one net at 200.5 against 200 (Metal1 to Metal4 before its diode joins on Metal5); kit's deck and check_antennas pass it
 signoff-clean,83ffa6f,sign-off,0.044,0,0.022,,0,1452095,88296,make signoff from a clean checkout in 4 h 4 min: SIGNOFF PASS 28 passed (lock N/A in the clone); own checks 3 passed 1 open (cell count); same layout and figures as signoff-clearance
+drc-extra,4ec565a,probe,,,,,0,,,extra DRC rule decks on the layout of signoff-clearance: four extra decks and the main rules clean; extra 0 (front end) and extra 4 (latch-up) stopped by the 180-minute time-out

@@ -23,8 +23,10 @@ status 0::
     own check em-check: pass
     own checks: 3 passed, 1 open, 0 failed
 
-The clone has no locked limits beside it, so lock had nothing to compare there; it passed in
-run signoff-clearance, whose limits file is the same. Every other group ran.
+The clone has no locked limits beside it, so lock had nothing to compare there. Every other
+group ran. lock passed in run signoff-clearance, and again on a clone of 8ff967f placed beside
+the locked limits (``signoff run signoff/skara_ttcm.toml --only lock``: ``PASS lock 2 of 2
+items passed``).
 
 =====================================  ====================  ====================
                                        signoff-clearance     signoff-clean

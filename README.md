@@ -81,7 +81,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 The last sign-off run passed, so `signoff/pending` holds only the project's own open item.
 
 - Size: 88,296 placed cells against the planned 32,000 (own check cell_count, listed as own:cell_count). The engine count stays at two, since one engine cannot meet the frame time.
-- The extra DRC rule decks are left out of the sign-off run, as at a release. Four of the six ran clean on an earlier layout (runs/signoff-route.rst), and two did not finish in 80 minutes.
+- The extra DRC rule decks are left out of the sign-off run, as at a release. On the layout of record four of the six ran clean, and the extra front-end rules and the latch-up rules (LU.c, LU.c1) had not finished at the command's 180-minute time-out, so they stay unchecked (runs/drc-extra.rst).
 - Setup margin at the slow corner is 44 ps and hold margin at the fast corner 22 ps, both on the sign-off extraction.
 - CI takes 36 minutes against an aim of 20; synthesis and placement of the full design take about 25 of them.
 - Five surviving mutants, each with its reason in doc/verification.rst.
