@@ -30,7 +30,7 @@ Figures of run signoff-clearance come from `signoff run signoff/skara_ttcm.toml`
 | power, static IR drop | 3% per rail | 132 mW from the workload at the typical corner; 0.12% on VDD, 0.17% on VSS | signoff-clearance | met |
 | electromigration | LEF DC current limits | 31.7% of the limit at worst, a VDD Metal1 rail | em_check.py, signoff-clearance | met |
 | layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing, signoff-clearance | met |
-| routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna, signoff-clearance | met |
+| routing, antennas | clean | 0 router violations, 0 antenna violations; one gate at 200.5 against 200 in a stricter reading of the kit's deck (see Open) | routing, antenna, signoff-clearance; antenna-strict | met |
 | DRC, LVS | clean | DRC clean (main rules), LVS clean | drc, lvs, signoff-clearance | met |
 | hand-off views | GDS, LEF abstract, netlist, constraints, Liberty at both corners | all written, SPEF and a typical model too; ports and arcs agree (views_check.py) | make views after signoff-clean | met |
 | sign-off | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 28 checks (29 with lock in signoff-clearance) | signoff-clean | met (extra DRC decks not run) |
