@@ -65,7 +65,7 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# a 1,024-symbol frame at six iterations with two engines
+# a 1,024-symbol frame at four iterations with one engine
 [[goal]]
 figure = "bench_frame_cycles"
-max = 6700
+max = 8600
