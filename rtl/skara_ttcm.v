@@ -46,8 +46,8 @@ module skara_ttcm (
 
     wire        iq_read;
     wire        iq_read_slot;
-    wire [8:0]  iq_read_address0;
-    wire [8:0]  iq_read_address1;
+    wire        iq_read_bank;
+    wire [8:0]  iq_read_address;
     wire [15:0] iq_read_data0;
     wire [15:0] iq_read_data1;
     wire        iq_copy_write;
@@ -57,18 +57,15 @@ module skara_ttcm (
     wire [2:0]  iq_copy_data1;
     wire        ext_read0;
     wire        ext_read1;
-    wire [8:0]  ext_read_address0;
-    wire [8:0]  ext_read_address1;
+    wire        ext_copy_read;
+    wire [8:0]  ext_read_address;
     wire [31:0] ext_read_data0;
     wire [31:0] ext_read_data1;
     wire        ext_write0;
     wire        ext_write1;
-    wire [8:0]  ext_write_address0;
-    wire [8:0]  ext_write_address1;
-    wire [31:0] ext_write_data0;
-    wire [31:0] ext_write_data1;
-    wire [31:0] ext_write_mask0;
-    wire [31:0] ext_write_mask1;
+    wire [8:0]  ext_write_address;
+    wire [31:0] ext_write_data;
+    wire [31:0] ext_write_mask;
 
     wire        input_write;
     wire        input_write_slot;
@@ -180,8 +177,8 @@ module skara_ttcm (
         .copy_done_slot(copy_done_slot),
         .iq_read(iq_read),
         .iq_read_slot(iq_read_slot),
-        .iq_read_address0(iq_read_address0),
-        .iq_read_address1(iq_read_address1),
+        .iq_read_bank(iq_read_bank),
+        .iq_read_address(iq_read_address),
         .iq_read_data0(iq_read_data0),
         .iq_read_data1(iq_read_data1),
         .iq_copy_write(iq_copy_write),
@@ -191,18 +188,15 @@ module skara_ttcm (
         .iq_copy_data1(iq_copy_data1),
         .ext_read0(ext_read0),
         .ext_read1(ext_read1),
-        .ext_read_address0(ext_read_address0),
-        .ext_read_address1(ext_read_address1),
+        .ext_copy_read(ext_copy_read),
+        .ext_read_address(ext_read_address),
         .ext_read_data0(ext_read_data0),
         .ext_read_data1(ext_read_data1),
         .ext_write0(ext_write0),
         .ext_write1(ext_write1),
-        .ext_write_address0(ext_write_address0),
-        .ext_write_address1(ext_write_address1),
-        .ext_write_data0(ext_write_data0),
-        .ext_write_data1(ext_write_data1),
-        .ext_write_mask0(ext_write_mask0),
-        .ext_write_mask1(ext_write_mask1)
+        .ext_write_address(ext_write_address),
+        .ext_write_data(ext_write_data),
+        .ext_write_mask(ext_write_mask)
     );
 
     ttcm_output u_output (
@@ -231,8 +225,8 @@ module skara_ttcm (
         .rst_n(core_rst_n),
         .iq_read(iq_read),
         .iq_read_slot(iq_read_slot),
-        .iq_read_address0(iq_read_address0),
-        .iq_read_address1(iq_read_address1),
+        .iq_read_bank(iq_read_bank),
+        .iq_read_address(iq_read_address),
         .iq_read_data0(iq_read_data0),
         .iq_read_data1(iq_read_data1),
         .iq_copy_write(iq_copy_write),
@@ -253,18 +247,15 @@ module skara_ttcm (
         .output_read_data(output_read_data),
         .ext_read0(ext_read0),
         .ext_read1(ext_read1),
-        .ext_read_address0(ext_read_address0),
-        .ext_read_address1(ext_read_address1),
+        .ext_copy_read(ext_copy_read),
+        .ext_read_address(ext_read_address),
         .ext_read_data0(ext_read_data0),
         .ext_read_data1(ext_read_data1),
         .ext_write0(ext_write0),
         .ext_write1(ext_write1),
-        .ext_write_address0(ext_write_address0),
-        .ext_write_address1(ext_write_address1),
-        .ext_write_data0(ext_write_data0),
-        .ext_write_data1(ext_write_data1),
-        .ext_write_mask0(ext_write_mask0),
-        .ext_write_mask1(ext_write_mask1)
+        .ext_write_address(ext_write_address),
+        .ext_write_data(ext_write_data),
+        .ext_write_mask(ext_write_mask)
     );
 
 endmodule

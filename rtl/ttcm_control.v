@@ -32,12 +32,12 @@ module ttcm_control (
     // read requests
     output        iq_read,
     output        iq_read_slot,
-    output [8:0]  iq_read_address0,
-    output [8:0]  iq_read_address1,
+    output        iq_read_bank,
+    output [8:0]  iq_read_address,
     output        ext_read0,
     output        ext_read1,
-    output [8:0]  ext_read_address0,
-    output [8:0]  ext_read_address1,
+    output        ext_copy_read,
+    output [8:0]  ext_read_address,
 
     // frame and half-iteration settings
     output        frame_start,
@@ -70,28 +70,29 @@ module ttcm_control (
     reg         busy_q;
     reg         take_q;
     reg         take_slot_q;
-    reg  [4:0]  windows_q;
+    reg  [4:0]  length_q;
+    reg  [5:0]  last_window_q;
+    reg  [5:0]  half_windows_q;
     reg  [2:0]  runs_q;
     reg  [2:0]  iteration_q;
     reg         decoder_q;
     reg         active_q;
     reg         waiting_q;
-    reg         hole_q;
-    reg  [9:0]  step_q;
+    reg  [10:0] step_q;
     reg         iq_read_q;
     reg         iq_slot_q;
-    reg  [8:0]  iq_address0_q;
-    reg  [8:0]  iq_address1_q;
+    reg         iq_bank_q;
+    reg  [8:0]  iq_address_q;
     reg         ext_read0_q;
     reg         ext_read1_q;
-    reg  [8:0]  ext_address0_q;
-    reg  [8:0]  ext_address1_q;
+    reg         ext_copy_q;
+    reg  [8:0]  ext_address_q;
     reg  [20:0] stage_q [0:10];
     reg  [2:0]  clamp;
     wire [26:0] record;
     wire [4:0]  record_windows;
     wire [2:0]  record_runs;
-    wire [9:0]  last_step;
+    wire [10:0] last_step;
     wire        half_end;
     wire        final_half;
     wire        take;
@@ -99,9 +100,9 @@ module ttcm_control (
     wire [2:0]  next_iteration;
     wire        hold;
     wire        start_half;
-    wire [5:0]  window;
+    wire [6:0]  window;
     wire [3:0]  step_offset;
-    wire [5:0]  window_count;
+    wire [6:0]  window_count;
     wire        step_ascending;
     wire        apriori;
     wire        step_forward;
@@ -110,7 +111,9 @@ module ttcm_control (
     wire        step_forward_last;
     wire        step_backward_first;
     wire        step_backward_last;
-    wire [4:0]  forward_window;
+    wire [5:0]  forward_window;
+    wire        natural_bank;
+    wire [4:0]  natural_window;
     wire [8:0]  step_address;
     wire        step_bank;
     integer     stage;
@@ -119,25 +122,19 @@ module ttcm_control (
     assign record = next_slot_q ? slot_record1 : slot_record0;
     assign record_windows = (record[5:1] == 5'd0) ? 5'd1 : record[5:1];
 
-    // iteration clamp by N, as runs minus one
+    // iteration clamp by N from the slot turnover, as runs minus one: three up to N = 128, else four
     always @* begin
-        if (record_windows == 5'd1) begin
-            clamp = 3'd4;
-        end else if (record_windows <= 5'd3) begin
-            clamp = 3'd5;
-        end else if (record_windows <= 5'd6) begin
-            clamp = 3'd6;
+        if (record_windows <= 5'd3) begin
+            clamp = 3'd2;
         end else begin
-            clamp = 3'd7;
+            clamp = 3'd3;
         end
     end
 
     assign record_runs = (record[8:6] < clamp) ? record[8:6] : clamp;
 
-    // half-iteration sequence: a half-iteration runs N/2 + 28 cycles. With two windows an idle
-    // cycle follows each window's reads, because half-a and half-b pass between the engines
-    // within the half-iteration and take a cycle from one engine's register to the other.
-    assign last_step = {window_count, 4'd0} + 10'd27;
+    // half-iteration sequence of N + 28 cycles
+    assign last_step = {window_count, 4'd0} + 11'd27;
     assign half_end = active_q & (step_q == last_step);
     assign final_half = decoder_q & (iteration_q == runs_q);
     assign take = slot_ready[next_slot_q] & (~busy_q | (half_end & final_half));
@@ -155,14 +152,15 @@ module ttcm_control (
             busy_q <= 1'b0;
             take_q <= 1'b0;
             take_slot_q <= 1'b0;
-            windows_q <= 5'd1;
+            length_q <= 5'd1;
+            last_window_q <= 6'd3;
+            half_windows_q <= 6'd2;
             runs_q <= 3'd0;
             iteration_q <= 3'd0;
             decoder_q <= 1'b0;
             active_q <= 1'b0;
             waiting_q <= 1'b0;
-            hole_q <= 1'b0;
-            step_q <= 10'd0;
+            step_q <= 11'd0;
         end else begin
             take_q <= take;
             if (take) begin
@@ -170,7 +168,9 @@ module ttcm_control (
                 next_slot_q <= ~next_slot_q;
                 slot_q <= next_slot_q;
                 busy_q <= 1'b1;
-                windows_q <= record_windows;
+                length_q <= record_windows;
+                last_window_q <= {record_windows, 1'b1};
+                half_windows_q <= {1'b0, record_windows} + 6'd1;
                 runs_q <= record_runs;
                 iteration_q <= 3'd0;
                 decoder_q <= 1'b0;
@@ -184,57 +184,58 @@ module ttcm_control (
             if (start_half) begin
                 active_q <= 1'b1;
                 waiting_q <= 1'b0;
-                step_q <= 10'd0;
+                step_q <= 11'd0;
             end else if (half_end) begin
                 active_q <= 1'b0;
                 waiting_q <= ~final_half;
-            end else if (hole_q) begin
-                hole_q <= 1'b0;
             end else if (active_q) begin
-                step_q <= step_q + 10'd1;
-                hole_q <= (windows_q == 5'd1) & ((step_q == 10'd15) | (step_q == 10'd31));
+                step_q <= step_q + 11'd1;
             end
         end
     end
 
     // step of the current cycle: window in processing order, offset in the window
-    assign window = step_q[9:4];
+    assign window = step_q[10:4];
     assign step_offset = step_q[3:0];
-    assign window_count = {1'b0, windows_q} + 6'd1;
+    assign window_count = {1'b0, last_window_q} + 7'd1;
     assign step_ascending = ~iteration_q[0];
     assign apriori = decoder_q | (iteration_q != 3'd0);
-    assign step_forward = active_q & ~hole_q & (window < window_count);
-    assign step_backward = active_q & ~hole_q & (window != 6'd0) & (window <= window_count);
-    assign step_forward_first = step_ascending ? (window == 6'd0) : (window == {1'b0, windows_q});
-    assign step_forward_last = step_ascending ? (window == {1'b0, windows_q}) : (window == 6'd0);
-    assign step_backward_first = step_ascending ? (window == 6'd1) : (window == window_count);
-    assign step_backward_last = step_ascending ? (window == window_count) : (window == 6'd1);
-    assign forward_window = step_ascending ? window[4:0] : windows_q - window[4:0];
+    assign step_forward = active_q & (window < window_count);
+    assign step_backward = active_q & (window != 7'd0) & (window <= window_count);
+    assign step_forward_first = step_ascending ? (window == 7'd0) : (window == {1'b0, last_window_q});
+    assign step_forward_last = step_ascending ? (window == {1'b0, last_window_q}) : (window == 7'd0);
+    assign step_backward_first = step_ascending ? (window == 7'd1) : (window == window_count);
+    assign step_backward_last = step_ascending ? (window == window_count) : (window == 7'd1);
+    assign forward_window = step_ascending ? window[5:0] : last_window_q - window[5:0];
+
+    // symbol x in bank x >= N/2 at word x mod N/2
+    assign natural_bank = forward_window >= half_windows_q;
+    assign natural_window = natural_bank ? forward_window[4:0] - half_windows_q[4:0] : forward_window[4:0];
 
     // decoder 1 reads x, decoder 2 reads pi(x)
-    assign step_address = decoder_q ? permute_address : {forward_window, step_offset};
-    assign step_bank = decoder_q & permute_bank;
+    assign step_address = decoder_q ? permute_address : {natural_window, step_offset};
+    assign step_bank = decoder_q ? permute_bank : natural_bank;
 
     // read request registers, shared with the decision copy
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             iq_read_q <= 1'b0;
             iq_slot_q <= 1'b0;
-            iq_address0_q <= 9'd0;
-            iq_address1_q <= 9'd0;
+            iq_bank_q <= 1'b0;
+            iq_address_q <= 9'd0;
             ext_read0_q <= 1'b0;
             ext_read1_q <= 1'b0;
-            ext_address0_q <= 9'd0;
-            ext_address1_q <= 9'd0;
+            ext_copy_q <= 1'b0;
+            ext_address_q <= 9'd0;
         end else begin
             iq_read_q <= step_forward;
             iq_slot_q <= slot_q;
-            iq_address0_q <= step_address;
-            iq_address1_q <= step_address;
-            ext_read0_q <= copy_reading | (step_forward & apriori);
-            ext_read1_q <= copy_reading | (step_forward & apriori);
-            ext_address0_q <= copy_reading ? copy_address : step_address;
-            ext_address1_q <= copy_reading ? copy_address : step_address;
+            iq_bank_q <= step_bank;
+            iq_address_q <= step_address;
+            ext_read0_q <= copy_reading | (step_forward & apriori & ~step_bank);
+            ext_read1_q <= copy_reading | (step_forward & apriori & step_bank);
+            ext_copy_q <= copy_reading;
+            ext_address_q <= copy_reading ? copy_address : step_address;
         end
     end
 
@@ -259,7 +260,7 @@ module ttcm_control (
 
     assign copy_start = half_end & final_half;
     assign copy_slot = slot_q;
-    assign copy_windows = windows_q;
+    assign copy_windows = length_q;
 
     assign permute_setup = take;
     assign permute_windows = record_windows;
@@ -268,17 +269,17 @@ module ttcm_control (
     assign permute_prepare = start_half;
     assign permute_advance = step_forward & decoder_q;
     assign permute_window_end = step_offset == 4'd15;
-    assign permute_capture_previous = (step_offset == 4'd0) & (window == {1'b0, windows_q - 5'd1});
-    assign permute_capture_last = (step_offset == 4'd0) & (window == {1'b0, windows_q});
+    assign permute_capture_previous = (step_offset == 4'd0) & (window == {1'b0, last_window_q - 6'd1});
+    assign permute_capture_last = (step_offset == 4'd0) & (window == {1'b0, last_window_q});
 
     assign iq_read = iq_read_q;
     assign iq_read_slot = iq_slot_q;
-    assign iq_read_address0 = iq_address0_q;
-    assign iq_read_address1 = iq_address1_q;
+    assign iq_read_bank = iq_bank_q;
+    assign iq_read_address = iq_address_q;
     assign ext_read0 = ext_read0_q;
     assign ext_read1 = ext_read1_q;
-    assign ext_read_address0 = ext_address0_q;
-    assign ext_read_address1 = ext_address1_q;
+    assign ext_copy_read = ext_copy_q;
+    assign ext_read_address = ext_address_q;
 
     assign frame_start = take;
     assign frame_mode = record[0];

@@ -17,8 +17,8 @@ module ttcm_core (
     // i/q memory
     output        iq_read,
     output        iq_read_slot,
-    output [8:0]  iq_read_address0,
-    output [8:0]  iq_read_address1,
+    output        iq_read_bank,
+    output [8:0]  iq_read_address,
     /* verilator lint_off UNUSEDSIGNAL */
     input  [15:0] iq_read_data0,
     input  [15:0] iq_read_data1,
@@ -32,18 +32,15 @@ module ttcm_core (
     // extrinsic banks
     output        ext_read0,
     output        ext_read1,
-    output [8:0]  ext_read_address0,
-    output [8:0]  ext_read_address1,
+    output        ext_copy_read,
+    output [8:0]  ext_read_address,
     input  [31:0] ext_read_data0,
     input  [31:0] ext_read_data1,
     output        ext_write0,
     output        ext_write1,
-    output [8:0]  ext_write_address0,
-    output [8:0]  ext_write_address1,
-    output [31:0] ext_write_data0,
-    output [31:0] ext_write_data1,
-    output [31:0] ext_write_mask0,
-    output [31:0] ext_write_mask1
+    output [8:0]  ext_write_address,
+    output [31:0] ext_write_data,
+    output [31:0] ext_write_mask
 );
 
     wire        copy_start;
@@ -83,24 +80,14 @@ module ttcm_core (
     wire        address_next_direction;
     wire [8:0]  push_address;
     wire        push_bank;
-    wire [87:0] boundary_metric0;
-    wire [87:0] boundary_metric1;
-    wire        result_valid0;
-    wire        result_valid1;
-    wire [38:0] result_difference0;
-    wire [1:0]  result_decision0;
-    wire        result_decided_c0;
-    wire [38:0] result_difference1;
-    wire [1:0]  result_decision1;
-    wire        result_decided_c1;
-    wire [3:0]  result_uncoded0;
-    wire [3:0]  result_uncoded1;
-    wire [10:0] result_spare0;
-    wire [10:0] result_spare1;
-    wire        result_own0;
-    wire        result_own1;
-    wire        result_first0;
-    wire        result_first1;
+    wire        result_valid;
+    wire [38:0] result_difference;
+    wire [1:0]  result_decision;
+    wire        result_decided_c;
+    wire [3:0]  result_uncoded;
+    wire [10:0] result_spare;
+    wire        result_own;
+    wire        result_first;
 
     ttcm_control u_control (
         .clk(clk),
@@ -128,12 +115,12 @@ module ttcm_core (
         .permute_bank(permute_bank),
         .iq_read(iq_read),
         .iq_read_slot(iq_read_slot),
-        .iq_read_address0(iq_read_address0),
-        .iq_read_address1(iq_read_address1),
+        .iq_read_bank(iq_read_bank),
+        .iq_read_address(iq_read_address),
         .ext_read0(ext_read0),
         .ext_read1(ext_read1),
-        .ext_read_address0(ext_read_address0),
-        .ext_read_address1(ext_read_address1),
+        .ext_copy_read(ext_copy_read),
+        .ext_read_address(ext_read_address),
         .frame_start(frame_start),
         .frame_mode(frame_mode),
         .half_advance(half_advance),
@@ -174,10 +161,7 @@ module ttcm_core (
         .bank(permute_bank)
     );
 
-    // engine 0 runs the first half of the frame, engine 1 the second, on the other bank
-    ttcm_engine #(
-        .ENGINE(0)
-    ) u_engine0 (
+    ttcm_engine u_engine (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
@@ -197,50 +181,14 @@ module ttcm_core (
         .forward_last(forward_last),
         .backward_first(backward_first),
         .backward_last(backward_last),
-        .remote_metric(boundary_metric1),
-        .boundary_metric(boundary_metric0),
-        .result_valid(result_valid0),
-        .result_difference(result_difference0),
-        .result_decision(result_decision0),
-        .result_decided_c(result_decided_c0),
-        .result_uncoded(result_uncoded0),
-        .result_spare(result_spare0),
-        .result_own(result_own0),
-        .result_first(result_first0)
-    );
-
-    ttcm_engine #(
-        .ENGINE(1)
-    ) u_engine1 (
-        .clk(clk),
-        .rst_n(rst_n),
-        .scan_en(scan_en),
-        .frame_start(frame_start),
-        .frame_mode(frame_mode),
-        .half_advance(half_advance),
-        .read_select(~read_select),
-        .iq_data0(iq_read_data0[11:0]),
-        .iq_data1(iq_read_data1[11:0]),
-        .ext_data0(ext_read_data0),
-        .ext_data1(ext_read_data1),
-        .forward_valid(forward_valid),
-        .backward_valid(backward_valid),
-        .next_offset(next_offset),
-        .next_direction(next_direction),
-        .forward_first(forward_first),
-        .forward_last(forward_last),
-        .backward_first(backward_first),
-        .backward_last(backward_last),
-        .remote_metric(boundary_metric0),
-        .boundary_metric(boundary_metric1),
-        .result_valid(result_valid1),
-        .result_difference(result_difference1),
-        .result_decision(result_decision1),
-        .result_decided_c(result_decided_c1),
-        .result_uncoded(result_uncoded1),
-        .result_spare(result_spare1),
-        .result_own(result_own1),
-        .result_first(result_first1)
+        .result_valid(result_valid),
+        .result_difference(result_difference),
+        .result_decision(result_decision),
+        .result_decided_c(result_decided_c),
+        .result_uncoded(result_uncoded),
+        .result_spare(result_spare),
+        .result_own(result_own),
+        .result_first(result_first)
     );
 
     ttcm_exchange u_exchange (
@@ -256,30 +204,19 @@ module ttcm_core (
         .next_direction(address_next_direction),
         .push_address(push_address),
         .push_bank(push_bank),
-        .valid0(result_valid0),
-        .difference0(result_difference0),
-        .decision0(result_decision0),
-        .decided_c0(result_decided_c0),
-        .uncoded0(result_uncoded0),
-        .spare0(result_spare0),
-        .own0(result_own0),
-        .first0(result_first0),
-        .valid1(result_valid1),
-        .difference1(result_difference1),
-        .decision1(result_decision1),
-        .decided_c1(result_decided_c1),
-        .uncoded1(result_uncoded1),
-        .spare1(result_spare1),
-        .own1(result_own1),
-        .first1(result_first1),
+        .valid(result_valid),
+        .difference(result_difference),
+        .decision(result_decision),
+        .decided_c(result_decided_c),
+        .uncoded(result_uncoded),
+        .spare(result_spare),
+        .own(result_own),
+        .first(result_first),
         .ext_write0(ext_write0),
         .ext_write1(ext_write1),
-        .ext_write_address0(ext_write_address0),
-        .ext_write_address1(ext_write_address1),
-        .ext_write_data0(ext_write_data0),
-        .ext_write_data1(ext_write_data1),
-        .ext_write_mask0(ext_write_mask0),
-        .ext_write_mask1(ext_write_mask1)
+        .ext_write_address(ext_write_address),
+        .ext_write_data(ext_write_data),
+        .ext_write_mask(ext_write_mask)
     );
 
     ttcm_copy u_copy (

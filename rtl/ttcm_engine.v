@@ -1,6 +1,4 @@
-module ttcm_engine #(
-    parameter ENGINE = 0
-) (
+module ttcm_engine (
     input         clk,
     input         rst_n,
     input         scan_en,
@@ -26,10 +24,6 @@ module ttcm_engine #(
     input         forward_last,
     input         backward_first,
     input         backward_last,
-
-    // boundary metrics at the middle of the frame: half-a from engine 0, half-b from engine 1
-    input  [87:0] remote_metric,
-    output [87:0] boundary_metric,
 
     // a-posteriori results
     output        result_valid,
@@ -73,7 +67,6 @@ module ttcm_engine #(
     reg  [11:0] spare7_q;
     reg  [87:0] collect_q;
     reg  [87:0] stored_q;
-    reg  [87:0] half_q [0:1];
     reg  [87:0] last_q [0:1];
     reg  [87:0] forward_initial;
     reg  [87:0] backward_initial;
@@ -100,8 +93,6 @@ module ttcm_engine #(
     wire [87:0] beta_update;
     reg  [87:0] beta_copy_q;
     wire [2:0]  spare_state;
-    wire        half_capture;
-    wire [87:0] half_metric;
     wire [12:0] result_tag;
 
     // half-iteration settings, kept in step with the control unit's decoder and iteration count
@@ -236,13 +227,7 @@ module ttcm_engine #(
     always @* begin
         forward_load = step6_q[FORWARD] & (step6_q[3:0] == 4'd0);
         if (step6_q[FORWARD_FIRST]) begin
-            if (ENGINE == 0) begin
-                forward_initial = FRAME_START;
-            end else if (ascending_q & first_iteration_q) begin
-                forward_initial = EQUAL;
-            end else begin
-                forward_initial = remote_metric;
-            end
+            forward_initial = FRAME_START;
         end else begin
             forward_load = forward_load & ~ascending_q;
             forward_initial = step6_q[FORWARD_LAST] ? last_q[decoder_q] : collect_q;
@@ -277,11 +262,7 @@ module ttcm_engine #(
     always @* begin
         backward_load = step7_q[BACKWARD] & (step7_q[3:0] == 4'd0);
         if (step7_q[BACKWARD_LAST]) begin
-            if (ENGINE == 1) begin
-                backward_initial = EQUAL;
-            end else begin
-                backward_initial = remote_metric;
-            end
+            backward_initial = EQUAL;
         end else begin
             backward_load = backward_load & ascending_q;
             backward_initial = first_iteration_q ? EQUAL : collect_q;
@@ -316,34 +297,15 @@ module ttcm_engine #(
         end
     end
 
-    // boundary registers: half-a in engine 0, half-b in engine 1, last-a in both
-    generate
-        if (ENGINE == 0) begin : forward_boundary
-            assign half_capture = step7_q[FORWARD] & (step7_q[3:0] == 4'd15) & step7_q[FORWARD_LAST];
-            assign half_metric = alpha_next;
-        end else begin : backward_boundary
-            assign half_capture = step8_q[BACKWARD] & (step8_q[3:0] == 4'd15) & step8_q[BACKWARD_FIRST];
-            assign half_metric = beta_next;
-        end
-    endgenerate
-
+    // forward metric at the start of the last window, one register for each decoder
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            half_q[0] <= 88'd0;
-            half_q[1] <= 88'd0;
             last_q[0] <= 88'd0;
             last_q[1] <= 88'd0;
-        end else begin
-            if (half_capture) begin
-                half_q[decoder_q] <= half_metric;
-            end
-            if (ascending_q & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
-                last_q[decoder_q] <= alpha;
-            end
+        end else if (ascending_q & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
+            last_q[decoder_q] <= alpha;
         end
     end
-
-    assign boundary_metric = half_q[decoder_q];
 
     // metric for the spare bits of this window, the start of the previous window when ascending
     // and the end of this window when descending

@@ -4,8 +4,8 @@ module ttcm_memory (
 
     input         iq_read,
     input         iq_read_slot,
-    input  [8:0]  iq_read_address0,
-    input  [8:0]  iq_read_address1,
+    input         iq_read_bank,
+    input  [8:0]  iq_read_address,
     output [15:0] iq_read_data0,
     output [15:0] iq_read_data1,
 
@@ -30,18 +30,17 @@ module ttcm_memory (
 
     input         ext_read0,
     input         ext_read1,
-    input  [8:0]  ext_read_address0,
-    input  [8:0]  ext_read_address1,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input         ext_copy_read,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  [8:0]  ext_read_address,
     output [31:0] ext_read_data0,
     output [31:0] ext_read_data1,
     input         ext_write0,
     input         ext_write1,
-    input  [8:0]  ext_write_address0,
-    input  [8:0]  ext_write_address1,
-    input  [31:0] ext_write_data0,
-    input  [31:0] ext_write_data1,
-    input  [31:0] ext_write_mask0,
-    input  [31:0] ext_write_mask1
+    input  [8:0]  ext_write_address,
+    input  [31:0] ext_write_data,
+    input  [31:0] ext_write_mask
 );
 
     reg  [3:0]  engine_hit;
@@ -76,7 +75,7 @@ module ttcm_memory (
             localparam [0:0] BANK = m % 2;
 
             always @* begin
-                engine_hit[m] = iq_read & (iq_read_slot == SLOT);
+                engine_hit[m] = iq_read & (iq_read_slot == SLOT) & (iq_read_bank == BANK);
                 copy_hit[m] = iq_copy_write & (iq_copy_slot == SLOT);
                 input_hit[m] = input_write & (input_write_slot == SLOT) & (input_write_bank == BANK);
                 output_hit[m] = output_read & (output_read_slot == SLOT) & (output_read_bank == BANK);
@@ -90,7 +89,7 @@ module ttcm_memory (
                     if (copy_hit[m]) begin
                         ram_address[m] = iq_copy_address;
                     end else if (engine_hit[m]) begin
-                        ram_address[m] = BANK ? iq_read_address1 : iq_read_address0;
+                        ram_address[m] = iq_read_address;
                     end else begin
                         ram_address[m] = output_read_address;
                     end
@@ -192,24 +191,33 @@ module ttcm_memory (
         .clk(clk),
         .rst_n(rst_n),
         .read(ext_read0),
-        .read_address(ext_read_address0),
+        .read_address(ext_read_address),
         .read_data(ext_read_data0),
         .write(ext_write0),
-        .write_address(ext_write_address0),
-        .write_data(ext_write_data0),
-        .write_mask(ext_write_mask0)
+        .write_address(ext_write_address),
+        .write_data(ext_write_data),
+        .write_mask(ext_write_mask)
     );
 
     ttcm_ext_ram ext_ram1 (
         .clk(clk),
         .rst_n(rst_n),
         .read(ext_read1),
-        .read_address(ext_read_address1),
+        .read_address(ext_read_address),
         .read_data(ext_read_data1),
         .write(ext_write1),
-        .write_address(ext_write_address1),
-        .write_data(ext_write_data1),
-        .write_mask(ext_write_mask1)
+        .write_address(ext_write_address),
+        .write_data(ext_write_data),
+        .write_mask(ext_write_mask)
     );
+
+    // The decision copy reads both banks one word a cycle from word 0 up while the next frame
+    // starts. A port-b write during the copy must go to a word that the copy has already read,
+    // or a decision is lost. The finished frame's last writes come before the copy's first read.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!((ext_write0 | ext_write1) & ext_copy_read & (ext_write_address >= ext_read_address)));
+        end
+    end
 
 endmodule

@@ -38,10 +38,10 @@ module ttcm_ring (
 
     assign ring_out = chain_q[0];
 
-    // shadow configuration, resetting to 8psk, n 1024, six iterations, f1 31 and f2 64
+    // shadow configuration, resetting to 8psk, n 1024, four iterations, f1 31 and f2 64
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            shadow_q <= {9'd32, 9'd15, 3'd5, 5'd31, 1'b0};
+            shadow_q <= {9'd32, 9'd15, 3'd3, 5'd31, 1'b0};
         end else if (ring_update & ~ring_shift) begin
             shadow_q <= chain_q[26:0];
         end
