@@ -69,9 +69,9 @@ def render(description, entries):
 
 def workload():
     decoder = model.Decoder()
-    config = configure(PSK, 1024, 6)
+    config = configure(PSK, 1024, 4)
     entries = [good_frame(decoder, config, 100 + number, 5.0) for number in range(4)]
-    return "8psk, N = 1024, 6 iterations, four frames at sigma 5.0", entries
+    return "8psk, N = 1024, 4 iterations, four frames at sigma 5.0", entries
 
 
 def stall():
@@ -79,14 +79,19 @@ def stall():
     plan = [(256, 4, 15, 32), (512, 6, 31, 64), (128, 5, 15, 32), (384, 4, 23, 48)]
     entries = [good_frame(decoder, configure(QAM, n, iterations, f1, f2), 200 + number, 5.8)
                for number, (n, iterations, f1, f2) in enumerate(plan)]
-    return "16qam, N = 256, 512, 128 and 384, 4 to 6 iterations, sigma 5.8, with residual errors", entries
+    return ("16qam, N = 256, 512, 128 and 384, 4 to 6 iterations configured and 4, 4, 3 and 4 run, "
+            "sigma 5.8, with residual errors"), entries
 
 
-def short64():
+def linkrate():
     decoder = model.Decoder()
-    entries = [good_frame(decoder, configure(PSK if number % 2 == 0 else QAM, 64, 6), 300 + number, 4.5)
-               for number in range(6)]
-    return "8psk and 16qam alternating, N = 64, 6 iterations configured and 5 run, sigma 4.5", entries
+    entries = []
+    for group, n in enumerate((64, 128, 160)):
+        for number in range(6):
+            config = configure(PSK if number % 2 == 0 else QAM, n, 4)
+            entries.append(good_frame(decoder, config, 300 + 6 * group + number, 5.0))
+    return ("six frames each of N = 64, 128 and 160, 8psk and 16qam alternating, 4 iterations configured "
+            "and 3, 3 and 4 run, sigma 5.0, for the link rate of 12 Msym/s"), entries
 
 
 def reconfig():
@@ -94,7 +99,9 @@ def reconfig():
     plan = [(QAM, 768, 3), (PSK, 96, 5), (QAM, 256, 2), (PSK, 160, 6), (QAM, 512, 4), (PSK, 64, 8)]
     entries = [good_frame(decoder, configure(mode, n, iterations), 400 + number, 5.8 if mode == QAM else 8.2)
                for number, (mode, n, iterations) in enumerate(plan)]
-    return "six frames whose mode, N, iteration count and coefficients all change, sigma 5.8 (16qam) and 8.2 (8psk), with residual errors", entries
+    return ("six frames whose mode, N, iteration count and coefficients all change, 3, 5, 2, 6, 4 and 8 "
+            "iterations configured and 3, 3, 2, 4, 4 and 3 run, sigma 5.8 (16qam) and 8.2 (8psk), "
+            "with residual errors"), entries
 
 
 def longshort():
@@ -102,14 +109,15 @@ def longshort():
     entries = [good_frame(decoder, configure(PSK, 1024, 6), 500, 8.2)]
     entries += [good_frame(decoder, configure(QAM if number % 2 == 0 else PSK, 64, 6), 501 + number, 4.5)
                 for number in range(5)]
-    return "one 8psk 1024-symbol frame at 6 iterations, then five 64-symbol frames of alternating mode, sigma 8.2 and 4.5", entries
+    return ("one 8psk 1024-symbol frame, then five 64-symbol frames of alternating mode, 6 iterations "
+            "configured and 4 and 3 run, sigma 8.2 and 4.5"), entries
 
 
 def qam():
     decoder = model.Decoder()
     config = configure(QAM, 512, 6)
     entries = [good_frame(decoder, config, 600 + number, 5.5) for number in range(3)]
-    return "16qam, N = 512, 6 iterations, sigma 5.5 with residual errors in some frames", entries
+    return "16qam, N = 512, 6 iterations configured and 4 run, sigma 5.5 with residual errors in some frames", entries
 
 
 def reset():
@@ -139,7 +147,7 @@ def drops():
                          note="64 symbols without in_end, dropped, then 3 stray symbols discarded"))
 
     entries.append(good_frame(decoder, config, 801, 3.0))
-    description = ("malformed frames then a good one; "
+    description = ("malformed frames then a good one, 8psk N = 64, 4 iterations configured and 3 run; "
                    "7 frames carry bit 31 and the dropped-frame count must end at 7")
     return description, entries
 
@@ -148,27 +156,28 @@ def invalid():
     decoder = model.Decoder()
     entries = [good_frame(decoder, configure(PSK, 96, 4, 11, 2), 900, 3.0),
                good_frame(decoder, configure(QAM, 96, 4, 11, 24), 901, 3.0)]
-    return "N = 96 with f1 = 11 and f2 = 2 (byte count only), then f1 = 11 and f2 = 24 (bit-exact)", entries
+    return ("N = 96 with f1 = 11 and f2 = 2 (byte count only), then f1 = 11 and f2 = 24 (bit-exact), "
+            "4 iterations configured and 3 run"), entries
 
 
-def clean():
+def stepdown():
     decoder = model.Decoder()
-    entries = [good_frame(decoder, configure(PSK, 256, 2), 1000, 0.0),
-               good_frame(decoder, configure(QAM, 128, 2), 1001, 0.0)]
-    return "noiseless 8psk N = 256 and 16qam N = 128 at 2 iterations", entries
+    entries = [good_frame(decoder, configure(PSK, 1024, 4), 1000, 5.0)]
+    entries += [good_frame(decoder, configure(PSK, 768, 4), 1001 + number, 5.0) for number in range(3)]
+    return "8psk, N = 1024 and then three frames of N = 768, 4 iterations, sigma 5.0", entries
 
 
 CASES = {
     "workload": workload,
     "stall": stall,
-    "short64": short64,
+    "linkrate": linkrate,
     "reconfig": reconfig,
     "longshort": longshort,
     "qam": qam,
     "reset": reset,
     "drops": drops,
     "invalid": invalid,
-    "clean": clean,
+    "stepdown": stepdown,
 }
 
 
@@ -206,7 +215,10 @@ def main(argv=None):
         else:
             with open(path, "w") as handle:
                 handle.write(text)
-            print("%-10s %7d bytes" % (name + ".hex", len(text)))
+            print("%-14s %7d bytes" % (name + ".hex", len(text)))
+            for line in text.splitlines()[1:]:
+                if line.startswith("//"):
+                    print("    " + line[3:])
     if args.check:
         for name in stale:
             print("stale or missing: %s.hex" % name)

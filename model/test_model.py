@@ -133,7 +133,7 @@ class TrellisTest(unittest.TestCase):
 class CleanFrameTest(unittest.TestCase):
     def test_noiseless_frames(self):
         for mode in (PSK, QAM):
-            for iterations in (1, 6):
+            for iterations in (1, 3):
                 config = configure(mode, 128, iterations)
                 info_u, info_c = model.random_frame(config, 11 + mode)
                 _, points = model.encode(config, info_u, info_c)
@@ -151,7 +151,7 @@ class CleanFrameTest(unittest.TestCase):
 
 class ClampTest(unittest.TestCase):
     def test_table(self):
-        expected = {64: 5, 96: 6, 128: 6, 160: 7, 192: 7, 224: 7, 256: 8, 384: 8, 1024: 8}
+        expected = {64: 3, 96: 3, 128: 3, 160: 4, 192: 4, 256: 4, 384: 4, 1024: 4}
         for n, count in expected.items():
             self.assertEqual(model.iteration_clamp(n), count, "N = %d" % n)
 
@@ -159,9 +159,86 @@ class ClampTest(unittest.TestCase):
         for n in range(64, 1025, 32):
             self.assertEqual(model.clamp_formula(n), model.iteration_clamp(n), "N = %d" % n)
 
+    def test_slot_turnover_margins(self):
+        spare = model.slot_budget(160) - model.slot_turnover(160, 4)
+        self.assertGreater(spare, 0, "N = 160 at 4 iterations does not fit")
+        self.assertGreater(model.slot_turnover(128, 4), model.slot_budget(128), "N = 128 at 4 iterations fits")
+        self.assertEqual(model.slot_turnover(1024, 4) - 512 - model.RELEASE_DELAY, 8416)
+
     def test_runs(self):
-        self.assertEqual(configure(PSK, 64, 6).runs, 5)
-        self.assertEqual(configure(PSK, 1024, 6).runs, 6)
+        self.assertEqual(configure(PSK, 64, 6).runs, 3)
+        self.assertEqual(configure(PSK, 160, 6).runs, 4)
+        self.assertEqual(configure(PSK, 1024, 6).runs, 4)
+        self.assertEqual(configure(PSK, 1024, 2).runs, 2)
+
+
+class StepDownTest(unittest.TestCase):
+    def test_ready_low_after_step_down(self):
+        self.assertAlmostEqual(model.step_down_ready_low(1024, 4, 768), 1400, delta=50)
+        self.assertAlmostEqual(model.step_down_ready_low(1024, 4, 512), 3900, delta=50)
+
+    def test_equal_lengths_wait_within_buffer(self):
+        for n in range(64, 1025, 32):
+            wait = model.step_down_ready_low(n, model.iteration_clamp(n), n)
+            self.assertLessEqual(wait, model.BUFFER_SLACK, "N = %d" % n)
+
+
+class RecordingRegister(model.LastWindowRegister):
+    def __init__(self, name, events):
+        super().__init__(name)
+        self.events = events
+
+    def write(self, metrics):
+        self.events.append((self.name, "write"))
+        super().write(metrics)
+
+    def read(self):
+        self.events.append((self.name, "read"))
+        return super().read()
+
+
+class SharedLastWindowDecoder(model.Decoder):
+    def __init__(self):
+        super().__init__()
+        self.last_a[1] = self.last_a[0]
+
+
+class LastWindowRegisterTest(unittest.TestCase):
+    def test_every_read_follows_its_write(self):
+        events = []
+        decoder = model.Decoder()
+        decoder.last_a = [RecordingRegister(register.name, events) for register in decoder.last_a]
+        for number, (mode, n) in enumerate(((PSK, 64), (QAM, 96), (PSK, 160), (QAM, 256), (PSK, 768))):
+            for iterations in (2, 3, 4):
+                config = configure(mode, n, iterations)
+                _, _, _, received = model.transmit(config, 40 + number, 5.0)
+                del events[:]
+                decoder.decode(config, received)
+                for register in decoder.last_a:
+                    mine = [kind for name, kind in events if name == register.name]
+                    reads = config.runs // 2
+                    self.assertEqual(mine.count("read"), reads, (n, iterations, register.name))
+                    self.assertEqual(mine[0], "write")
+
+    def test_read_before_write_raises(self):
+        config = configure(PSK, 128, 2)
+        decoder = model.Decoder()
+        _, _, _, received = model.transmit(config, 1, 5.0)
+        decoder.decode(config, received)
+        frame = decoder.begin_frame(config, received)
+        with self.assertRaises(RuntimeError):
+            decoder.run_half_iteration(frame, 1, 2)
+
+    def test_shared_register_changes_decoded_bytes(self):
+        config = configure(QAM, 128, 2)
+        changed = []
+        for seed in range(5):
+            _, _, _, received = model.transmit(config, seed, 6.0)
+            own = model.Decoder().decode(config, received).bytes
+            shared = SharedLastWindowDecoder().decode(config, received).bytes
+            if own != shared:
+                changed.append(seed)
+        self.assertTrue(changed, "one LAST-A for both decoders decodes like one each")
 
 
 class PermutationTest(unittest.TestCase):

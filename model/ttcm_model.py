@@ -103,24 +103,39 @@ def is_valid_pair(n, f1, f2):
 CLOCK_MHZ = Fraction(235, 2)
 LINK_MSYMBOLS = 12
 PIPELINE_FILL = 12
-FRAME_OVERHEAD = 0
-# two windows an engine: one idle cycle after each window's reads
-SHORT_FRAME_IDLE = 2
+# cycles from a frame's last symbol to the first symbol written into its freed slot, beyond the
+# decode and the copy, as measured on the rtl
+RELEASE_DELAY = 14
+# four places of input buffer at the link rate
+BUFFER_SLACK = 4 * CLOCK_MHZ / LINK_MSYMBOLS
 MAX_ITERATIONS = 8
 
 CLAMP_TABLE = (
-    (64, 64, 5),
-    (96, 128, 6),
-    (160, 224, 7),
-    (256, 1024, 8),
+    (64, 128, 3),
+    (160, 1024, 4),
 )
 
 
-def clamp_formula(n, fill=PIPELINE_FILL, overhead=FRAME_OVERHEAD):
-    budget = n * CLOCK_MHZ / LINK_MSYMBOLS
-    half_iteration = n // 2 + WINDOW + fill + (SHORT_FRAME_IDLE if n == 2 * WINDOW * 2 else 0)
-    count = math.floor((budget - overhead) / (2 * half_iteration))
-    return max(1, min(MAX_ITERATIONS, count))
+def half_iteration_cycles(n):
+    return n + WINDOW + PIPELINE_FILL
+
+
+def symbol_period(n):
+    return n * CLOCK_MHZ / LINK_MSYMBOLS
+
+
+def slot_turnover(n, iterations):
+    return 2 * iterations * half_iteration_cycles(n) + n // 2 + RELEASE_DELAY
+
+
+def slot_budget(n):
+    return symbol_period(n) + BUFFER_SLACK
+
+
+def clamp_formula(n):
+    fitting = [count for count in range(1, MAX_ITERATIONS + 1)
+               if slot_turnover(n, count) <= slot_budget(n)]
+    return max(fitting, default=1)
 
 
 def iteration_clamp(n):
@@ -128,6 +143,12 @@ def iteration_clamp(n):
         if low <= n <= high:
             return count
     raise ValueError("frame length %d outside the clamp table" % n)
+
+
+def step_down_ready_low(n_first, runs_first, n_second):
+    # the frame behind the shorter one waits for the slot of the longer one
+    excess = slot_turnover(n_first, runs_first) - symbol_period(n_second)
+    return max(0, math.ceil(excess))
 
 
 # configuration
@@ -361,25 +382,24 @@ def unpack_extrinsic(word):
 
 # decoder
 
-class BoundaryRegisters:
-    NAMES = ("half_a", "half_b", "last_a0", "last_a1")
-
-    def __init__(self):
-        self.values = dict.fromkeys(self.NAMES)
-        self.loaded = set()
+class LastWindowRegister:
+    def __init__(self, name):
+        self.name = name
+        self.value = None
+        self.loaded = False
 
     def new_frame(self):
-        self.loaded = set()
+        self.loaded = False
 
-    def write(self, name, metrics):
-        self.values[name] = wrap(metrics)
-        self.loaded.add(name)
+    def write(self, metrics):
+        self.value = wrap(metrics)
+        self.loaded = True
 
-    def read(self, name):
-        # the registers keep the previous frame's values, so a read before a write is a schedule error
-        if name not in self.loaded:
-            raise RuntimeError("boundary register %s read before it was written in this frame" % name)
-        return self.values[name]
+    def read(self):
+        # the register keeps the previous frame's value, so a read before a write is a schedule error
+        if not self.loaded:
+            raise RuntimeError("%s read before it was written in this frame" % self.name)
+        return self.value
 
 
 class HalfIterationRecord:
@@ -400,14 +420,14 @@ class Decoder:
     def __init__(self):
         self.banks = [[0] * BANK_WORDS, [0] * BANK_WORDS]
         self.defined = [[0] * BANK_WORDS, [0] * BANK_WORDS]
-        self.registers = [BoundaryRegisters(), BoundaryRegisters()]
+        self.last_a = [LastWindowRegister("LAST-A of decoder %d" % number) for number in (1, 2)]
 
     def begin_frame(self, config, received):
         n = config.n
         if len(received) != n:
             raise ValueError("expected %d symbols, got %d" % (n, len(received)))
-        for registers in self.registers:
-            registers.new_frame()
+        for register in self.last_a:
+            register.new_frame()
         return {
             "config": config,
             "received": list(received),
@@ -454,10 +474,10 @@ class Decoder:
         checked = config.valid
         banks = self.banks
         defined = self.defined
-        registers = self.registers[decoder]
+        last_a = self.last_a[decoder]
         n = config.n
         half = n // 2
-        windows = n // 32
+        windows = n // WINDOW
         ascending = iteration % 2 == 1
         first = decoder == 0 and iteration == 1
         last = iteration == config.runs
@@ -465,130 +485,114 @@ class Decoder:
         write_uncoded = decoder == 0 and last
         own = decoder
 
-        carry_alpha = [None, None]
-        carry_beta = [None, None]
-        stored_alpha = [None, None]
-        previous_start = [None, None]
+        carry_alpha = None
+        carry_beta = None
+        stored_alpha = None
+        previous_start = None
 
         for position in range(windows):
             j = position if ascending else windows - 1 - position
-            sweeps = []
 
-            # forward sweeps
-            for engine in (0, 1):
-                origin = engine * half + WINDOW * j
-                if j == 0 and engine == 0:
-                    alpha = list(FRAME_START)
-                elif j == 0:
-                    if ascending and iteration == 1:
-                        alpha = list(EQUAL_METRICS)
-                    else:
-                        alpha = unwrap(registers.read("half_a"))
-                elif ascending:
-                    alpha = carry_alpha[engine]
-                elif j == windows - 1:
-                    alpha = unwrap(registers.read("last_a%d" % engine))
+            # forward sweep
+            if j == 0:
+                alpha = list(FRAME_START)
+            elif ascending:
+                alpha = carry_alpha
+            elif j == windows - 1:
+                alpha = unwrap(last_a.read())
+            else:
+                alpha = stored_alpha
+            alpha = unwrap(wrap(alpha))
+            if checked:
+                check_spread(alpha, "decoder %d window %d start" % (decoder + 1, j))
+            start = alpha
+            if ascending and j == windows - 1:
+                last_a.write(alpha)
+
+            steps = []
+            spare = [0] * 8
+            for t in range(WINDOW):
+                x = WINDOW * j + t
+                k = symbol_of[x]
+                bank = 1 if k >= half else 0
+                address = k - bank * half
+                own_step = (x & 1) == own
+                if first:
+                    la = (0, 0, 0, 0)
                 else:
-                    alpha = stored_alpha[engine]
-                alpha = unwrap(wrap(alpha))
+                    word = banks[bank][address]
+                    la = unpack_extrinsic(word)
+                    if own_step:
+                        spare[t >> 1] = word >> SPARE_SHIFT
+                ch, systematic, cbest = metrics[k]
+                g0, g1 = branch_metrics(ch, systematic, la, own_step, checked)
+                steps.append((x, k, bank, address, own_step, la, g0, g1, alpha))
+                alpha = [max(alpha[p[0]] + g[0], alpha[p[1]] + g[1],
+                             alpha[p[2]] + g[2], alpha[p[3]] + g[3])
+                         for p, g in zip(PRED, (g0, g1, g0, g1, g0, g1, g0, g1))]
                 if checked:
-                    check_spread(alpha, "decoder %d window %d start" % (decoder + 1, j))
-                start = alpha
-                if ascending and j == windows - 1:
-                    registers.write("last_a%d" % engine, alpha)
+                    check_spread(alpha, "decoder %d step %d forward" % (decoder + 1, x + 1))
 
-                steps = []
-                spare = [0] * 8
-                for t in range(WINDOW):
-                    x = origin + t
-                    k = symbol_of[x]
-                    bank = 1 if k >= half else 0
-                    address = k - bank * half
-                    own_step = (x & 1) == own
-                    if first:
-                        la = (0, 0, 0, 0)
-                    else:
-                        word = banks[bank][address]
-                        la = unpack_extrinsic(word)
-                        if own_step:
-                            spare[t >> 1] = word >> SPARE_SHIFT
-                    ch, systematic, cbest = metrics[k]
-                    g0, g1 = branch_metrics(ch, systematic, la, own_step, checked)
-                    steps.append((x, k, bank, address, own_step, la, g0, g1, alpha))
-                    alpha = [max(alpha[p[0]] + g[0], alpha[p[1]] + g[1],
-                                 alpha[p[2]] + g[2], alpha[p[3]] + g[3])
-                             for p, g in zip(PRED, (g0, g1, g0, g1, g0, g1, g0, g1))]
-                    if checked:
-                        check_spread(alpha, "decoder %d step %d forward" % (decoder + 1, x + 1))
+            carry_alpha = alpha
+            if not ascending:
+                stored_alpha = unwrap(spare)
 
-                if engine == 0 and j == windows - 1:
-                    registers.write("half_a", alpha)
-                carry_alpha[engine] = alpha
-                if not ascending:
-                    stored_alpha[engine] = unwrap(spare)
-                sweeps.append((engine, start, steps, spare))
+            # backward sweep
+            if j == windows - 1:
+                beta = list(EQUAL_METRICS)
+            elif not ascending:
+                beta = carry_beta
+            elif iteration == 1:
+                beta = list(EQUAL_METRICS)
+            else:
+                beta = unwrap(spare)
+            beta = unwrap(wrap(beta))
+            if checked:
+                check_spread(beta, "decoder %d window %d end" % (decoder + 1, j))
 
-            # backward sweeps
-            for engine, start, steps, spare in sweeps:
-                if j == windows - 1 and engine == 1:
-                    beta = list(EQUAL_METRICS)
-                elif j == windows - 1:
-                    beta = unwrap(registers.read("half_b"))
-                elif not ascending:
-                    beta = carry_beta[engine]
-                elif iteration == 1:
-                    beta = list(EQUAL_METRICS)
+            # the uncoded bits go into every window, window 0 of an odd iteration included,
+            # because the decision copy needs them for every even symbol
+            if write_uncoded:
+                stored = None
+            elif ascending:
+                stored = wrap(previous_start) if j > 0 else None
+            else:
+                stored = wrap(beta)
+
+            for t in range(WINDOW - 1, -1, -1):
+                x, k, bank, address, own_step, la, g0, g1, alpha = steps[t]
+                ch, systematic, cbest = metrics[k]
+                posterior, difference, extrinsic, decision, uncoded = a_posteriori(
+                    alpha, beta, g0, g1, la, systematic, cbest, checked)
+                if record is not None:
+                    record.symbols[x] = k
+                    record.posterior[x] = posterior
+                    record.difference[x] = difference
+                    record.extrinsic[x] = extrinsic
+
+                if write_decision:
+                    value = decision | (uncoded[decision] << 2 if own_step else 0)
                 else:
-                    beta = unwrap(spare)
-                beta = unwrap(wrap(beta))
+                    value = pack_extrinsic(extrinsic)
+                mask = EXTRINSIC_MASK
+                if own_step and write_uncoded:
+                    value |= (uncoded[0] | uncoded[1] << 1 | uncoded[2] << 2
+                              | uncoded[3] << 3) << SPARE_SHIFT
+                    mask |= SPARE_MASK
+                elif own_step and stored is not None:
+                    value |= stored[t >> 1] << SPARE_SHIFT
+                    mask |= SPARE_MASK
+                banks[bank][address] = (banks[bank][address] & ~mask) | value
+                defined[bank][address] |= mask
+
+                beta = [max(beta[q[0]] + g[0], beta[q[1]] + g[1],
+                            beta[q[2]] + g[2], beta[q[3]] + g[3])
+                        for q, g in zip(NEXT, (g0, g0, g0, g0, g1, g1, g1, g1))]
                 if checked:
-                    check_spread(beta, "decoder %d window %d end" % (decoder + 1, j))
+                    check_spread(beta, "decoder %d step %d backward" % (decoder + 1, x))
 
-                # the uncoded bits go into every window, window 0 of an odd iteration included,
-                # because the decision copy needs them for every even symbol
-                if write_uncoded:
-                    stored = None
-                elif ascending:
-                    stored = wrap(previous_start[engine]) if j > 0 else None
-                else:
-                    stored = wrap(beta)
-
-                for t in range(WINDOW - 1, -1, -1):
-                    x, k, bank, address, own_step, la, g0, g1, alpha = steps[t]
-                    ch, systematic, cbest = metrics[k]
-                    posterior, difference, extrinsic, decision, uncoded = a_posteriori(
-                        alpha, beta, g0, g1, la, systematic, cbest, checked)
-                    if record is not None:
-                        record.symbols[x] = k
-                        record.posterior[x] = posterior
-                        record.difference[x] = difference
-                        record.extrinsic[x] = extrinsic
-
-                    if write_decision:
-                        value = decision | (uncoded[decision] << 2 if own_step else 0)
-                    else:
-                        value = pack_extrinsic(extrinsic)
-                    mask = EXTRINSIC_MASK
-                    if own_step and write_uncoded:
-                        value |= (uncoded[0] | uncoded[1] << 1 | uncoded[2] << 2
-                                  | uncoded[3] << 3) << SPARE_SHIFT
-                        mask |= SPARE_MASK
-                    elif own_step and stored is not None:
-                        value |= stored[t >> 1] << SPARE_SHIFT
-                        mask |= SPARE_MASK
-                    banks[bank][address] = (banks[bank][address] & ~mask) | value
-                    defined[bank][address] |= mask
-
-                    beta = [max(beta[q[0]] + g[0], beta[q[1]] + g[1],
-                                beta[q[2]] + g[2], beta[q[3]] + g[3])
-                            for q, g in zip(NEXT, (g0, g0, g0, g0, g1, g1, g1, g1))]
-                    if checked:
-                        check_spread(beta, "decoder %d step %d backward" % (decoder + 1, x))
-
-                if engine == 1 and j == 0:
-                    registers.write("half_b", beta)
-                carry_beta[engine] = beta
-                previous_start[engine] = start
+            carry_beta = beta
+            previous_start = start
 
     def _decision_copy(self, config, received):
         n = config.n
@@ -687,7 +691,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="skara-ttcm bit-exact reference model")
     parser.add_argument("--mode", choices=("8psk", "16qam"), default="8psk")
     parser.add_argument("--n", type=int, default=1024)
-    parser.add_argument("--iterations", type=int, default=6)
+    parser.add_argument("--iterations", type=int, default=4)
     parser.add_argument("--f1", type=int)
     parser.add_argument("--f2", type=int)
     parser.add_argument("--seed", type=int, default=1)
