@@ -1,7 +1,36 @@
 skara-ttcm integration notes
 ============================
 
-These notes are for the modem's top level, which places skara-ttcm as one hard macro. The ports and their behaviour are in the interface description; the clocks, resets, floorplan and power grid in the specification.
+These notes are for the modem's top level, which places skara-ttcm as one hard macro. The ports and their behaviour are in the interface description, and the clocks, resets, floorplan and power grid in the specification.
+
+Frame timing and the symbol source
+----------------------------------
+
+The block decodes a 1,024-symbol frame at four iterations in 8,416 cycles (71.6 us at 117.5 MHz), while the frame takes 85.3 us to arrive at 12 Msym/s. Out of reset, with no ring write, it runs the ring's reset configuration: 8PSK, N = 1,024, four iterations, f1 = 31 and f2 = 64. Frames of 64 to 128 symbols run at most three iterations, and longer frames at most four, by the specification's iteration clamp.
+
+At a steady N and the link rate, the demodulator never has more than four symbols waiting for in_ready. After a step down in N, in_ready can stay low for the time T given in the interface description's Input rate section, and the demodulator must hold the symbols that arrive meanwhile, T x 12 / 117.5 of them. The largest step the modem uses sets the size of that buffer.
+
+.. list-table:: Symbols to hold after a step down, 1,024-symbol frame at four iterations first
+   :header-rows: 1
+
+   * - N_A
+     - N_B
+     - in_ready low (cycles)
+     - symbols to hold
+   * - 1,024
+     - 768
+     - 1,424
+     - 146
+   * - 1,024
+     - 512
+     - 3,931
+     - 402
+   * - 1,024
+     - 64
+     - 8,318
+     - 850
+
+The table uses the release delay of 16 cycles that the model uses. Each further 10 cycles of measured delay add about one symbol.
 
 Hand-off views
 --------------
@@ -31,9 +60,9 @@ flow/views.tcl writes each timing model in an OpenROAD session of its own, from 
 Timing at the ports
 -------------------
 
-The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``; the block meets it at 25 MHz. The block met its own constraints with inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
+The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-Figures in ns from ``make views`` on the layout of runs signoff-clearance and signoff-clean, as scripts/views_check.py prints them (each table's first entry):
+The figures below, in ns, are of the earlier two-engine layout (runs signoff-clearance and signoff-clean), from ``make views`` as scripts/views_check.py prints them (each table's first entry). They show the size of each arc, and the views of the one-engine layout replace them.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +91,16 @@ The hold requirements at the clk inputs follow from the insertion delay of the b
 Supplies
 --------
 
-VDD and VSS are TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them; nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The sign-off figures (run signoff-clearance): 132 mW from the workload at the typical corner, static drop 0.12% on VDD and 0.17% on VSS with every strap fed over its full length, and 31.7% of the technology LEF's DC current limit at the densest supply segment. A grid fed from fewer points drops more; the specification's Power grid section gives 1.25% for a strap fed from one end only.
+VDD and VSS are TopMetal1 straps running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them. Nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The strap width and pitch of the one-engine layout follow from the specification's Power grid section, which sizes a strap for a feed from one end only. A grid fed from fewer points than every strap's full length drops more than the sign-off figures show.
+
+On the earlier two-engine layout the straps were 2.2 um wide at a pitch of 75.6 um, and its sign-off run (signoff-clearance) gave 132 mW from the workload at the typical corner, a static drop of 0.12% on VDD and 0.17% on VSS with every strap fed over its full length, and 31.7% of the technology LEF's DC current limit at the densest supply segment. The figures of the one-engine layout replace these.
 
 Antennas
 --------
 
-write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. The metal inside the block on those nets is not given, so a chip-level antenna check counts only the chip's own metal on them. In the layout of record every input port drives buffers, delay cells or diodes only, and every output is driven by a buffer.
+write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. The metal inside the block on those nets is not given, so a chip-level antenna check counts only the chip's own metal on them. In the earlier two-engine layout every input port drove buffers, delay cells or diodes only, and every output was driven by a buffer.
 
 Test
 ----
 
-Full scan: eight chains on clk (scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]) of 1,224 or 1,225 flops, and one chain on ring_clk (scan_in[8], scan_out[8]) of 124 flops. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz and the flops' asynchronous resets come from rst_n and ring_rst_n directly. The SRAMs' built-in self-test ports are tied off inside the block and not brought out; their A_DLY and B_DLY inputs are tied to 1, as the SRAM datasheet asks.
+Full scan: eight chains on clk (scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]) and one chain on ring_clk (scan_in[8], scan_out[8]). The chain lengths follow from the one-engine netlist. In the earlier two-engine layout the clk chains had 1,224 or 1,225 flops and the ring_clk chain 124. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz and the flops' asynchronous resets come from rst_n and ring_rst_n directly. The SRAMs' built-in self-test ports are tied off inside the block and not brought out; their A_DLY and B_DLY inputs are tied to 1, as the SRAM datasheet asks.

@@ -167,6 +167,37 @@ A dropped frame is never decoded and produces no output. The dropped-frame count
 
 Accepted symbols pass a buffer of four symbols behind the edge register, where the frame checks are made and each symbol waits for its place in the I/Q memory. in_ready is low while the core is in reset, until the first configuration transfer after a core reset has completed, and while the buffer is full. A symbol has its place when its slot holds no frame waiting for or in decoding, and the output unit has read the word it goes to (by bank and address) or has finished reading that slot. Stray symbols are discarded at the buffer's head even while no slot is free.
 
+Input rate
+~~~~~~~~~~
+
+A slot is free again once its frame has been decoded in 2 I (N + 16 + L) cycles (L = 12), its decisions copied in N/2 cycles, and its first word released to the input unit after the release delay d, counted from the end of the copy. The specification's iteration clamp keeps this turnover within one frame time at 12 Msym/s plus the four places of the input buffer. A source that runs at the link rate with a steady N therefore never has more than four symbols queued.
+
+After a step down in N the wait is longer. When frame A (N_A symbols, I_A iterations after the clamp) is followed by a shorter frame B (N_B symbols), B fills the other slot before A's slot is free, and the next frame waits for A's slot. in_ready then stays low for at most
+
+.. code-block:: text
+
+   T = 2 I_A (N_A + 16 + L) + N_A/2 + d - N_B x 117.5 / 12   cycles
+
+The values below use L = 12 and d = 16 cycles, the release delay that the model uses. They move with the release delay measured on the RTL.
+
+.. list-table:: Longest in_ready-low time after a step down, I_A = 4
+   :header-rows: 1
+
+   * - N_A
+     - N_B
+     - T (cycles)
+   * - 1,024
+     - 768
+     - 1,424
+   * - 1,024
+     - 512
+     - 3,931
+   * - 1,024
+     - 64
+     - 8,318
+
+Once the frame behind B has its slot, the block takes the queued symbols at up to one a cycle as the output unit releases the words. A frame's iteration count is never reduced because of the frame behind it, so its decoding never depends on when that frame arrives.
+
 Decoded output
 --------------
 
@@ -174,7 +205,7 @@ A byte is transferred at a rising edge of clk at which out_valid and out_ready a
 
 The bytes of a frame follow its decoded symbols in order. Bit 0 of the first byte is u0 of symbol 0, followed by u1, and in 16QAM by the uncoded bit c, then the bits of symbol 1. An 8PSK frame gives N/4 bytes and a 16QAM frame 3N/8 bytes, with no padding. Frames leave in the order in which they were accepted, with no marker between them. The deframer knows N from the configuration.
 
-A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N/2 + 28) + N/2 + 8 cycles after its last symbol when the engines are free. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
+A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N + 16 + L) + N/2 + d cycles after its last symbol when the engine is free, with the release delay d of the input rate above. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
 
 Configuration ring
 ------------------
@@ -202,7 +233,7 @@ The ring is a 43-bit shift chain. At a rising edge of ring_clk with ring_shift h
    * - 8:6
      - iterations
      - write
-     - 5
+     - 3
      - configured iterations minus one
    * - 17:9
      - f1
@@ -220,9 +251,44 @@ The ring is a 43-bit shift chain. At a rising edge of ring_clk with ring_shift h
      -
      - dropped-frame count
 
-The reset column gives the shadow configuration after ring_rst_n. The decoder runs the smaller of the configured iterations and the clamp for N given in the specification.
+The reset column gives the shadow configuration after ring_rst_n: 8PSK, N = 1,024, four iterations, f1 = 31 and f2 = 64. The decoder runs the smaller of the configured iterations and the clamp for N given in the specification.
 
 A configuration loaded by ring_update reaches the core by a handshake within about four ring_clk cycles and applies from the next in_start. A frame already started, decoding or being output keeps the configuration it was started with. An update while a transfer is in flight is sent by the next transfer. The dropped-frame count reaches the ring domain within about four ring_clk cycles of a change and is refreshed only after its previous transfer was acknowledged.
+
+Memory ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - port
+     - user
+     - accesses
+   * - extrinsic bank b (ext_ram0, ext_ram1)
+     - A (read)
+     - engine, at the bank that holds symbol k (b = floor(k / (N/2)), address k mod N/2)
+     - one read a cycle over both banks, none in a frame's first half-iteration
+   * - extrinsic bank b
+     - A (read)
+     - decision copy, address a at its cycle a, in the next frame's first half-iteration
+     - one read a cycle from each bank
+   * - extrinsic bank b
+     - B (write)
+     - exchange unit (one lane), a window after the read of the same word
+     - one write a cycle over both banks
+   * - I/Q banks of the slot being decoded
+     - single port
+     - engine, at the bank that holds the symbol
+     - one read a cycle
+   * - I/Q banks of the finished slot
+     - single port
+     - decision copy, under a bit mask
+     - one write a cycle to each bank
+   * - I/Q banks of the slot being output and filled
+     - single port
+     - output unit reads, input unit writes behind it
+     - one access a cycle, the write first
 
 Concurrent requests
 -------------------
@@ -235,27 +301,27 @@ Concurrent requests
    * - input write and output read on one I/Q macro in one cycle
      - the write is done, and the read is retried in the next cycle
    * - engine reads and the decision copy on the I/Q memory
-     - never meet: the engines read the slot being decoded, the copy writes the finished slot
+     - never meet, because the engine reads the slot being decoded and the copy writes the finished slot
    * - engine reads or the decision copy against the input or output on the I/Q memory
-     - never meet: input and output use only a slot that is neither decoded nor copied
-   * - read and write on one extrinsic bank
-     - port A reads and port B writes; a write trails the read of its word by a window, so they never meet on one word
-   * - the two engines on the extrinsic banks
-     - never meet: the two engines address the same word of different banks
-   * - decision copy against the next frame
-     - the copy reads port A in the first half-iteration of the next frame, which reads nothing from the banks, and leads its writes by a window; the second half-iteration waits for the copy to finish
+     - never meet, because input and output use only a slot that is neither decoded nor copied
+   * - engine read and exchange write on the extrinsic banks
+     - port A reads and port B writes, and a write trails the read of its word by a window, so the two never meet on one word
+   * - decision copy against the next frame's reads
+     - the next frame's first half-iteration reads nothing from the extrinsic banks, and its second half-iteration waits until the copy has finished
+   * - decision copy against the next frame's writes
+     - the copy reads address a at its cycle a, and the next frame's first write to a word comes about 1 + L cycles, less the copy's start offset, after the copy has read it. An assertion in the memory unit checks in every bench run that no port-B write reaches a word the copy has not yet read.
    * - a new frame's symbol against an unread word of the previous frame in its slot
      - in_ready stays low until the output unit has read that word
    * - ring update against frames in flight
-     - applies from the next in_start; frames in flight keep their configuration
+     - applies from the next in_start, and frames in flight keep their configuration
    * - two ring updates before a transfer completes
      - the core receives the later one
    * - core reset during a configuration transfer
-     - the ring domain's transfer register holds; the core asks for a new transfer after the reset and in_ready stays low until it completes
+     - the ring domain's transfer register holds, the core asks for a new transfer after the reset, and in_ready stays low until it completes
    * - ring reset during a configuration transfer
-     - the transfer register holds until the core's capture is done; the ring domain then offers its reset values by a new transfer
+     - the transfer register holds until the core's capture is done, and the ring domain then offers its reset values by a new transfer
    * - core reset during a count transfer
-     - the held count copy holds; the ring domain keeps the last count it received until a new transfer
+     - the held count copy holds, and the ring domain keeps the last count it received until a new transfer
 
 Resets
 ------

@@ -1,9 +1,9 @@
 skara-ttcm specification
 ========================
 
-skara-ttcm is the symbol-based turbo trellis-coded modulation (TTCM) decoder of the microwave backhaul modem. It is one flat hard macro in IHP SG13G2, clocked at 117.5 MHz, with two max-log-MAP engines, six SRAM macros and about 32,000 placed standard cells. Soft symbols arrive from the demodulator on the north edge as 6-bit I and Q values, and decoded bits leave towards the deframer on the south edge as bytes. A daisy-chained register ring on its own clock sets the mode, frame length, iteration count and interleaver coefficients.
+skara-ttcm is the symbol-based turbo trellis-coded modulation (TTCM) decoder of the microwave backhaul modem. It is one flat hard macro in IHP SG13G2, clocked at 117.5 MHz, with one max-log-MAP engine and six SRAM macros. Soft symbols arrive from the demodulator on the north edge as 6-bit I and Q values, and decoded bits leave towards the deframer on the south edge as bytes. A daisy-chained register ring on its own clock sets the mode, frame length, iteration count and interleaver coefficients.
 
-A frame of N symbols (N a multiple of 32 from 64 to 1,024) is decoded by two component decoders that take turns. Each half-iteration runs both engines side by side, each over one half of the frame, one trellis step a cycle. A 1,024-symbol frame at six iterations takes 6,480 cycles, within the limit of 6,700, which is 18.6 Msym/s against the link's 12 Msym/s.
+A frame of N symbols (N a multiple of 32 from 64 to 1,024) is decoded by two component decoders that take turns on the engine, which runs the whole frame in each half-iteration at one trellis step a cycle. A 1,024-symbol frame at four iterations takes 8,416 cycles, within the specification's limit of 8,600, which is 14.3 Msym/s against the link's 12 Msym/s.
 
 The Python model in ``model/`` implements every rule of this document bit-exactly and generates every test vector. The sign-off level is ``skara_ttcm``, and its top module has the same name. The macro has one level, so flat timing is the sign-off timing itself.
 
@@ -92,9 +92,9 @@ In 16QAM mode an uncoded bit c is added, so a symbol carries three information b
 Interleaver
 ~~~~~~~~~~~
 
-The interleaver is the quadratic permutation pi(x) = (f1 x + f2 x^2) mod N. The ring stores f1 and f2 without their lowest bits, which read as 1 and 0, so f1 is odd and f2 is even. Then pi(x) has the parity of x, and pi(x + N/2) = pi(x) + N/2 mod N. The two engines, which work on x and x + N/2 in the same cycle, therefore address the same word of different half-frame banks. This is the sub-block scheme of Muller, "Architectures multiprocesseurs monopuces génériques pour turbo-communications haut-débit", section 3.3, with the interleaver constraints of section 3.4.5.
+The interleaver is the quadratic permutation pi(x) = (f1 x + f2 x^2) mod N. The ring stores f1 and f2 without their lowest bits, which read as 1 and 0, so f1 is odd and f2 is even. Then pi(x) has the parity of x, which the puncturing needs, because the parity of an odd symbol must come from an odd step of encoder 2. The coefficient rules follow the interleaver constraints of Muller, "Architectures multiprocesseurs monopuces génériques pour turbo-communications haut-débit", section 3.4.5.
 
-A pair (f1, f2) is a permutation of 0 ... N-1 exactly when f1 has no common factor with N and f2 is divisible by every odd prime factor of N (N is a multiple of 32, so the factor 2 is always met by the even f2). Any other pair decodes wrongly, but never collides in the banks and never hangs the decoder. The pairs below are valid and are used by the tests.
+A pair (f1, f2) is a permutation of 0 ... N-1 exactly when f1 has no common factor with N and f2 is divisible by every odd prime factor of N (N is a multiple of 32, so the factor 2 is always met by the even f2). Any other pair decodes wrongly but never hangs the decoder. The pairs below are valid and are used by the tests.
 
 .. list-table:: Coefficient pairs used by the tests
    :header-rows: 1
@@ -207,56 +207,50 @@ In 16QAM the uncoded bit is decided by the decoder that owns the symbol's parity
 Decoding schedule
 -----------------
 
-Sub-blocks and windows
-~~~~~~~~~~~~~~~~~~~~~~
+Windows
+~~~~~~~
 
-In a half-iteration, engine 0 runs the steps x = 0 ... N/2 - 1 and engine 1 the steps x = N/2 ... N - 1, in lockstep, so that engine 1 is always at step x + N/2 when engine 0 is at x. Each sub-block has W = N/32 windows of 16 steps. Window j of engine e covers the steps e N/2 + 16 j to e N/2 + 16 j + 15. Decoder 1 reads symbol k = x, decoder 2 reads symbol k = pi(x).
+In a half-iteration the engine runs the steps x = 0 ... N - 1 in W = N/16 windows of 16 steps, so W is 4 to 64. Window j covers the steps 16 j to 16 j + 15. Decoder 1 reads symbol k = x and decoder 2 symbol k = pi(x), whose address the permutation generator gives at one address a cycle. Symbol k is held in bank b = floor(k / (N/2)) at address k mod N/2 of the I/Q slot and of the extrinsic memory, and the engine reads whichever bank holds it.
 
-A window is first swept forward, and the forward metrics of its 16 steps are kept in the forward window. It is then swept backward from the input stack while the forward unit sweeps the next window, and the a-posteriori unit combines the stored forward metric, the branch metrics and the backward metric of each step. The extrinsic values of a step are written during that backward sweep.
+A window is first swept forward, and the forward metrics of its 16 steps are kept in the forward window. It is then swept backward from the input stack while the forward unit sweeps the next window, and the a-posteriori unit combines the stored forward metric, the branch metrics and the backward metric of each step. The extrinsic values of a step are written during that backward sweep by the exchange unit, which has one lane.
 
-Iterations run decoder 1 and then decoder 2. Windows are taken in ascending order in odd iterations and in descending order in even iterations, by both decoders, and each window is always swept forward first. The recursion that runs with the window order is continuous across the windows of an engine. The other starts each window from a metric that was stored in the previous iteration of the same decoder.
+Iterations run decoder 1 and then decoder 2. Windows are taken in ascending order in odd iterations and in descending order in even iterations, by both decoders, and each window is always swept forward first. The recursion that runs with the window order is continuous across the windows. The other starts each window from a metric that was stored in the previous iteration of the same decoder.
 
 Initial metrics
 ~~~~~~~~~~~~~~~
 
-Each decoder keeps four boundary registers of eight metrics each. HALF-A is the forward metric at x = N/2, written by engine 0 when its forward sweep reaches the end of its sub-block. HALF-B is the backward metric at x = N/2, written by engine 1 when its backward sweep reaches the start of its sub-block. LAST-A of engine e is the forward metric at the start of the engine's last window, written in odd iterations.
+The frame start (window 0) always starts the forward recursion from the frame-start metric, and the frame end (window W - 1) always starts the backward recursion from equal metrics. The forward metric at the start of window W - 1 has no later window to be stored in, so each decoder keeps it in a register of its own of eight metrics (LAST-A), written in odd iterations and read in the next even iteration. Every other boundary metric is stored in the extrinsic words.
 
-.. list-table:: Initial forward metric of window j of engine e
+.. list-table:: Initial forward metric of window j
    :header-rows: 1
 
    * - window
      - odd iteration (ascending)
      - even iteration (descending)
-   * - engine 0, j = 0
+   * - j = 0
      - frame start
      - frame start
-   * - engine 1, j = 0
-     - HALF-A of the previous iteration; equal metrics in iteration 1
-     - HALF-A of this half-iteration
    * - 0 < j < W - 1
      - continuous
      - stored in window j + 1
    * - j = W - 1
      - continuous
-     - LAST-A of the previous iteration
+     - LAST-A of the same decoder, previous iteration
 
-.. list-table:: Initial backward metric of window j of engine e
+.. list-table:: Initial backward metric of window j
    :header-rows: 1
 
    * - window
      - odd iteration (ascending)
      - even iteration (descending)
-   * - engine 1, j = W - 1
+   * - j = W - 1
      - equal metrics (frame end)
      - equal metrics (frame end)
-   * - engine 0, j = W - 1
-     - HALF-B of this half-iteration
-     - HALF-B of the previous iteration
    * - j < W - 1
-     - stored in window j; equal metrics in iteration 1
+     - stored in window j, equal metrics in iteration 1
      - continuous
 
-Where the table names the previous iteration, it means the previous half-iteration of the same decoder. HALF-A and HALF-B of this half-iteration are always written before they are read, because the engine that writes them handles that window first and W is at least 2.
+Where the tables name the previous iteration, they mean the previous half-iteration of the same decoder.
 
 Boundary metric storage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,33 +272,74 @@ Stored metrics live in the 11 spare bits (31:21) of the extrinsic words. Decoder
 
 Each value is written after the word's own read in that half-iteration. In even iterations window 0 is written too. In odd iterations the spare bits of window 0 are not written. In its last half-iteration decoder 1 writes c(0) ... c(3) into bits 24:21 of its words in place of a metric, with bits 31:25 zero, in every window including window 0, because no later iteration reads the metrics. In its last half-iteration decoder 2 stores metrics as usual, and nothing reads them.
 
+Half-iteration and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A half-iteration takes N + 16 + L cycles at every N, where L is the pipeline fill and drain from the first read request to the last write. The design's L is 12: three cycles of read latency, a crossbar register, two symbol-metric stages, the branch-metric register, the a-posteriori pipeline, the exchange and the write crossbar.
+
+A 1,024-symbol frame at four iterations takes 8 x (1,024 + 28) = 8,416 cycles. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames have a period of 8,416 cycles and the few cycles of frame start, against the specification's limit of 8,600.
+
 Iteration clamp
 ~~~~~~~~~~~~~~~
 
-A half-iteration takes N/2 + 16 + L cycles, where L is the pipeline fill and drain from the first read request to the last write. The design's L is 12: three cycles of read latency, a crossbar register, two symbol-metric stages, the branch-metric register, the a-posteriori pipeline, the exchange and the write crossbar. At N = 64 each engine has two windows, and the boundary metrics pass between the engines inside one half-iteration, so the control inserts an idle cycle after each window's reads and a half-iteration takes 62 cycles instead of 60. The next frame is taken in the last cycle of the previous frame's last half-iteration, so a frame adds no start overhead.
+A slot is busy for the decode, then for the N/2-cycle decision copy, and then for the release delay d from the end of the copy to the first word released to the input unit. With two slots, the frame after next waits for that slot. The link is therefore sustained only while the slot turnover fits in one frame time at 12 Msym/s plus the slack S of the input buffer, whose four places last 4 x 117.5 / 12 = 39.2 cycles at the link rate:
 
-Short frames pay the 16 + L tail in every half-iteration, so the core clamps the configured iteration count I to the largest count that sustains 12 Msym/s, that is, a frame period of at most N x 117.5 / 12 cycles. With the frame period 2 I (N/2 + 28), plus 4 I cycles at N = 64, the clamp is
+.. code-block:: text
 
-.. list-table::
+   2 I (N + 16 + L) + N/2 + d  <=  N x 117.5 / 12 + S
+
+The core clamps the configured count I to the largest count from 1 to 8 that meets this, and runs min(I, clamp(N)) iterations. The release delay is measured on the RTL. Until it is, the table uses d = 16 cycles, the value the model uses (RELEASE_DELAY).
+
+.. list-table:: Clamp with L = 12 and d = 16
    :header-rows: 1
 
    * - N
-     - 64
-     - 96 to 128
-     - 160 to 224
-     - 256 to 1,024
-   * - largest iteration count
-     - 5
-     - 6
-     - 7
-     - 8
+     - iterations
+     - slot turnover (cycles)
+     - link budget (cycles)
+     - spare (cycles)
+   * - 64
+     - 3
+     - 600
+     - 665.8
+     - 65.8
+   * - 96
+     - 3
+     - 808
+     - 979.2
+     - 171.2
+   * - 128
+     - 3
+     - 1,016
+     - 1,292.5
+     - 276.5
+   * - 160
+     - 4
+     - 1,600
+     - 1,605.8
+     - 5.8
+   * - 192
+     - 4
+     - 1,872
+     - 1,919.2
+     - 47.2
+   * - 256
+     - 4
+     - 2,416
+     - 2,545.8
+     - 129.8
+   * - 512
+     - 4
+     - 4,592
+     - 5,052.5
+     - 460.5
+   * - 1,024
+     - 4
+     - 8,944
+     - 10,065.8
+     - 1,121.8
 
-The decoder runs min(I, clamp(N)) iterations. I is configured from 1 to 8. At N = 64 five iterations take 620 cycles against 627.
-
-Cycle budget
-~~~~~~~~~~~~
-
-A 1,024-symbol frame at six iterations takes 12 x (512 + 28) = 6,480 cycles. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames have a period of 6,480 cycles against the limit of 6,700.
+The clamp is three iterations for N = 64 to 128 and four for N = 160 to 1,024. Five iterations never fit, because the turnover then grows by 10.5 cycles a symbol against the link's 9.79, so at most four iterations ever run. The step at N = 160 holds for a release delay of up to 21 cycles.
 
 Frame flow
 ----------
@@ -312,11 +347,11 @@ Frame flow
 Input and slots
 ~~~~~~~~~~~~~~~
 
-The I/Q memory holds two frame slots. Symbol k of a frame in slot s is stored in iq_ram(2s + b) at address k mod N/2, with b = floor(k / (N/2)). At in_start the input unit latches the whole configuration (mode, N, I, f1, f2) into the slot's record. The input check, the engines and the decision copy use only that record, so a ring update never changes a frame in flight.
+The I/Q memory holds two frame slots. Symbol k of a frame in slot s is stored in iq_ram(2s + b) at address k mod N/2, with b = floor(k / (N/2)). At in_start the input unit latches the whole configuration (mode, N, I, f1, f2) into the slot's record. The input check, the engine and the decision copy use only that record, so a ring update never changes a frame in flight.
 
 A frame is complete when in_end arrives with its N-th symbol. A frame whose flags disagree with N is dropped whole and counted: in_end before the N-th symbol, an N-th symbol without in_end, or in_start inside a frame. An in_start inside a frame starts the new frame at once. Symbols outside a frame are discarded. The count is a 16-bit saturating counter, readable over the ring.
 
-A slot is given to the engines when its frame is complete and the output unit has read the slot's previous frame out completely. While no slot can take a symbol, in_ready is low.
+A slot is given to the engine when its frame is complete and the output unit has read the slot's previous frame out completely. While no slot can take a symbol, in_ready is low.
 
 Decision copy and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +362,7 @@ The output unit then reads the slot in natural order and packs the decided bits 
 
 A word of a slot is released when the output unit has read it, identified by bank and address. A new frame's symbol may be written only into a released word, so a new frame with a different N never overwrites an unread decision. Symbols are written in order and a word lies beyond the output unit's read position until it is released, so the rule needs no comparison of the two frames' lengths.
 
-Output backpressure never stops an engine. It delays only the release of I/Q words, and with it the acceptance of a later input frame, so a stalled output cycle delays the end of a frame by at most one cycle.
+Output backpressure never stops the engine. It delays only the release of I/Q words, and with it the acceptance of a later input frame, so a stalled output cycle delays the end of a frame by at most one cycle.
 
 Memories
 --------
@@ -345,9 +380,9 @@ Memories
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - bank b holds the symbols b N/2 to (b + 1) N/2 - 1 at address k mod N/2; Le(1), Le(2), Le(3) in bits 6:0, 13:7, 20:14; stored metric in bits 31:21
 
-In the last half-iteration the extrinsic field holds the decision (u in bits 1:0, the uncoded bit of an odd symbol in bit 2, zero elsewhere). Port A of an extrinsic bank reads and port B writes. In every cycle each bank serves at most one read and one write, because the two engines always address different banks. A write trails the read of the same word by a window. Every SRAM sits behind a wrapper that ties the BIST inputs off and A_DLY and B_DLY to 1, and that captures the read data in a register beside the macro's pins in the cycle it appears.
+In the last half-iteration the extrinsic field holds the decision (u in bits 1:0, the uncoded bit of an odd symbol in bit 2, zero elsewhere). Port A of an extrinsic bank reads and port B writes. In every cycle the engine reads one extrinsic word, through port A of the bank that holds the symbol, and the exchange unit writes one, through port B, a window later, so a write never meets the read of its own word. Every SRAM sits behind a wrapper that ties the BIST inputs off and A_DLY and B_DLY to 1, and that captures the read data in a register beside the macro's pins in the cycle it appears.
 
-A single-port I/Q macro serves one access a cycle. The engines read only the slot being decoded, and the decision copy writes only the finished slot. On the slot being output, the output unit reads and the input unit writes behind it. An input write wins over an output read in the same cycle, and the read is retried in the next cycle.
+A single-port I/Q macro serves one access a cycle. The engine reads one word a cycle, from the bank of the slot being decoded that holds the symbol, and the decision copy writes only the finished slot. On the slot being output, the output unit reads and the input unit writes behind it. An input write wins over an output read in the same cycle, and the read is retried in the next cycle.
 
 Configuration ring
 ------------------
@@ -372,7 +407,7 @@ The ring is a 43-bit shift chain on ring_clk. When ring_shift is high at a ring_
    * - 8:6
      - iterations
      - I = iterations + 1
-     - 5 (six iterations)
+     - 3 (four iterations)
    * - 17:9
      - f1
      - f1 = 2 f1 + 1
@@ -422,21 +457,25 @@ The outline is a 3:1 rectangle sized for 52% utilization at the start of placeme
    core height = sqrt(core area / 3), rounded to whole 3.78 um rows
    core width  = core area / core height, rounded to whole 0.48 um sites
 
-At commit c4b268e the standard cells come to 1,193,590 um2 (9,917 flops counted as scan flops) and the six macros to 482,538 um2, so the core is 3,112.32 x 1,035.72 um (274 rows) and the die, with margins of 7.68 um and 7.56 um that keep the core on the track grids, is 3,127.68 x 1,050.84 um. The plan's 2,700 x 900 um assumed 785,000 um2 of cells.
+The six macros take 482,538 um2. The core and die of the one-engine design are computed this way from its synthesized netlist, and their figures are entered here from the placement run. The die adds margins that keep the core on the track grids.
 
-The four I/Q macros stand along the north edge in R0 with their pins facing south, iq_ram0 and iq_ram2 at the north-west corner and iq_ram1 and iq_ram3 at the north-east corner. The two extrinsic banks stand along the south edge in MX with their pins facing north, ext_ram0 at the south-west and ext_ram1 at the south-east corner. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge between the I/Q pairs, the byte pins on the south edge between the extrinsic banks, and clocks, resets, ring and test pins on the west edge between the two macro rows.
+The engine reads all six banks, the I/Q banks of each slot in turn and both extrinsic banks in every half-iteration. The arrangement of two engines, each in its own half next to its own banks, therefore no longer follows from the data flow. The macro positions and orientations are chosen from the wire lengths between each bank's read capture registers and the engine, together with the output unit's path from the I/Q banks to the byte pins on the south edge, and are judged at placement by the worst paths. They are entered here from that placement run.
+
+The rules that do not depend on the arrangement stay. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge, the byte pins on the south edge, and clocks, resets, ring and test pins on the west edge.
 
 Power grid
 ----------
 
-Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south, 2.2 um wide at a pitch of 75.6 um, and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core. Each strap then serves 3.5 mA, which needs 0.23 um of width at the technology LEF's DC current limit. A 2.2 um strap fed from one end only drops 15 mV over the core's height, 1.25% of the supply, against the limit of 3%. A Metal1 rail between two straps drops about 0.1 mV, and each via stack carries under 0.03 mA. The workload run of the routed block (run signoff-clearance) gives 132 mW at the typical corner, within the budget. Fed over the full length of every strap, as the chip's TopMetal2 will feed it, the static drop is 0.12% on VDD and 0.17% on VSS, and the densest supply segment, a Metal1 rail, carries 32% of its DC current limit.
+Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core width. Each strap carries the share of its pitch, and its width must hold that current at the technology LEF's DC current limit, with a drop over the core's height below the limit of 3% when it is fed from one end only. The width and pitch for the one-engine outline are derived by the flow from this rule and entered here with the outline, and the drop, the power and the current density come from the sign-off run of the routed block.
 
 Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid over each SRAM: stripes 1.8 um wide at a pitch of 9 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins in the band along its pin edge, where those pins lie, and join TopMetal1 above. The rest of each macro keeps Metal5 for signals.
 
 Size
 ----
 
-The synthesized netlist at commit c4b268e has 76,159 cells with 10,007 flops and 80 clock gates, of which 3,604 are buffers that the flow removes before the floorplan, and the placed design has 83,686 standard cells (run place-wires). This is 2.6 times the planned 32,000 placed cells, with the engine count at two. One engine cannot meet the frame time of 6,700 cycles at six iterations, so the count stays at two. Most of the area lies in the engines: per engine two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400.
+The two-engine design came out far above the planned 32,000 placed cells. Its netlist at commit c4b268e had 76,159 cells at synthesis, and its routed block 88,296 placed cells (run signoff-clearance), 2.76 times the plan. Most of the area lay in the engines, each about 28,400 cells: two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400. The engine count was therefore set to one, which the plan allows at the frame time of 8,600 cycles for four iterations.
+
+The planned size is corrected to the measured one-engine count. Until that count is measured, the estimate is about 46,000 cells at synthesis and about 53,000 placed.
 
 Departures from the plan
 ------------------------
