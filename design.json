@@ -68,15 +68,15 @@
       "+test=workload",
       "+test=stall +seed=1",
       "+test=stall +seed=2",
-      "+test=short64",
+      "+test=linkrate",
+      "+test=stepdown",
       "+test=reconfig",
       "+test=longshort",
       "+test=longshort +hold=1",
       "+test=qam",
       "+test=reset",
       "+test=ring",
-      "+test=invalid",
-      "+test=clean"
+      "+test=invalid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ The top-level testbench ``tb/skara_ttcm_tb.sv`` was written from the specificati
 Model tests
 -----------
 
-``python3 model/test_model.py`` runs 21 tests in about five seconds and prints the count of passed and failed tests. They cover the code, the point tables and their partition distances, the permutation and its validity rule, the clamp table and its formula, noiseless frames of both modes at one and six iterations, the byte packing, the vector files, and these review cases:
+``python3 model/test_model.py`` runs 27 tests in about eight seconds and prints the count of passed and failed tests. They cover the code, the point tables and their partition distances, the permutation and its validity rule, the clamp table and its slot-turnover formula, noiseless frames of both modes at one and three iterations, the byte packing, the vector files, and these review cases:
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,12 @@ Model tests
      - one wrong u changes no other symbol's uncoded bit, where the plan's re-encoding output unit changes more than ten
    * - R18
      - La(1) = -64 with channel metrics 60 and 30: the branch metric stays in 0 to 255 and the extrinsic keeps its sign
+   * - R20
+     - N = 160 fits four iterations in the slot turnover and N = 128 does not
+   * - R21
+     - the in_ready-low time after a step from 1,024 to 768 and to 512 symbols, and no wait beyond the input buffer at a steady N
+   * - R22
+     - each decoder's LAST-A register is written before it is read, and one register shared by both decoders changes the decoded bytes
 
 Each test was seen to fail once on a deliberately broken copy of the model.
 
@@ -36,45 +42,53 @@ Bench runs
      - vectors
      - checks
    * - test=workload
-     - four 8PSK frames, N = 1,024, six iterations
-     - bit-exact; FIGURE frame_cycles, the largest interval between two frame ends, at most 6,700
+     - four 8PSK frames, N = 1,024, four iterations
+     - bit-exact; FIGURE frame_cycles, the largest interval between two frame ends with the output always ready, at most 8,600
    * - test=stall, seeds 1 and 2
-     - 16QAM frames of 128 to 512 symbols with residual errors
+     - 16QAM frames of 128 to 512 symbols, three and four iterations run, with residual errors
      - bit-exact under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it
-   * - test=short64
-     - six 64-symbol frames, six iterations configured
-     - R1: frame period at most 627 cycles; the length field 0 reads as 1
+   * - test=linkrate
+     - six frames each of N = 64, 128 and 160, 8PSK and 16QAM alternating, four iterations configured and three, three and four run
+     - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period
+   * - test=stepdown
+     - 8PSK, N = 1,024 and then three frames of N = 768, four iterations
+     - R21: bit-exact at exactly 12 Msym/s; in_ready low for no longer than the interface's bound plus the input buffer's four places at the link rate; from the third frame on, frame ends within 8 cycles of the link period apart
    * - test=reconfig
-     - six frames whose mode, N, iterations and coefficients all differ
-     - R2 and R16: ring updates with up to four frames in flight
+     - six frames whose mode, N, iterations and coefficients all differ, two to four iterations run
+     - R2 and R16: ring updates with up to four frames in flight; R22 at two and three iterations
    * - test=longshort
-     - a 1,024-symbol frame, then five 64-symbol frames
-     - R3: the second half-iteration of a following frame never starts before the decision copy ends
+     - a 1,024-symbol frame at four iterations, then five 64-symbol frames at three
+     - R3: the second half-iteration of a following frame never starts before the decision copy ends; the length field 0, written for every other short frame, reads as 1
    * - test=longshort, hold=1
      - the same
      - R4 and R16: out_ready held low until a short frame has been received behind the long frame's output
    * - test=qam
-     - three 16QAM frames, N = 512, six iterations
+     - three 16QAM frames, N = 512, four iterations run
      - R6 and R17 on the hardware
    * - test=reset
-     - frames of 128 and 256 symbols
-     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each
+     - frames of 128 and 256 symbols at three iterations
+     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each; R22 at three iterations
    * - test=ring
      - malformed frames, then a good frame
      - R8: shifts from the first ring_clk edge after ring_rst_n rises, read back through ring_out; R9: in_start on consecutive symbols and bursts of short frames, then the dropped-frame count read back
    * - test=invalid
-     - N = 96 with f2 = 2, then a valid frame
+     - N = 96 with f2 = 2, then a valid frame, three iterations run
      - R15: byte count of the invalid frame, no hang, the next frame bit-exact
-   * - test=clean
-     - two noiseless frames
-     - bit-exact
 
-R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n. No bench run resets the core during a count transfer, so the second assertion was seen to fire only in a unit-level simulation of ttcm_ring with the held count changed under the request.
+Every run checks the latency of each frame's first byte against the one-engine schedule: no sooner than 2 I (N + 28) + N/2 cycles after its last symbol, within 40 cycles of that when the engine was free, and behind another frame no sooner than that frame's decoding and decision copy allow. A taken symbol must also find its slot free of a frame waiting for or in decoding, and its word read by the output unit.
+
+The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The stepdown bound uses the release delay of 16 cycles that the specification gives until the delay is measured on the RTL.
+
+The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
+
+R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle, and R23 another, that no port-B write reaches an extrinsic word that the decision copy has not yet read. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n. No bench run resets the core during a count transfer, so the second assertion was seen to fire only in a unit-level simulation of ttcm_ring with the held count changed under the request.
+
+Each check that is new in the one-engine bench was seen to fail on a scratch copy of the bench: the workload limit at 8,415 cycles, the stepdown bound one cycle below the measured in_ready-low time, the queue bound and the period margins set just below what was measured, the queue bound again on a source 4% faster than the link (seven symbols queued at N = 160), and both linkrate checks with their own bounds on a source at 14.1 Msym/s, where the engine falls behind at N = 64 and 160.
 
 Results
 -------
 
-The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` at commit c4b268e (the RTL of this state), which ``make ci`` repeats.
+The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only design,bench`` on the RTL of 3719c0f and the vectors of fbcda36.
 
 .. list-table::
    :header-rows: 1
@@ -82,20 +96,50 @@ The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,de
    * - check
      - result
    * - bench
-     - twelve runs pass, 25 s of Verilator time
+     - twelve runs pass, 2.2 s of Verilator time (25 s with the build)
    * - frame_cycles
-     - 6,480 (limit 6,700)
-   * - short frame period
-     - 620 cycles (limit 627)
+     - 8,416 (limit 8,600)
+   * - stepdown, 1,024 to 768 symbols
+     - in_ready low for 1,381 cycles against a bound of 1,464 (the interface's 1,424 plus 39.2); at most 141 symbols queued; the fourth frame ends 7,520 cycles after the third, the link period
    * - stall bound
-     - least slack 161 cycles (seed 1) and 320 (seed 2)
+     - least slack 159 cycles (seed 1) and 281 (seed 2)
    * - coverage
-     - 99.4% of lines, 99.1% of branches
+     - not yet run on one engine (99.4% of lines and 99.1% of branches on two engines)
    * - mutants
-     - 28 of 30 caught, 17 of 20 control mutants caught
+     - not yet run on one engine (28 of 30 and 17 of 20 control mutants caught on two engines)
+
+.. list-table:: Run linkrate
+   :header-rows: 1
+
+   * - N
+     - iterations run
+     - largest source queue (symbols)
+     - longest in_ready low (cycles)
+     - frame period over the last four frames (cycles)
+     - link period (cycles)
+   * - 64
+     - 3
+     - 0
+     - 0
+     - 626.7
+     - 626.7
+   * - 128
+     - 3
+     - 0
+     - 0
+     - 1,253.3
+     - 1,253.3
+   * - 160
+     - 4
+     - 0
+     - 1
+     - 1,563.0
+     - 1,566.7
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
+
+The survivors below are those of the two-engine design at c4b268e. The list is to be drawn again on one engine, where the engine's HALF-B capture no longer exists.
 
 .. list-table::
    :header-rows: 1
@@ -150,4 +194,4 @@ An own check that cannot run fails. ``make signoff`` counts an own check as open
 Not covered
 -----------
 
-Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested. The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.

@@ -6,15 +6,21 @@ module skara_ttcm_tb;
   localparam int MaxFrames = 64;
   localparam int MaxJobs = 512;
   localparam int ChainBits = 43;
-  localparam logic [26:0] ResetConfig = {9'd32, 9'd15, 3'd5, 5'd31, 1'b0};
+  localparam logic [26:0] ResetConfig = {9'd32, 9'd15, 3'd3, 5'd31, 1'b0};
   localparam real RingPeriod = 50.0;
   localparam real RingPhase = 7.3;
   localparam int ConfigSettle = 6;
   localparam int CountSettle = 16;
   localparam int RingResetSettle = 10;
   localparam real TransferResetDelays[5] = '{55.0, 65.0, 75.0, 90.0, 115.0};
-  localparam int WorkloadLimit = 6700;
-  localparam int ShortPeriodLimit = 627;
+  localparam int WorkloadLimit = 8600;
+  localparam int HalfTail = 28;
+  localparam int LinkCycles = 235;
+  localparam int LinkSymbols = 24;
+  localparam int BufferPlaces = 4;
+  localparam int SourceQueueLimit = 4;
+  localparam int ReleaseDelay = 16;
+  localparam real PeriodMargin = 8.0;
   localparam int HoldCycles = 1500;
   localparam int HoldAfterBytes = 16;
   localparam int ReadLead = 64;
@@ -169,6 +175,21 @@ module skara_ttcm_tb;
   int bytes_counted = 0;
   int mismatches = 0;
 
+  // link-rate source
+  bit link_paced = 0;
+  bit link_active = 0;
+  bit link_late = 0;
+  int link_start = 0;
+  int link_total = 0;
+  int link_due = 0;
+  int link_taken = 0;
+  int link_length = 0;
+  int link_low = 0;
+  int queue_peak [int];
+  int queue_over_cycle [int];
+  int low_peak [int];
+  int low_peak_end [int];
+
   // output and reset watch
   logic seen_in_ready = 1'b0;
   logic seen_out_valid = 1'b0;
@@ -218,9 +239,22 @@ module skara_ttcm_tb;
 
   function automatic int iterations_run(logic [26:0] setting);
     int n = frame_length(setting);
-    int limit = n <= 64 ? 5 : n <= 128 ? 6 : n <= 224 ? 7 : 8;
+    int limit = n <= 128 ? 3 : 4;
     int configured = int'(setting[8:6]) + 1;
     return configured < limit ? configured : limit;
+  endfunction
+
+  function automatic bit link_run();
+    return test_name == "linkrate" || test_name == "stepdown";
+  endfunction
+
+  // symbol k of a link-rate run is due floor(k x 117.5 / 12) cycles after the first
+  function automatic int link_due_cycle(int symbol);
+    return link_start + symbol * LinkCycles / LinkSymbols;
+  endfunction
+
+  function automatic real link_period(int n);
+    return real'(n * LinkCycles) / LinkSymbols;
   endfunction
 
   function automatic int in_flight();
@@ -325,11 +359,12 @@ module skara_ttcm_tb;
   // doubled, times the passes the run makes
   function automatic int watchdog_budget();
     int budget = 0;
+    int symbol_cycles = link_run() ? (LinkCycles + LinkSymbols - 1) / LinkSymbols : 1;
     for (int f = 0; f < frame_count; f++) begin
       logic [26:0] setting = frame_config[f][26:0];
       int n = frame_length(setting);
-      budget += int'(60.0 * RingPeriod / period_ns) + symbol_count[f];
-      if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n / 2 + 40) + n / 2 + n;
+      budget += int'(60.0 * RingPeriod / period_ns) + symbol_cycles * symbol_count[f];
+      if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n + 40) + n / 2 + n;
     end
     budget *= test_name == "reset" ? 4 : test_name == "stall" || test_name == "ring" ? 3 : 1;
     return 2 * budget + 8000;
@@ -478,10 +513,10 @@ module skara_ttcm_tb;
     end
   endfunction
 
-  // A half-iteration takes N/2 + 28 cycles (two more at N = 64) and the decision copy N/2, so the
-  // first byte cannot come sooner than their sum after the last symbol. When the engines were
-  // free and the previous frame had left, it must come within LatencyMargin cycles of the sum
-  // plus the output unit's start.
+  // A half-iteration takes N + 28 cycles and the decision copy N/2, so the first byte cannot
+  // come sooner than their sum after the last symbol. When the engine was free and the previous
+  // frame had left, it must come within LatencyMargin cycles of the sum plus the output unit's
+  // start.
   //
   // A frame cannot start decoding before the previous one has finished, which is at most
   // CopyToByte cycles before the previous frame's N/2-cycle decision copy and first byte, and
@@ -491,7 +526,7 @@ module skara_ttcm_tb;
     logic [26:0] setting = frame_config[job_entry[job]][26:0];
     int n = frame_length(setting);
     int runs = iterations_run(setting);
-    int half_iteration = n / 2 + 28 + (n == 64 ? 2 : 0);
+    int half_iteration = n + HalfTail;
     int latency = cycle - job_input_cycle[job];
     int shortest = 2 * runs * half_iteration + n / 2;
     int longest = shortest + 8 + LatencyMargin;
@@ -520,6 +555,29 @@ module skara_ttcm_tb;
       error($sformatf("frame %0d offered its first byte %0d cycles after its last symbol, later than %0d for %s",
                       job, latency, longest, describe(setting)));
     previous_output = job;
+  endfunction
+
+  // The source queue holds the symbols that are due but not yet taken, counted after each edge,
+  // and is kept by the length of the frame at its head.
+  function automatic void track_link();
+    int depth;
+    if (symbol_taken) link_taken++;
+    while (link_due < link_total && link_due_cycle(link_due) <= cycle) link_due++;
+    depth = link_due - link_taken;
+    link_low = seen_in_ready ? 0 : link_low + 1;
+    if (!queue_peak.exists(link_length)) begin
+      queue_peak[link_length] = 0;
+      queue_over_cycle[link_length] = -1;
+      low_peak[link_length] = 0;
+      low_peak_end[link_length] = 0;
+    end
+    if (depth > queue_peak[link_length]) queue_peak[link_length] = depth;
+    if (depth > SourceQueueLimit && queue_over_cycle[link_length] < 0) queue_over_cycle[link_length] = cycle;
+    if (link_low > low_peak[link_length]) begin
+      low_peak[link_length] = link_low;
+      low_peak_end[link_length] = cycle;
+    end
+    if (link_taken == link_total) link_active = 0;
   endfunction
 
   // sample the outputs half a cycle ahead of the edge that uses them
@@ -573,6 +631,7 @@ module skara_ttcm_tb;
       check_latency(out_queue[0]);
     end
     if (symbol_taken) take_symbol();
+    if (link_active) track_link();
     if (out_taken) take_byte(seen_out_data);
 
     if (cycle > watchdog_cycles)
@@ -774,11 +833,12 @@ module skara_ttcm_tb;
   task automatic drive_symbols(int job);
     int entry = job_entry[job];
     drive_job = job;
+    link_length = frame_length(frame_config[entry][26:0]);
     for (int s = 0; s < symbol_count[entry]; s++) begin
       drive_index = s;
       forever begin
         if (abort_input) return;
-        if (input_gap()) drive_idle();
+        if (input_gap() || link_paced && link_due_cycle(link_taken) > cycle + 1) drive_idle();
         else begin
           in_valid = 1'b1;
           {in_end, in_start, in_q, in_i} = vectors[symbol_base[entry] + s][13:0];
@@ -795,10 +855,23 @@ module skara_ttcm_tb;
     for (int job = first; job <= last; job++) begin
       bit expected;
       while (!job_ready[job] && !abort_input) begin
+        if (link_active && !link_late && link_due_cycle(link_taken) <= cycle + 1) begin
+          link_late = 1;
+          error($sformatf("bench: frame %0d was due before its configuration was sent", job));
+        end
         drive_idle();
         @(negedge clk);
       end
       if (abort_input) break;
+      if (link_paced && !link_active) begin
+        link_total = 0;
+        for (int j = job; j <= last; j++) link_total += symbol_count[job_entry[j]];
+        link_start = cycle + 1;
+        link_due = 0;
+        link_taken = 0;
+        link_low = 0;
+        link_active = 1;
+      end
       if (job == pass_first_job) begin
         pass_start_cycle = cycle;
         stall_cycles = 0;
@@ -900,6 +973,9 @@ module skara_ttcm_tb;
   task automatic test_workload();
     int first = add_file_jobs(1);
     int longest;
+    for (int f = 0; f < frame_count; f++)
+      if (frame_length(frame_config[f][26:0]) != 1024 || iterations_run(frame_config[f][26:0]) != 4)
+        error($sformatf("bench: workload frame %0d is %s", f, describe(frame_config[f][26:0])));
     run_jobs(first, job_total - 1);
     wait_drained();
     longest = longest_interval(first, job_total - 1);
@@ -909,16 +985,87 @@ module skara_ttcm_tb;
       error($sformatf("frame period %0d cycles exceeds %0d", longest, WorkloadLimit));
   endtask
 
-  task automatic test_short64();
-    int first, longest;
-    zero_lengths = 1;
-    first = add_file_jobs(1);
+  task automatic run_link();
+    int first;
+    link_paced = 1;
+    early_updates = 1;
+    first = add_file_jobs(0);
     run_jobs(first, job_total - 1);
     wait_drained();
-    longest = longest_interval(first, job_total - 1);
-    $display("short frame period %0d cycles (limit %0d)", longest, ShortPeriodLimit);
-    if (longest > ShortPeriodLimit)
-      error($sformatf("short frame period %0d cycles exceeds %0d", longest, ShortPeriodLimit));
+    link_paced = 0;
+  endtask
+
+  // Frames of each length follow each other at the link rate. The source queue must stay within
+  // its bound, and over the last four frames of a length the frame ends must come at the link
+  // period on average, so the engine keeps up with the link. The output retries a read behind
+  // each input write to its I/Q macro, which moves a frame end by up to about N/10 cycles when
+  // the next frame waits for the slot, so the average is allowed PeriodMargin cycles.
+  task automatic test_linkrate();
+    int first = job_total;
+    run_link();
+    for (int f = 0; f < frame_count;) begin
+      logic [26:0] setting = frame_config[f][26:0];
+      int n = frame_length(setting);
+      int last = f;
+      real period;
+      while (last + 1 < frame_count && frame_length(frame_config[last + 1][26:0]) == n) last++;
+      if (last - f < 3) begin
+        error($sformatf("bench: %0d frames of N %0d, four are needed", last - f + 1, n));
+      end else begin
+        period = real'(job_end_cycle[first + last] - job_end_cycle[first + last - 3]) / 3.0;
+        $display("linkrate N %0d, %0d iterations: source queue at most %0d symbols, in_ready low at most %0d cycles (to cycle %0d), frame period %0.1f cycles against the link's %0.1f",
+                 n, iterations_run(setting), queue_peak[n], low_peak[n], low_peak_end[n], period, link_period(n));
+        if (queue_over_cycle[n] >= 0)
+          error($sformatf("N %0d: the source queue passed %0d symbols at cycle %0d and reached %0d",
+                          n, SourceQueueLimit, queue_over_cycle[n], queue_peak[n]));
+        if (period > link_period(n) + PeriodMargin)
+          error($sformatf("N %0d: frame period %0.1f cycles over the last four frames, above the link's %0.1f by more than %0.1f",
+                          n, period, link_period(n), PeriodMargin));
+      end
+      f = last + 1;
+    end
+  endtask
+
+  // After a step down from frame A to a shorter frame B, the frame behind B waits for A's slot,
+  // which is busy for A's decoding, its N/2-cycle decision copy and the release delay. in_ready
+  // may stay low for that time less B's time on the link, plus the input buffer's places at the
+  // link rate. From the third frame on the frames must follow at the link period again.
+  task automatic test_stepdown();
+    int first = job_total;
+    int long_n, short_n, runs, bound, stretch, stretch_end;
+    if (frame_count < 4) fail("the step-down run needs four frames");
+    long_n = frame_length(frame_config[0][26:0]);
+    short_n = frame_length(frame_config[1][26:0]);
+    runs = iterations_run(frame_config[0][26:0]);
+    if (short_n >= long_n) fail("bench: the step-down run needs a shorter second frame");
+    run_link();
+
+    bound = int'($ceil(2 * runs * (long_n + HalfTail) + long_n / 2 + ReleaseDelay - link_period(short_n) +
+                       link_period(BufferPlaces)));
+    stretch = 0;
+    stretch_end = 0;
+    foreach (low_peak[n]) begin
+      if (low_peak[n] > stretch) begin
+        stretch = low_peak[n];
+        stretch_end = low_peak_end[n];
+      end
+      $display("stepdown N %0d: source queue at most %0d symbols, in_ready low at most %0d cycles",
+               n, queue_peak[n], low_peak[n]);
+    end
+    $display("stepdown N %0d to %0d at %0d iterations: in_ready low for %0d cycles (to cycle %0d), bound %0d with the buffer's %0.1f",
+             long_n, short_n, runs, stretch, stretch_end, bound, link_period(BufferPlaces));
+    if (stretch > bound)
+      error($sformatf("in_ready low for %0d cycles up to cycle %0d after the step from N %0d to %0d, bound %0d",
+                      stretch, stretch_end, long_n, short_n, bound));
+
+    for (int f = 3; f < frame_count; f++) begin
+      int spacing = job_end_cycle[first + f] - job_end_cycle[first + f - 1];
+      real period = link_period(frame_length(frame_config[f][26:0]));
+      $display("stepdown frame %0d ends %0d cycles after frame %0d, link period %0.1f", f, spacing, f - 1, period);
+      if (spacing > period + PeriodMargin || spacing < period - PeriodMargin)
+        error($sformatf("frame %0d ends %0d cycles after frame %0d, off the link period %0.1f by more than %0.1f",
+                        f, spacing, f - 1, period, PeriodMargin));
+    end
   endtask
 
   task automatic test_reconfig();
@@ -934,6 +1081,7 @@ module skara_ttcm_tb;
   task automatic test_longshort();
     int first = add_file_jobs(1);
     early_updates = 1;
+    zero_lengths = 1;
     if (hold == 0) begin
       run_jobs(first, job_total - 1);
     end else begin
@@ -1222,7 +1370,8 @@ module skara_ttcm_tb;
     case (test_name)
       "workload": test_workload();
       "stall": test_stall();
-      "short64": test_short64();
+      "linkrate": test_linkrate();
+      "stepdown": test_stepdown();
       "reconfig": test_reconfig();
       "longshort": test_longshort();
       "reset": test_reset();
