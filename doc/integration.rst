@@ -19,18 +19,18 @@ At a steady N and the link rate, the demodulator never has more than four symbol
      - symbols to hold
    * - 1,024
      - 768
-     - 1,424
+     - 1,422
      - 146
    * - 1,024
      - 512
-     - 3,931
+     - 3,929
      - 402
    * - 1,024
      - 64
-     - 8,318
+     - 8,316
      - 850
 
-The table uses the release delay of 16 cycles that the model uses. Each further 10 cycles of measured delay add about one symbol.
+The table uses the release delay of 14 cycles measured on the RTL.
 
 Hand-off views
 --------------

@@ -178,7 +178,7 @@ After a step down in N the wait is longer. When frame A (N_A symbols, I_A iterat
 
    T = 2 I_A (N_A + 16 + L) + N_A/2 + d - N_B x 117.5 / 12   cycles
 
-The values below use L = 12 and d = 16 cycles, the release delay that the model uses. They move with the release delay measured on the RTL.
+The values below use L = 12 and the release delay d = 14 cycles measured on the RTL (specification, Iteration clamp).
 
 .. list-table:: Longest in_ready-low time after a step down, I_A = 4
    :header-rows: 1
@@ -188,13 +188,13 @@ The values below use L = 12 and d = 16 cycles, the release delay that the model 
      - T (cycles)
    * - 1,024
      - 768
-     - 1,424
+     - 1,422
    * - 1,024
      - 512
-     - 3,931
+     - 3,929
    * - 1,024
      - 64
-     - 8,318
+     - 8,316
 
 Once the frame behind B has its slot, the block takes the queued symbols at up to one a cycle as the output unit releases the words. A frame's iteration count is never reduced because of the frame behind it, so its decoding never depends on when that frame arrives.
 

@@ -282,15 +282,15 @@ A 1,024-symbol frame at four iterations takes 8 x (1,024 + 28) = 8,416 cycles. T
 Iteration clamp
 ~~~~~~~~~~~~~~~
 
-A slot is busy for the decode, then for the N/2-cycle decision copy, and then for the release delay d from the end of the copy to the first word released to the input unit. With two slots, the frame after next waits for that slot. The link is therefore sustained only while the slot turnover fits in one frame time at 12 Msym/s plus the slack S of the input buffer, whose four places last 4 x 117.5 / 12 = 39.2 cycles at the link rate:
+A slot is busy for the decode, then for the N/2-cycle decision copy, and then for the release delay d. With two slots, the frame after next waits for that slot. The link is therefore sustained only while the slot turnover fits in one frame time at 12 Msym/s plus the slack S of the input buffer, whose four places last 4 x 117.5 / 12 = 39.2 cycles at the link rate:
 
 .. code-block:: text
 
    2 I (N + 16 + L) + N/2 + d  <=  N x 117.5 / 12 + S
 
-The core clamps the configured count I to the largest count from 1 to 8 that meets this, and runs min(I, clamp(N)) iterations. The release delay is measured on the RTL. Until it is, the table uses d = 16 cycles, the value the model uses (RELEASE_DELAY).
+The release delay d counts the cycles beyond the decode and the copy, from the frame's last symbol at the input port to the first symbol written into the slot that it frees. It is 14 cycles on the RTL: 3 to hand the frame to the engine, 8 from the copy's last read to the output unit's first read of the slot, and 3 from there to the input unit's first write (a bench probe at N = 64). The model uses the same figure (RELEASE_DELAY). The core clamps the configured count I to the largest count from 1 to 8 that meets the inequality, and runs min(I, clamp(N)) iterations.
 
-.. list-table:: Clamp with L = 12 and d = 16
+.. list-table:: Clamp with L = 12 and d = 14
    :header-rows: 1
 
    * - N
@@ -300,46 +300,46 @@ The core clamps the configured count I to the largest count from 1 to 8 that mee
      - spare (cycles)
    * - 64
      - 3
-     - 600
+     - 598
      - 665.8
-     - 65.8
+     - 67.8
    * - 96
      - 3
-     - 808
+     - 806
      - 979.2
-     - 171.2
+     - 173.2
    * - 128
      - 3
-     - 1,016
+     - 1,014
      - 1,292.5
-     - 276.5
+     - 278.5
    * - 160
      - 4
-     - 1,600
+     - 1,598
      - 1,605.8
-     - 5.8
+     - 7.8
    * - 192
      - 4
-     - 1,872
+     - 1,870
      - 1,919.2
-     - 47.2
+     - 49.2
    * - 256
      - 4
-     - 2,416
+     - 2,414
      - 2,545.8
-     - 129.8
+     - 131.8
    * - 512
      - 4
-     - 4,592
+     - 4,590
      - 5,052.5
-     - 460.5
+     - 462.5
    * - 1,024
      - 4
-     - 8,944
+     - 8,942
      - 10,065.8
-     - 1,121.8
+     - 1,123.8
 
-The clamp is three iterations for N = 64 to 128 and four for N = 160 to 1,024. Five iterations never fit, because the turnover then grows by 10.5 cycles a symbol against the link's 9.79, so at most four iterations ever run. The step at N = 160 holds for a release delay of up to 21 cycles.
+The clamp is three iterations for N = 64 to 128 and four for N = 160 to 1,024. Five iterations never fit, because the turnover then grows by 10.5 cycles a symbol against the link's 9.79, so at most four iterations ever run. The step at N = 160 holds for a release delay of up to 21 cycles, 7 more than the design's.
 
 Frame flow
 ----------

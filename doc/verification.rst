@@ -100,7 +100,7 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
    * - frame_cycles
      - 8,416 (limit 8,600)
    * - stepdown, 1,024 to 768 symbols
-     - in_ready low for 1,381 cycles against a bound of 1,464 (the interface's 1,424 plus 39.2); at most 141 symbols queued; the fourth frame ends 7,520 cycles after the third, the link period
+     - in_ready low for 1,381 cycles against a bound of 1,462 (the interface's 1,422 plus 39.2); at most 141 symbols queued; the fourth frame ends 7,520 cycles after the third, the link period
    * - stall bound
      - least slack 159 cycles (seed 1) and 281 (seed 2)
    * - coverage

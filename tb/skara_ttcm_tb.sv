@@ -19,7 +19,7 @@ module skara_ttcm_tb;
   localparam int LinkSymbols = 24;
   localparam int BufferPlaces = 4;
   localparam int SourceQueueLimit = 4;
-  localparam int ReleaseDelay = 16;
+  localparam int ReleaseDelay = 14;
   localparam real PeriodMargin = 8.0;
   localparam int HoldCycles = 1500;
   localparam int HoldAfterBytes = 16;
