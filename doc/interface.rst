@@ -340,4 +340,4 @@ rst_n and ring_rst_n are asynchronous and active low, and each is released throu
    * - both
      - the core starts with the ring's reset configuration
 
-The first symbol can be transferred in the first cycle in which in_ready is high after a reset.
+The first symbol can be transferred in the first cycle in which in_ready is high after a reset. After a core reset alone, with the ring domain's transfer register holding and no ring activity, in_ready rises exactly six clk cycles after rst_n rises: two for the reset synchronizer, two for the request synchronizer, one for the capture and one for the in_ready register.

@@ -67,7 +67,7 @@ Bench runs
      - R6 and R17 on the hardware
    * - test=reset
      - frames of 128 and 256 symbols at three iterations
-     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each; R22 at three iterations
+     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each; R22 at three iterations; the same frame sent alone four times after idle periods of alternating parity with the same latency each time; eight core resets with a transfer waiting at the release, at every position of the input buffer's pointers, with in_ready rising six cycles after each release
    * - test=ring
      - malformed frames, then a good frame
      - R8: shifts from the first ring_clk edge after ring_rst_n rises, read back through ring_out; R9: in_start on consecutive symbols and bursts of short frames, then the dropped-frame count read back
@@ -88,7 +88,7 @@ Each check that is new in the one-engine bench was seen to fail on a scratch cop
 Results
 -------
 
-The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only design,bench`` on the RTL of 3719c0f and the vectors of fbcda36.
+The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only design,bench`` on the RTL of 3719c0f and the vectors of fbcda36. The bench time, coverage and mutants come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` on the RTL of 88d5532, with the reset run's frames sent alone and resets with a transfer waiting.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
    * - check
      - result
    * - bench
-     - twelve runs pass, 2.2 s of Verilator time (25 s with the build)
+     - twelve runs pass, 3.7 s of Verilator time (29 s with the build)
    * - frame_cycles
      - 8,416 (limit 8,600)
    * - stepdown, 1,024 to 768 symbols
@@ -104,9 +104,9 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
    * - stall bound
      - least slack 159 cycles (seed 1) and 281 (seed 2)
    * - coverage
-     - not yet run on one engine (99.4% of lines and 99.1% of branches on two engines)
+     - 99.4% of lines and 99.0% of branches
    * - mutants
-     - not yet run on one engine (28 of 30 and 17 of 20 control mutants caught on two engines)
+     - 27 of 30 and 19 of 20 control mutants caught (bars 26 and 14)
 
 .. list-table:: Run linkrate
    :header-rows: 1
@@ -139,25 +139,28 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The survivors below are those of the two-engine design at c4b268e. The list is to be drawn again on one engine, where the engine's HALF-B capture no longer exists.
+The survivors below are those of the one-engine draw (the default seed). The first run of that draw left two more, both now caught by the reset run: next_slot_q of the output unit toggling in every cycle without a start, which delays some frames' first byte by one cycle and fails the check on frames sent alone, and buffer_write_q of the input unit without reset, which keeps the write pointer through a core reset, so that stray entries delay in_ready by one cycle when the pointer stood at seven and a transfer was waiting.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason it survives
+     - basis
    * - ttcm_copy: written_last_q without reset
-     - the register is written before it is read in every frame, so its reset value is never seen
+     - the core reset comes through the reset synchronizer, so it is low across at least two clk edges, and at the first the register loads the last-read flag, which the reset holds at 0. Only a reset that no clock edge sees could leave it set, and that happens only with test_mode at 1, where the reset comes from the port
+     - proof: module-level miter of ttcm_copy against the mutant with the reset seen at clock edges, 40 cycles from reset, passed; k-induction on the module with the unreset register beside the original, passed
+   * - ttcm_forward: metric_q without reset
+     - the forward metric is loaded with the frame-start metric at the first step of every frame and is read only on forward steps, so its value from before the first load is never used
+     - proof: property on ttcm_core that no forward step follows a reset before the first forward load, unbounded (abc pdr), passed; a cover reaches the first forward step 10 cycles from reset
+   * - ttcm_backward: metric_q updated in every cycle (load stuck at 1 in 'load | enable')
+     - the backward steps of a half-iteration follow each other without a gap, and each run of them starts with a load: every ascending window loads its initial metric, and a descending half-iteration loads at the frame end and continues from window to window. An update in a cycle without a step is therefore overwritten by a load before the metric is read
+     - proof: property on ttcm_core that after a cycle with neither load nor step, no backward step and no spare-bit capture reads the metric before the next load, unbounded (abc pdr), passed; no cover was run for a descending window start
    * - ttcm_ring: count_q loaded whenever the capture strobe is low
-     - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same; the hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear
-   * - ttcm_output: next_slot_q toggling while idle
-     - at most one slot is ever waiting for the output unit, because the next frame in the other slot cannot be decoded before the slot's previous frame has been read out, so searching both slots gives the same order
-   * - ttcm_input: buffer_write_q without reset
-     - the register is written in every cycle after reset before it is used
-   * - ttcm_engine: the backward flag of engine 1's HALF-B capture stuck at 1
-     - the capture is also qualified by the first-window backward flag, which is set only on backward steps, so the term is redundant
+     - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same value, about two ring_clk cycles earlier. The hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear
+     - reading of the RTL
 
-These reasons rest on reading the RTL; no proof of equivalence was run on them. None of them is a gap in the bench that a port-level test could close, except the ring count's capture time, which would need a specified earliest time.
+The two properties on ttcm_core were checked by SymbiYosys on a copy of the RTL with a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion on every read of the register. The clock gates were modelled as open, because the registers behind them (window and stack contents) are outside the assertions' cone, and the inputs of ttcm_core were left free, which admits more than the input and output units can produce. Every proof starts from reset and models the asynchronous resets as seen at clock edges, which the reset synchronizers guarantee with test_mode at 0. A port-level test could close the ring count's capture time only with a specified earliest time.
 
 Netlist and layout checks
 -------------------------

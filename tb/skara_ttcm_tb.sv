@@ -26,6 +26,8 @@ module skara_ttcm_tb;
   localparam int ReadLead = 64;
   localparam int LatencyMargin = 32;
   localparam int CopyToByte = 40;
+  // reset synchronizer, request synchronizer, capture and the in_ready register
+  localparam int ReadyAfterTransfer = 6;
   localparam int BurstLongest = 24;
   localparam int BufferedSymbols = 6;
   localparam int ErrorsShown = 12;
@@ -203,6 +205,7 @@ module skara_ttcm_tb;
   bit first_offer_due = 0;
   realtime release_time = 0.0;
   int ready_delay_max = 0;
+  int ready_delay = 0;
 
   // pass measurement
   int pass_first_job = -1;
@@ -594,6 +597,7 @@ module skara_ttcm_tb;
       if (in_ready) begin
         awaiting_ready = 0;
         core_running = 1;
+        ready_delay = release_edges;
         if (release_edges > ready_delay_max) ready_delay_max = release_edges;
         if (release_edges <= 4)
           error($sformatf("in_ready rose %0d cycles after the core reset, before a configuration transfer could finish",
@@ -1187,6 +1191,50 @@ module skara_ttcm_tb;
     abort_input = 0;
   endtask
 
+  // the frame in force, sent alone four times after idle periods of alternating parity; with
+  // the engine and the output idle, its latency after the last symbol must not change
+  task automatic isolated_rounds();
+    int start = entry_in_force();
+    int latency = -1;
+    if (start < 0) fail("bench: no frame matches the configuration in force");
+    for (int k = 0; k < 4; k++) begin
+      int job = add_job(start, 0, 0);
+      wait_drained();
+      repeat (400 + k) @(negedge clk);
+      run_jobs(job, job);
+      wait_drained();
+      if (latency < 0) latency = job_offer_cycle[job] - job_input_cycle[job];
+      else if (job_offer_cycle[job] - job_input_cycle[job] != latency)
+        error($sformatf("frame %0d sent alone offered its first byte %0d cycles after its last symbol, not %0d as before",
+                        job, job_offer_cycle[job] - job_input_cycle[job], latency));
+    end
+  endtask
+
+  // Core resets held until the core's request for a transfer has reached the ring, so that the
+  // transfer is waiting at the release. Each round takes one stray symbol, so that some reset
+  // finds the buffer pointers at each of their eight positions.
+  task automatic resets_with_transfer_waiting();
+    wait_drained();
+    for (int k = 0; k < 8; k++) begin
+      repeat (4) @(negedge clk);
+      fork
+        core_reset("with a transfer waiting", 4);
+        begin
+          writer_busy = 1;
+          repeat (6) @(posedge ring_clk);
+          writer_busy = 0;
+        end
+      join
+      in_valid = 1'b1;
+      {in_end, in_start, in_q, in_i} = {2'b00, 12'($urandom)};
+      while (awaiting_ready) @(negedge clk);
+      drive_idle();
+      if (ready_delay != ReadyAfterTransfer)
+        error($sformatf("in_ready rose %0d cycles after a core reset with a transfer waiting, not %0d",
+                        ready_delay, ReadyAfterTransfer));
+    end
+  endtask
+
   task automatic test_reset();
     int job;
     if (frame_count < 4) fail("the reset run needs four frames");
@@ -1265,7 +1313,8 @@ module skara_ttcm_tb;
     reset_round(ResetAfterInput, 1);
     reset_round(ResetAnywhere, 1);
     reset_round(ResetAnywhere, 0);
-    wait_drained();
+    isolated_rounds();
+    resets_with_transfer_waiting();
     $display("reset: in_ready rose at most %0d cycles after a core reset", ready_delay_max);
   endtask
 
