@@ -31,7 +31,7 @@ function:
 -include flow/flow.mk
 -include scripts/checks.mk
 
-# continuous integration: model, bench with coverage and mutants, flow through placement
+# continuous integration: model, bench with coverage and mutants, flow through global placement
 CI_STEPS = test-model vectors-check function-ci flow-check
 
 ci:

@@ -1,5 +1,7 @@
 # Placement gate: openroad -exit flow/check_constraints.tcl, from the project's root,
 # with PLACED_DB set to the placed database and CHECK_SDC to the constraints to read.
+# PLACED_STAGE is detailed (the default) or global, and CHECK_PHYSICAL=0 leaves out the
+# macro and supply checks, which do not depend on the constraints.
 set failures {}
 proc fail {message} {
     global failures
@@ -13,6 +15,12 @@ foreach name {PLACED_DB CHECK_SDC PDK_ROOT FLOW_HOME} {
         exit 1
     }
 }
+set stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+    puts "FAIL PLACED_STAGE is $stage, expected global or detailed"
+    exit 1
+}
+set physical [expr {![info exists ::env(CHECK_PHYSICAL)] || $::env(CHECK_PHYSICAL) ne "0"}]
 
 # views at both corners
 set stdcells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -50,6 +58,15 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 # no unconstrained endpoint, missing delay, unclocked register or loop
 if {![check_setup -verbose]} {
     fail "check_setup reports problems with $::env(CHECK_SDC)"
+}
+
+if {!$physical} {
+    if {[llength $failures]} {
+        puts "check_constraints: [llength $failures] failures with $::env(CHECK_SDC)"
+        exit 1
+    }
+    puts "check_constraints: $::env(CHECK_SDC) passes (macros and supplies checked with the first constraints)"
+    exit 0
 }
 
 # SRAM placement
@@ -106,8 +123,11 @@ foreach inst [$block getInsts] {
 if {[llength $loose]} {
     fail "[llength $loose] supply pins are not on a supply net of their kind, first [lrange $loose 0 4]"
 }
+# Before legalization the movable cells stand off their rows, so the grid is then checked
+# with the fixed instances alone (banks and capture flops).
+set grid_scope [expr {$stage eq "global" ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
         fail "$net grid: $message"
     }
 }
@@ -116,4 +136,9 @@ if {[llength $failures]} {
     puts "check_constraints: [llength $failures] failures with $::env(CHECK_SDC)"
     exit 1
 }
-puts "check_constraints: $::env(CHECK_SDC) and the placed database pass"
+if {$stage eq "global"} {
+    puts "NOT CHECKED that the rails reach the supply pins of the movable cells, which stand on no row before legalization"
+    puts "check_constraints: $::env(CHECK_SDC) and the globally placed database pass, with 1 item not checked (NOT CHECKED above)"
+} else {
+    puts "check_constraints: $::env(CHECK_SDC) and the placed database pass"
+}

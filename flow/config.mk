@@ -39,8 +39,10 @@ export PROJECT_FLOW = $(PROJECT_DIR)/flow
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
-# channel between neighbouring banks and keep-out beside them in um, pin-side band in rows
+# channel between neighbouring banks, opening at the centre of each bank row for the
+# symbol and byte pins, and keep-out beside a bank in um, pin-side band in rows
 export BANK_CHANNEL = 9.60
+export BANK_OPENING = 96.00
 export BANK_KEEPOUT = 4.80
 export BANK_BAND_ROWS = 4
 # Rows keep this far from a bank's edge in um. A row that abuts the bank puts its Metal1 rail,
@@ -51,8 +53,12 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
-export PLACE_DENSITY = 0.60
+# The target density follows the free area's utilization (0.43 with one engine) with a
+# tenth of the rest added. A fixed 0.60 packed the cells into the middle of the core and left
+# the west and east ends empty.
+export PLACE_DENSITY_LB_ADDON = 0.10
 # Timing-driven global placement stays off while the netlist carries scan flops.
 export GPL_TIMING_DRIVEN = 0
 

@@ -14,7 +14,8 @@ ORFS = cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Ma
 # A change of flow/config.mk reruns the flow from the floorplan, one of flow/synth.mk from synthesis.
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/flow/synth.mk
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
-FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
+FLOW_GLOBAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_connect.tcl)
+FLOW_PLACE_INPUTS = $(FLOW_PROJECT)/flow/place_repair.tcl
 
 # The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
 FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
@@ -34,7 +35,8 @@ FLOW_ROUTE = $(subst flow/config.mk,flow/route.mk,$(FLOW_LATE))
 flow_digest = $(shell cat $(1) 2>/dev/null | sha1sum | cut -c1-16)
 FLOW_STAGE_INPUTS_synth = $(FLOW_SYNTH_INPUTS)
 FLOW_STAGE_INPUTS_floorplan = $(FLOW_STAGE_INPUTS_synth) $(FLOW_FLOORPLAN_INPUTS)
-FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_floorplan) $(FLOW_PLACE_INPUTS)
+FLOW_STAGE_INPUTS_global = $(FLOW_STAGE_INPUTS_floorplan) $(FLOW_GLOBAL_INPUTS)
+FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_global) $(FLOW_PLACE_INPUTS)
 FLOW_STAGE_INPUTS_cts = $(FLOW_STAGE_INPUTS_placed) $(FLOW_CTS_INPUTS)
 FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
 FLOW_STAGE_INPUTS_routed = $(FLOW_STAGE_INPUTS_grt) $(FLOW_ROUTE_INPUTS)
@@ -46,15 +48,16 @@ flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
 FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
-$(foreach stage,synth floorplan placed cts grt routed,$(call flow_keep,$(stage)))
+$(foreach stage,synth floorplan global placed cts grt routed,$(call flow_keep,$(stage)))
 # The ECO's extraction follows the routed database, and is kept by content like the stages.
 $(if $(call flow_current,routed),$(shell touch -c $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef))
 $(foreach stage,eco final,$(call flow_keep,$(stage)))
 
-.PHONY: synth floorplan place cts grt route eco final layout-picture flow-check flow-report cts-report grt-report
+.PHONY: synth floorplan global-place place cts grt route eco final layout-picture flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
+global-place: $(FLOW_WORK)/global.odb
 place: $(FLOW_WORK)/placed.odb
 cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
@@ -74,9 +77,16 @@ $(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb $(FLOW_FLOORPLAN_INPUTS)
 	ln -f $(FLOW_RESULTS)/2_floorplan.odb $@
 	$(call flow_record,floorplan)
 
-$(FLOW_WORK)/placed.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_PLACE_INPUTS)
+# Global placement includes scan stitching and pin placement, and is where CI stops.
+$(FLOW_WORK)/global.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_GLOBAL_INPUTS)
 	$(ORFS) clean_place
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -f $(FLOW_RESULTS)/3_3_place_gp.odb $@
+	$(call flow_record,global)
+
+$(FLOW_WORK)/placed.odb: $(FLOW_WORK)/global.odb $(FLOW_PLACE_INPUTS)
+	rm -f $(addprefix $(FLOW_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
 	$(call flow_record,placed)
 
@@ -145,14 +155,18 @@ grt-report: $(FLOW_WORK)/grt.odb
 	test -s $(FLOW_WORK)/congestion.mvg
 	magick mvg:$(FLOW_WORK)/congestion.mvg -colors 16 +dither $(FLOW_PROJECT)/doc/figures/congestion.png
 
-# placement gate for CI
-flow-check: $(FLOW_WORK)/placed.odb
-	cd $(FLOW_PROJECT) && for sdc in func shift flow; do \
-		PLACED_DB=$(FLOW_WORK)/placed.odb CHECK_SDC=constraints/$$sdc.sdc openroad -no_splash -exit flow/check_constraints.tcl || exit 1; \
+# Placement gate for CI, on the globally placed database. The supply and macro checks run
+# with the first constraints only, since they do not depend on them.
+FLOW_EARLY ?= $(FLOW_PROJECT)/build/early
+
+flow-check: $(FLOW_WORK)/global.odb
+	cd $(FLOW_PROJECT) && physical=1; for sdc in func shift flow; do \
+		PLACED_DB=$< PLACED_STAGE=global CHECK_PHYSICAL=$$physical CHECK_SDC=constraints/$$sdc.sdc \
+			openroad -no_splash -exit flow/check_constraints.tcl || exit 1; physical=0; \
 	done
-	cd $(FLOW_PROJECT) && FLOORPLAN_DB=$(FLOW_WORK)/floorplan.odb PLACED_DB=$(FLOW_WORK)/placed.odb \
+	cd $(FLOW_PROJECT) && FLOORPLAN_DB=$(FLOW_WORK)/floorplan.odb PLACED_DB=$< PLACED_STAGE=global \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
-	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml --early $(FLOW_WORK)/placed.odb --out build/early
+	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml --early $< --out $(FLOW_EARLY)
 
 # picture of the final GDS, Metal2 to TopMetal1
 layout-picture: $(FLOW_WORK)/final.odb

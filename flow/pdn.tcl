@@ -7,14 +7,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap sizing, for a budget of 150 mW (125 mA at 1.2 V) spread over the 2,700 x 900 um core.
-# A TopMetal1 strap at 75.6 um pitch serves 3.5 mA. At 15 mA/um that needs 0.23 um of width.
-# Fed from one end only, a 2.2 um strap (0.021 ohm/sq, 900 um) drops 15 mV, 1.25% of the supply.
-# A Metal1 rail between two straps drops 0.1 mV, and each via stack carries under 0.03 mA.
-# The 3% limit is therefore met at every corner.
+# Strap sizing, for a budget of 100 mW (83 mA at 1.2 V) over a core of about 2,600 x 870 um.
+# The workload's 132 mW with two engines, scaled by the cell count, gives about 70 mW.
+# A TopMetal1 strap fed from one end drops I P R H / (2 W w), so holding it to 1.25% (15 mV)
+# allows a pitch of 113 um at a width of 2.2 um. At 113.4 um each strap serves 3.6 mA, a
+# ninth of its DC limit, and two straps of each net still cross every I/Q bank (236.8 um
+# wide). A Metal1 rail between two straps drops about 0.15 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 113.4 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids

@@ -17,8 +17,9 @@ proc rectangle {out colour box scale height} {
 }
 
 set colours {
-    *u_engine0/* "#3b6fb6" *u_engine1/* "#3a9a5b" u_memory/* "#d08a2c" *u_exchange/* "#9b59b6"
-    *u_permute* "#c0392b" *u_input/* "#16a0a0" *u_output/* "#b8860b" *u_copy/* "#b8860b"
+    *u_engine/u_forward* "#3b6fb6" *u_engine/u_window/* "#3b6fb6" *u_engine/u_backward* "#3a9a5b"
+    *u_engine/u_stack/* "#3a9a5b" *u_engine/u_app/* "#2c4f7c" *u_engine/* "#7fa7d9" u_memory/* "#d08a2c"
+    *u_exchange/* "#9b59b6" *u_permute* "#c0392b" *u_input/* "#16a0a0" *u_output/* "#b8860b" *u_copy/* "#b8860b"
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,5 +1,7 @@
 # openroad -exit scripts/check_floorplan.tcl, from the project's root, with FLOORPLAN_DB
 # set to the floorplan database (before placement) and PLACED_DB to the placed one.
+# PLACED_STAGE is detailed (the default) or global, for a database straight from global
+# placement, whose cells are not legal yet.
 set failures {}
 proc fail {message} {
     global failures
@@ -16,6 +18,17 @@ foreach name {FLOORPLAN_DB PLACED_DB} {
         exit 1
     }
 }
+set stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+    puts "FAIL PLACED_STAGE is $stage, expected global or detailed"
+    exit 1
+}
+set unchecked {}
+proc unchecked {message} {
+    global unchecked
+    lappend unchecked $message
+    puts "NOT CHECKED $message"
+}
 
 # the flow's settings
 set settings [dict create]
@@ -26,7 +39,7 @@ while {[gets $config line] >= 0} {
     }
 }
 close $config
-foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANK_CHANNEL BANK_KEEPOUT BANK_BAND_ROWS BANK_CLEARANCE} {
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER BANK_CHANNEL BANK_OPENING BANK_KEEPOUT BANK_BAND_ROWS BANK_CLEARANCE} {
     if {![dict exists $settings $key]} {
         puts "FAIL flow/config.mk does not set $key"
         exit 1
@@ -73,17 +86,19 @@ set die [$block getDieArea]
 set site [expr {round(0.48 * $dbu)}]
 set row [expr {round(3.78 * $dbu)}]
 set channel [expr {round([dict get $settings BANK_CHANNEL] * $dbu)}]
+set opening [expr {round([dict get $settings BANK_OPENING] * $dbu)}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set keepout [expr {round([dict get $settings BANK_KEEPOUT] * $dbu)}]
 set band [expr {[dict get $settings BANK_BAND_ROWS] * $row}]
 
-# banks: corner, side, orientation
+# banks: edge, orientation, and place in the row counted from the opening at its centre
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {(iq_ram\d|ext_ram\d)/u_sram$} [$inst getName] -> bank]} {
         set macro($bank) $inst
         set box($bank) [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
     }
 }
-set plan {iq_ram0 {R0 north west {}} iq_ram2 {R0 north {} iq_ram0} iq_ram1 {R0 north east {}} iq_ram3 {R0 north {} iq_ram1}
+set plan {iq_ram2 {R0 north west {}} iq_ram0 {R0 north west iq_ram2} iq_ram3 {R0 north east {}} iq_ram1 {R0 north east iq_ram3}
           ext_ram0 {MX south west {}} ext_ram1 {MX south east {}}}
 if {[lsort [array names macro]] ne [lsort [dict keys $plan]]} {
     puts "FAIL banks found: [lsort [array names macro]]"
@@ -93,7 +108,7 @@ proc near {a b tolerance} {
     return [expr {abs($a - $b) < $tolerance}]
 }
 dict for {bank where} $plan {
-    lassign $where orient edge corner neighbour
+    lassign $where orient edge side neighbour
     lassign $box($bank) lx ly ux uy
     if {[$macro($bank) getOrient] ne $orient} {
         fail "$bank is [$macro($bank) getOrient], expected $orient"
@@ -104,17 +119,16 @@ dict for {bank where} $plan {
     if {$edge eq "south" && $ly != [$core yMin]} {
         fail "$bank does not stand on the south edge"
     }
-    if {$corner eq "west" && ![near $lx [$core xMin] $site]} {
-        fail "$bank is not at the west corner"
-    }
-    if {$corner eq "east" && ![near $ux [$core xMax] $site]} {
-        fail "$bank is not at the east corner"
-    }
-    if {$neighbour ne ""} {
+    if {$neighbour eq ""} {
+        set offset [expr {$side eq "west" ? $centre - $ux : $lx - $centre}]
+        if {![near $offset [expr {$opening / 2}] $site]} {
+            fail "$bank stands [expr {$offset / double($dbu)}] um $side of the centre line, expected half the opening of [dict get $settings BANK_OPENING] um"
+        }
+    } else {
         lassign $box($neighbour) nlx - nux -
-        set gap [expr {$lx > $nux ? $lx - $nux : $nlx - $ux}]
+        set gap [expr {$side eq "west" ? $nlx - $ux : $lx - $nux}]
         if {![near $gap $channel $site]} {
-            fail "$bank stands [expr {$gap / double($dbu)}] um from $neighbour, expected the channel of [dict get $settings BANK_CHANNEL] um"
+            fail "$bank stands [expr {$gap / double($dbu)}] um $side of $neighbour, expected the channel of [dict get $settings BANK_CHANNEL] um"
         }
     }
 }
@@ -194,19 +208,27 @@ dict for {bank where} $plan {
     }
     lappend reserved $strip_box
 }
+
+# Global placement spreads cells over the blockages by density alone, and only the
+# detailed placer moves them out, so other cells are judged on a legal placement only.
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [lsearch -exact $captured $inst] >= 0} continue
     foreach area $reserved {
         if {[overlaps $area [corners [$inst getBBox]]]} {
             incr intruders
-            if {$intruders <= 5} {
+            if {$intruders <= 5 && $stage eq "detailed"} {
                 fail "[$inst getName] stands in a band or keep-out beside a bank"
             }
         }
     }
 }
-note "keep-outs: [llength $reserved] bands and strips beside the banks, $intruders other cells in them"
+if {$stage eq "detailed"} {
+    note "keep-outs: [llength $reserved] bands and strips beside the banks, $intruders other cells in them"
+} else {
+    note "keep-outs: [llength $reserved] bands and strips beside the banks, blocked and without rows as required"
+    unchecked "that no other cell stands in the bands and keep-outs, since cells are not legal after global placement ($intruders overlap them now)"
+}
 
 # pin sides
 set sides {top 0 bottom 0 left 0}
@@ -385,4 +407,8 @@ if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures"
     exit 1
 }
-puts "check_floorplan: pass"
+if {[llength $unchecked]} {
+    puts "check_floorplan: pass after $stage placement, with [llength $unchecked] of its items not checked (NOT CHECKED above)"
+} else {
+    puts "check_floorplan: pass"
+}
