@@ -446,6 +446,33 @@ Each domain has an active-low asynchronous reset with synchronous release, rst_n
 
 The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz, every clock gate is open, and the flops' asynchronous resets come from the reset ports directly. There are eight scan chains on clk and one on ring_clk. Clock gates are RTL instances of sg13g2_slgcp_1 behind a wrapper, with scan_en on the test input.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold two kinds of exception in each mode, each a set_max_delay of one core period (8.51 ns) with a set_false_path -hold on the same paths. Neither starts and ends on clk, so no path inside clk is excepted in func or in shift. The endpoint counts are those of the sign-off timing audit at the slow corner, and each exception is counted once for setup and once for hold in the figure excepted_endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - func endpoints
+     - shift endpoints
+     - reason
+   * - from rst_n and ring_rst_n
+     - 6
+     - 5,491
+     - asynchronous reset ports; in func they reach only the two reset synchronizers, in shift every flop's reset pin through the test-mode bypass
+   * - clk to ring_clk
+     - 19
+     - 19
+     - handshake request and acknowledge levels into two-flop synchronizers, and the held dropped-frame count, which is still while its request is up
+   * - ring_clk to clk
+     - 29
+     - 29
+     - the configuration transfer register, which is still while its request is up, and the handshake levels into two-flop synchronizers
+
+The two crossings are the handshakes of the configuration ring, which the bench exercises with resets of each domain during a transfer, and the sign-off crossing check judges them as synchronizers and qualified data. The case analysis on scan_en and test_mode in each mode is not an exception of this kind and is listed under the sign-off modes.
+
 Floorplan
 ---------
 
@@ -457,16 +484,50 @@ The outline is a 3:1 rectangle sized for 52% utilization at the start of placeme
    core height = sqrt(core area / 3), rounded to whole 3.78 um rows
    core width  = core area / core height, rounded to whole 0.48 um sites
 
-The six macros take 482,538 um2. The core and die of the one-engine design are computed this way from its synthesized netlist, and their figures are entered here from the placement run. The die adds margins that keep the core on the track grids.
+The six macros take 482,538 um2. For the one-engine netlist of 39,976 cells the standard cells entering placement take 652,825 um2 with 5,620 flops counted as scan flops and 766 tie cells, which gives a core of 2,556.0 x 854.28 um (2.184 mm2, aspect 2.99) and a die of 2,571.36 x 869.40 um (2.236 mm2). The die adds margins that keep the core on the track grids.
 
-The engine reads all six banks, the I/Q banks of each slot in turn and both extrinsic banks in every half-iteration. The arrangement of two engines, each in its own half next to its own banks, therefore no longer follows from the data flow. The macro positions and orientations are chosen from the wire lengths between each bank's read capture registers and the engine, together with the output unit's path from the I/Q banks to the byte pins on the south edge, and are judged at placement by the worst paths. They are entered here from that placement run.
+The engine reads all six banks, the I/Q banks of the decoded slot and both extrinsic banks in every half-iteration, so the banks stand around the core's vertical centre line instead of at the corners. An extrinsic bank carries about 118 wires to the engine and the exchange unit (read data, write data, mask, two addresses and controls) and an I/Q bank about 25. Weighted by these counts, the wire from the capture registers to the core's centre is about 191 mm in all with the banks centred, against about 395 mm with the banks at the corners. Each bank row leaves an opening of 96 um at the centre line for the symbol pins (north) and the byte pins (south), so the output unit's path from the I/Q banks to its pins runs straight down the middle, about 950 um instead of 1,700 um.
+
+.. list-table:: Bank placement (lower-left corner in um)
+   :header-rows: 1
+
+   * - bank
+     - orientation
+     - x
+     - y
+   * - iq_ram0
+     - R0
+     - 754.08
+     - 669.06
+   * - iq_ram2
+     - R0
+     - 1,000.80
+     - 669.06
+   * - iq_ram3
+     - R0
+     - 1,333.92
+     - 669.06
+   * - iq_ram1
+     - R0
+     - 1,580.16
+     - 669.06
+   * - ext_ram0
+     - MX
+     - 552.00
+     - 7.56
+   * - ext_ram1
+     - MX
+     - 1,333.92
+     - 7.56
+
+The target density of global placement follows the free area's utilization (0.43) with a tenth of the remainder added, 0.497 in all. A fixed density of 0.60 packed the cells into the middle of the core and left the west and east ends empty.
 
 The rules that do not depend on the arrangement stay. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge, the byte pins on the south edge, and clocks, resets, ring and test pins on the west edge.
 
 Power grid
 ----------
 
-Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from an assumed budget of 150 mW (125 mA at 1.2 V) spread over the core width. Each strap carries the share of its pitch, and its width must hold that current at the technology LEF's DC current limit, with a drop over the core's height below the limit of 3% when it is fed from one end only. The width and pitch for the one-engine outline are derived by the flow from this rule and entered here with the outline, and the drop, the power and the current density come from the sign-off run of the routed block.
+Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from a budget of 100 mW (83 mA at 1.2 V), above the 70 mW that the two-engine workload power of 132 mW gives when scaled by the cell count. A strap fed from one end drops I P R H / (2 W w), with the sheet resistance R of 0.021 ohm, the core height H of 854 um and width W of 2,556 um. Holding that drop to 1.25% (15 mV), well inside the specification's 3%, allows a pitch of 113 um at a width w of 2.2 um. The straps are 2.2 um wide at a pitch of 113.4 um, so each serves 3.7 mA, a ninth of its DC current limit, and two straps of each net cross every I/Q bank. A Metal1 rail between two straps drops about 0.15 mV. The drop, power and current density of the routed block come from its sign-off run.
 
 Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid over each SRAM: stripes 1.8 um wide at a pitch of 9 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins in the band along its pin edge, where those pins lie, and join TopMetal1 above. The rest of each macro keeps Metal5 for signals.
 
