@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, and a reading of the change to one engine against the two-engine specification added R20 to R23. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. For R1 to R19 the status column gives the outcome on the two-engine design at commit c4b268e. Every row is to be run again on the one-engine design, and its status will then name that run and its commit.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, and a reading of the change to one engine against the two-engine specification added R20 to R23. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -17,68 +17,68 @@ The plan was reviewed against the requirements before design work, by working co
      - S
      - Short frames at six iterations cannot sustain the link. N = 64 takes 12 x 72 = 864 cycles against 627 cycles for 64 symbols at 12 Msym/s.
      - The core clamps the iteration count by N to the largest count that sustains 12 Msym/s, tabulated in the specification from the pipeline length.
-     - Bench run short64 (frame period at most 627 cycles, bit-exact with the clamped model); model test of the clamp table.
-     - passed on two engines (620 cycles), to be re-run on one engine
+     - Bench run linkrate, which replaces short64 (frame period at most 627 cycles at N = 64 with the source at 12 Msym/s, bit-exact with the clamped model); model test of the clamp table.
+     - passed on one engine (626.7 cycles at N = 64, three iterations; bench and model at d33e445)
    * - R2
      - S
      - One core configuration serves three frames in flight, so a ring update from 8PSK N = 1,024 to 16QAM N = 768 drops the next frame or repacks the current one's output.
      - The whole configuration is latched into the slot's record at in_start, and every unit uses the record.
      - Bench run reconfig.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R3
      - S
      - After a 1,024-symbol frame, a 64-symbol frame's second half-iteration reads port A from cycle 72 while the decision copy holds it until cycle 512.
      - The second half-iteration of the next frame waits until the copy has finished.
      - Bench run longshort.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R4
      - S
      - A short frame fills a slot behind the output of a long one, and the engines start reading the slot while the output unit still needs its addresses 32 to 511.
      - A slot goes to the engines only when its frame is complete and the slot's previous frame has been output completely.
      - Bench run longshort with out_ready held low.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R5
      - S
      - Input writes and output reads meet on one single-port I/Q macro in most cycles of a back-to-back run.
      - The input write wins and the output read is retried in the next cycle.
      - Assertion in the memory module that no I/Q macro gets two accesses in a cycle, active in every bench run; bench run stall.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R6
      - S
      - In 16QAM, decoder 2 picks the uncoded bit of an even symbol over four points, because it does not own the parity there. Received (-2, 1.2) after (-1, -1) with c = 0 gives c = 1.
      - Decoder 1, which owns the parity of even symbols, decides c(u) for each u there (see R17). Odd symbols keep decoder 2's decision.
      - Model test of that case; bench run qam.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R7
      - S
      - A toggle synchronizer cannot reload the configuration after a reset of one domain, and a ring reset during a capture changes bits under the load enable.
      - Four-phase request and acknowledge on a held transfer register. The core asks for a transfer after its reset, and the ring offers one after ring_update and after its own reset. in_ready stays low until the first transfer.
      - Bench run reset (core reset alone after an even number of updates, ring reset alone, ring reset during a transfer, an input transfer in the first cycle allowed after each).
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R8
      - S
      - The ring has no ready, so shifts in the two ring_clk edges after ring_rst_n rises are lost, and an even f1 then makes both engines hit one bank and word.
      - The shift chain has no reset and shifts from the first edge. The lowest bits of f1 and f2 are not stored and read as 1 and 0.
      - Bench run ring (shift from the first edge after reset, read back through ring_out).
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R9
      - S
      - The dropped-frame counter can change every core cycle, faster than a toggle can be sampled by the ring domain, so counts are lost or read mid-change.
      - The count crosses with a handshake of its own, and its held copy is refreshed only after the previous acknowledge.
      - Bench run ring (in_start on consecutive symbols, then the count read back).
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R10
      - S
      - Scan insertion after the core is sized pushes the starting utilization from 52% to 57 to 60%.
      - The starting utilization counts the netlist entering placement with its scan flops.
      - Floorplan check script in CI (utilization at the start of placement within a point of 52%).
-     - passed on two engines (52.00%), to be re-run on one engine
+     - passed on one engine (52.00% in the CI gate at fa6371b, runs/place-one-engine.rst)
    * - R11
      - M
      - The 32 a-posteriori sums can spread over 1,275, beyond an 11-bit wrapped comparison.
      - Forward and backward metrics are rebased to state 0 and summed in 12 bits, in the model too.
      - Model test with saturated channel metrics on the all-zero path and range assertions on every format.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R12
      - M
      - The 30,000-cell synthesis estimate places at about 35,000 with buffer trees, ties and hold cells.
@@ -102,55 +102,55 @@ The plan was reviewed against the requirements before design work, by working co
      - A coefficient pair that is odd and even but not a permutation (N = 96, f2 = 2) decodes wrongly.
      - The specification gives the rule for valid pairs. An invalid pair never collides in the banks and never hangs.
      - Bench run invalid (byte count of the invalid frame, then a bit-exact valid frame).
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R16
      - S
      - A new frame with another configuration enters a slot while the output unit still reads the old frame from it. Taking mode and N from the slot's only record, the output unit packs the old frame at the new width and stops at the new length. New symbol 32 of a 64-symbol frame goes to bank 1 word 0, which still holds old symbol 512.
      - The output unit copies mode and N of its frame into its own registers before it releases the first word. Words are released by bank and address, and a new symbol waits for its word.
      - Bench runs longshort with out_ready held low, and reconfig.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R17
      - S
      - With the plan's re-encoding in the output unit, one residual error in a coded bit of decoder 2's decisions makes encoder 1's regenerated parity wrong for the rest of the frame, and with it the uncoded bits of many even symbols.
      - Decoder 1 writes c(u) for every u of its even symbols into its spare bits in its last half-iteration, and the decision copy selects by the final u. The output unit keeps no encoder.
      - Model test that changes one decision and finds no other uncoded bit changed; bench run qam.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R18
      - S
      - With no offset, an unsigned branch metric clips a negative a-priori value at 0, and the exchange unit then subtracts the full value. A converged u = 0 symbol with La(1) = -64 and channel metrics 60 and 30 gets -5 instead of -30.
      - Channel metrics are limited to 0 to 128 and every branch metric carries an offset of 64, so the sum lies in 0 to 255.
      - Model test of that case.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R19
      - S
      - A ring reset alone, or a core reset alone, resets the transfer register or the held count copy while the other domain captures it, so the core stores a mixture of old and reset bits.
      - The transfer registers and the held count have no reset and are loaded only under their handshakes. Only the shadow configuration and the handshake flops reset.
      - Assertions in ttcm_config and ttcm_ring that the transfer register and the held count hold while the other domain may capture them; bench run reset (ring resets swept over the capture of a transfer); the crossings check of sign-off.
-     - passed on two engines, to be re-run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R20
      - S
      - The clamp counted decode time alone, but a slot stays busy through the N/2-cycle decision copy and the release delay, and with two slots the frame after next waits for it. At N = 128 and four iterations the decode ends at cycle 1,248 and the copy at 1,312, while a frame time at the link rate is 1,253 cycles, so in_ready falls in every frame and the source falls further behind with each one.
      - The clamp follows the slot turnover, 2 I (N + 16 + L) + N/2 + d within N x 117.5 / 12 cycles plus the input buffer's slack. This gives three iterations for N = 64 to 128 and four for 160 to 1,024, tabulated in the specification.
      - Bench run linkrate. The model's test of the clamp table.
-     - open until run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R21
      - S
      - After a step down in N the shorter frame fills the other slot before the longer frame's slot is free, and the frame behind it waits. From 1,024 to 768 symbols at four iterations in_ready stays low for about 1,400 cycles, and from 1,024 to 512 for about 3,900.
      - The interface description states the longest in_ready-low time as a formula in the two frames' N and iteration counts, and the integration notes give the symbols the demodulator must hold. A frame's iterations are not cut for the frame behind it, because its decoding would then depend on when that frame arrives.
      - Bench run stepdown, against the stated bound.
-     - open until run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R22
      - M
      - A single register for the last window's forward metric serves both decoders. At two iterations decoder 2's first half-iteration overwrites decoder 1's value, and decoder 1's even half-iteration starts window W - 1 from the wrong metric.
      - Each decoder has its own LAST-A register.
      - Model test of the per-decoder LAST-A registers. Bench runs reconfig (2 and 3 iterations) and reset (3 iterations).
-     - open until run on one engine
+     - passed on one engine (bench and model at d33e445)
    * - R23
      - M
      - The decision copy's lead over the next frame's writes was taken as 16 + L cycles. Step 15 of window 0 is read at cycle 15 and written at cycle 28, so the first write to an address comes only about 1 + L cycles, less the copy's start offset, after the copy has read it. The order still holds.
      - The margin is stated as 1 + L cycles less the copy's start offset, and checked in the RTL.
      - The memory unit's assertion that no port-B write reaches a word the copy has not yet read, active in every bench run.
-     - open until run on one engine
+     - passed on one engine (assertion active in all twelve bench runs at d33e445; seen to fire with the copy started 40 cycles late)
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 
