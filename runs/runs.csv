@@ -26,4 +26,4 @@ signoff-clearance,4ec565a,sign-off,0.044,0,0.022,,0,1452095,88296,SIGNOFF PASS 2
 antenna-strict,4ec565a,probe,,,,,1,,,stricter copy of the kit's antenna deck on the GDS of signoff-clearance: one net at 200.5 against 200 (Metal1 to Metal4 before its diode joins on Metal5); kit's deck and check_antennas pass it
 signoff-clean,83ffa6f,sign-off,0.044,0,0.022,,0,1452095,88296,make signoff from a clean checkout in 4 h 4 min: SIGNOFF PASS 28 passed (lock N/A in the clone); own checks 3 passed 1 open (cell count); same layout and figures as signoff-clearance
 drc-extra,4ec565a,probe,,,,,0,,,extra DRC rule decks on the layout of signoff-clearance: four extra decks and the main rules clean; extra 0 (front end) and extra 4 (latch-up) stopped by the 180-minute time-out
-place-one-engine,3719c0f+edits,detail place,0.060,0.000,-0.683,0,,709969,44594,one engine; banks around the centre line; target density 0.497 from a lower bound of 0.43; func SDC at slow corner; ideal clocks; flow SDC -3.455 before and +0.003 after setup repair; 39976 cells at synthesis; core 2556.00 x 854.28 um; utilization 54.61%; overflow from a global route of the placed database; CI through global placement 623 s
+place-one-engine,fa6371b,detail place,0.060,0.000,-0.683,0,,709969,44594,one engine; banks around the centre line; target density 0.497 from a lower bound of 0.43; func SDC at slow corner; ideal clocks; flow SDC -3.455 before and +0.003 after setup repair; 39976 cells at synthesis; core 2556.00 x 854.28 um; utilization 54.61%; overflow from a global route of the placed database; CI through global placement 623 s
