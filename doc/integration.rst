@@ -103,4 +103,4 @@ write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_ante
 Test
 ----
 
-Full scan: eight chains on clk (scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]) and one chain on ring_clk (scan_in[8], scan_out[8]). The chain lengths follow from the one-engine netlist. In the earlier two-engine layout the clk chains had 1,224 or 1,225 flops and the ring_clk chain 124. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz and the flops' asynchronous resets come from rst_n and ring_rst_n directly. The SRAMs' built-in self-test ports are tied off inside the block and not brought out; their A_DLY and B_DLY inputs are tied to 1, as the SRAM datasheet asks.
+Full scan: eight chains on clk (scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]) and one chain on ring_clk (scan_in[8], scan_out[8]). In the one-engine layout each clk chain holds 687 flops and the ring_clk chain 124 (5,620 scan flops in all, as check_floorplan counts them). In shift, scan_en and test_mode are 1, both clocks run at 25 MHz and the flops' asynchronous resets come from rst_n and ring_rst_n directly. The SRAMs' built-in self-test ports are tied off inside the block and not brought out; their A_DLY and B_DLY inputs are tied to 1, as the SRAM datasheet asks.

@@ -534,9 +534,51 @@ Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid 
 Size
 ----
 
-The two-engine design came out far above the planned 32,000 placed cells. Its netlist at commit c4b268e had 76,159 cells at synthesis, and its routed block 88,296 placed cells (run signoff-clearance), 2.76 times the plan. Most of the area lay in the engines, each about 28,400 cells: two symbol-metric units of about 3,100 cells, a forward window of about 5,200, forward and backward units of about 5,300 each and an a-posteriori unit of about 6,400. The engine count was therefore set to one, which the plan allows at the frame time of 8,600 cycles for four iterations.
+The plan estimated 32,000 placed cells. The two-engine design came out far above that: its netlist at commit c4b268e had 76,159 cells at synthesis, and its routed block 88,296 placed cells (run signoff-clearance), 2.76 times the plan, most of it in the engines. The engine count was therefore set to one, which the plan allows at the frame time of 8,600 cycles for four iterations, and one engine places far nearer the estimate than two.
 
-The planned size is corrected to the measured one-engine count. Until that count is measured, the estimate is about 46,000 cells at synthesis and about 53,000 placed.
+The one-engine netlist (RTL of commit 3719c0f) has 39,976 standard cells at synthesis, 34,651 of them neither buffers nor inverters, with 5,669 flops and 48 clock gates. The synthesis report counts them by unit, buffers and inverters included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at synthesis
+   * - a-posteriori unit
+     - 6,569
+   * - backward unit
+     - 5,441
+   * - forward unit
+     - 5,265
+   * - forward window
+     - 4,781
+   * - symbol-metric units, backward and forward
+     - 3,075 and 3,050
+   * - engine control, metric copies and rebasing outside the units
+     - 2,985
+   * - input stack
+     - 1,758
+   * - engine in all
+     - 32,924
+   * - permutation
+     - 1,624
+   * - memory unit, bank wrappers and capture registers
+     - 1,397
+   * - exchange unit
+     - 1,008
+   * - input unit
+     - 964
+   * - control unit
+     - 675
+   * - output unit
+     - 508
+   * - ring and configuration
+     - 685
+   * - decision copy, reset synchronizers and top
+     - 191
+   * - total
+     - 39,976
+
+Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
 
 Departures from the plan
 ------------------------

@@ -180,7 +180,7 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
      - four-state simulation of the netlist in Icarus from an all-X start; after both resets no control output (in_ready, out_valid, ring_out and the scan outputs) may be X
      - a netlist with one control flop's reset removed
    * - ``scripts/final_checks.tcl``
-     - clk skew as the spread of the clock arrivals at every register and bank clock pin, one corner per session on the sign-off extraction (limit 0.6 ns at slow and fast); utilization; pin sides (in\_ north, out\_ south, the rest west); placed cells against the planned 32,000 (within 10%)
+     - clk skew as the spread of the clock arrivals at every register and bank clock pin, one corner per session on the sign-off extraction (limit 0.6 ns at slow and fast); utilization; pin sides (in\_ north, out\_ south, the rest west); placed cells against the planned 47,400 (at most 5% above)
      - no SPEF, a SPEF cut to half its nets, one clock net's RC scaled by 200, an in\_ pin moved west, a database without standard cells
    * - ``scripts/em_check.py``
      - current density of every VDD and VSS segment and via of the sign-off IR run against the technology LEF's DCCURRENTDENSITY, with widths and cut counts from the final database

@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# split clock buffers above the Liberty fanout limit of 8 (flow/clock_fanout.tcl)
+source $::env(PROJECT_FLOW)/clock_fanout.tcl
+utl::info FLW 952 "clock buffers split: [split_clock_fanout 8]"
+
 # open the bank pin bands
 # The input hold delay cells of each bank belong next to its pins, so the blockages that
 # kept placement out of the band are removed before hold repair. The capture flops stay FIRM.

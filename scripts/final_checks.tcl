@@ -269,17 +269,17 @@ if {[catch {
     }
     lappend geometry [list NOTE "signal ports: $figure"]
 
-    # cell count, against the planned one-engine size with 10% allowed above it
-    set planned 53000
+    # cell count, against the planned size (specification, Size) with 5% allowed above it
+    set planned 47400
     set cells [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds filler] - [dict get $kinds tap] - [dict get $kinds macro]}]
     set ratio [expr {$cells / double($planned)}]
     if {$cells == 0} {
         lappend geometry [list FAIL cell_count 0 "the database has no standard cells"]
-    } elseif {$ratio <= 1.10} {
+    } elseif {$ratio <= 1.05} {
         lappend geometry [list PASS cell_count $cells]
         lappend geometry [list NOTE [format "%.2f times the planned %d placed cells" $ratio $planned]]
     } else {
-        lappend geometry [list FAIL cell_count $cells [format "%.2f times the planned %d placed cells, more than 10%% over" $ratio $planned]]
+        lappend geometry [list FAIL cell_count $cells [format "%.2f times the planned %d placed cells, more than 5%% over" $ratio $planned]]
     }
     lappend geometry [list NOTE [format "counted: every instance but filler and decap (%d), taps (%d) and banks (%d)" \
         [dict get $kinds filler] [dict get $kinds tap] [dict get $kinds macro]]]
