@@ -84,19 +84,19 @@ The plan was reviewed against the requirements before design work, by working co
      - The 30,000-cell synthesis estimate places at about 35,000 with buffer trees, ties and hold cells.
      - The placed count of the trial placement is compared with 32,000; one engine would place about 20,000.
      - Cell counts in runs/ at synthesis and trial placement.
-     - two engines: 76,159 at synthesis, 88,296 placed, 2.76 times the plan, so the engine count was set to one. To be measured on one engine
+     - two engines: 76,159 at synthesis, 88,296 placed, 2.76 times the plan, so the engine count was set to one. One engine: 39,976 at synthesis and 47,345 placed (run signoff-one-engine), 1.48 times the first estimate; the planned size is corrected to 47,400 (specification, Size)
    * - R13
      - M
      - SRAM inputs miss hold by about 0.3 ns at the fast corner and 0.6 ns at the slow one, and the two-port read path has 0.9 ns left, not 1.2.
      - Delay cells on the SRAM inputs are budgeted in the pin-side halo, the SRAM clock pins are balanced with the registers, and the read data is captured beside the pins.
      - Placed and routed timing at both corners.
-     - met on two engines (hold +0.022 ns fast, +0.105 ns slow, run signoff-clearance), to be re-run on one engine
+     - met on one engine (hold +0.066 ns fast, +0.140 typical, +0.244 slow; setup +0.119 ns slow; run signoff-one-engine)
    * - R14
      - M
      - Metal1 and Metal5 both run east to west, so full-width Metal5 straps feed no rail and only take tracks.
      - Metal1 rails join TopMetal1 straps by via stacks. Metal5 is used only in a macro grid over the SRAMs, in the band of their supply pins.
      - Grid and IR checks of the first routed run.
-     - met on two engines (static drop 0.12% on VDD, 0.17% on VSS, run signoff-clearance), to be re-run on one engine
+     - met on one engine (static drop 0.21% on VDD, 0.39% on VSS with straps at 113.4 um; 33.4% of the DC current limit at worst; run signoff-one-engine)
    * - R15
      - M
      - A coefficient pair that is odd and even but not a permutation (N = 96, f2 = 2) decodes wrongly.
@@ -169,7 +169,7 @@ Some fixes rested on the two engines and no longer apply. The table gives how on
      - One engine makes one extrinsic read and one write a cycle, so no bank collision can arise. The forced lowest bits of f1 and f2 stay, because they keep pi(x) of the parity of x, which the puncturing needs.
    * - R12
      - One engine was estimated at about 20,000 placed cells.
-     - The estimate from the two-engine netlist is about 46,000 cells at synthesis and 53,000 placed. The planned size becomes the measured one-engine count.
+     - One engine measured 39,976 cells at synthesis and 47,345 placed (run signoff-one-engine), and the planned size is corrected to that count, about 47,400.
    * - R15
      - An invalid pair never collided in the banks.
      - No pair can collide with one engine. An invalid pair still decodes wrongly and must not hang, which bench run invalid checks.

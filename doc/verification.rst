@@ -77,7 +77,7 @@ Bench runs
 
 Every run checks the latency of each frame's first byte against the one-engine schedule: no sooner than 2 I (N + 28) + N/2 cycles after its last symbol, within 40 cycles of that when the engine was free, and behind another frame no sooner than that frame's decoding and decision copy allow. A taken symbol must also find its slot free of a frame waiting for or in decoding, and its word read by the output unit.
 
-The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The stepdown bound uses the release delay of 16 cycles that the specification gives until the delay is measured on the RTL.
+The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The stepdown bound uses the release delay of 14 cycles that the specification gives from a probe of the RTL; the ports do not show it, so the bench takes that value and does not measure it.
 
 The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
 
@@ -181,7 +181,7 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
      - a netlist with one control flop's reset removed
    * - ``scripts/final_checks.tcl``
      - clk skew as the spread of the clock arrivals at every register and bank clock pin, one corner per session on the sign-off extraction (limit 0.6 ns at slow and fast); utilization; pin sides (in\_ north, out\_ south, the rest west); placed cells against the planned 47,400 (at most 5% above)
-     - no SPEF, a SPEF cut to half its nets, one clock net's RC scaled by 200, an in\_ pin moved west, a database without standard cells
+     - no SPEF, a SPEF cut to half its nets, one clock net's RC scaled by 200, an in\_ pin moved west, a database without standard cells, a block over its planned count (the two-engine block's 88,296 cells failed it in runs signoff-clearance and signoff-clean)
    * - ``scripts/em_check.py``
      - current density of every VDD and VSS segment and via of the sign-off IR run against the technology LEF's DCCURRENTDENSITY, with widths and cut counts from the final database
      - a segment over its limit, a doctored via limit, an unknown layer, an unparsed line, a missing file
