@@ -449,7 +449,7 @@ The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, bo
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints hold two kinds of exception in each mode, each a set_max_delay of one core period (8.51 ns) with a set_false_path -hold on the same paths. Neither starts and ends on clk, so no path inside clk is excepted in func or in shift. The endpoint counts are those of the sign-off timing audit at the slow corner, and each exception is counted once for setup and once for hold in the figure excepted_endpoints.
+The constraints hold two kinds of exception in each mode, each a set_max_delay of one core period (8.51 ns) with a set_false_path -hold on the same paths. Neither starts and ends on clk, so no path inside clk is excepted in func or in shift. The endpoint counts are those of the sign-off timing audit at the slow corner of run signoff-one-engine, where excepted_endpoints counts each exception once for setup and once for hold: 2 x (54 + 5,540) = 11,188 of 34,277 timed endpoints. The routed block has one shift endpoint more than the globally placed one (5,491), the input of an antenna diode on a reset net.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ The constraints hold two kinds of exception in each mode, each a set_max_delay o
      - reason
    * - from rst_n and ring_rst_n
      - 6
-     - 5,491
+     - 5,492
      - asynchronous reset ports; in func they reach only the two reset synchronizers, in shift every flop's reset pin through the test-mode bypass
    * - clk to ring_clk
      - 19

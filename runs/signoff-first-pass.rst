@@ -46,13 +46,18 @@ clk skew, slow / fast (final_checks)     0.508 / 0.178 ns
 
 The routed block, timed with the ECO's own sign-off extraction at the slow corner, had
 -0.686 ns of setup (TNS -3.683 ns) and -0.033 ns of hold. The worst path, from
-u_app/rebased_b_q[85] to u_app/result_decided_c, crossed small cells that drive long routed
-wires: an o21ai_1 on 0.091 pF with a 1.38 ns slew, two buf_1 fanout buffers on 0.09 and
-0.03 pF and another o21ai_1 on 0.080 pF, against a capture clock 0.07 ns early after
+u_app/rebased_b_q[85] to u_app/result_decided_c, crossed small cells that drive long
+routed wires: an o21ai_1 on 0.091 pF with a 1.38 ns slew, two buf_1 fanout buffers on 0.09
+and 0.03 pF and another o21ai_1 on 0.080 pF, against a capture clock 0.07 ns early after
 reconvergence. The ECO (flow/eco.tcl) made 53 small buffers within 0.2 ns of failing
 sg13g2_buf_4 (-0.231 ns), resized two gates and swapped one pin pair (+0.101 ns in its
-estimate), inserted 37 hold buffers and rerouted 327 nets. The global route of the same
-flow had +0.027 ns setup, so the global-route parasitics underestimate these nets.
+estimate), inserted 37 hold buffers and rerouted 327 nets. Timed from the global route of
+this pass (estimate_parasitics -global_routing with the platform's layer values), the
+worst path through that o21ai_1 to the same endpoint had +0.506 ns, and the o21ai_1's net
+0.031 pF against 0.091 pF in the extraction: the net's pins are 319 um apart, and the
+platform gives 0.17 fF/um on Metal2 to Metal4 and 0.086 fF/um on Metal5, while the
+extraction of this net comes to about 0.28 fF/um. The ECO mends such nets after routing;
+the flow's estimate before it was not corrected.
 
 Size, power and grid
 --------------------
