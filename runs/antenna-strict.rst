@@ -44,3 +44,12 @@ The excess is 0.25% on one net. It is listed as a weakness in the README and is 
 this layout, since a diode beside the gate would need another ECO, extraction and sign-off
 run. A repair with a ratio margin of a few percent in the routing stage would remove it in a
 later layout.
+
+One-engine layout
+-----------------
+
+The same stricter copy of the deck, made the same way, ran on the GDS of run
+signoff-one-engine (``6_final.gds``, SHA-1 6047d72d) with two threads. It took 16 minutes
+and 2.7 GB, evaluated every layer's ratio and the rules Ant.b to Ant.g, and wrote a report
+with its rule categories and no marker. No gate of the one-engine layout is over the rule
+in the stricter reading either.

@@ -29,3 +29,4 @@ drc-extra,4ec565a,probe,,,,,0,,,extra DRC rule decks on the layout of signoff-cl
 place-one-engine,fa6371b,detail place,0.060,0.000,-0.683,0,,709969,44594,one engine; banks around the centre line; target density 0.497 from a lower bound of 0.43; func SDC at slow corner; ideal clocks; flow SDC -3.455 before and +0.003 after setup repair; 39976 cells at synthesis; core 2556.00 x 854.28 um; utilization 54.61%; overflow from a global route of the placed database; CI through global placement 623 s
 signoff-first-pass,85d2648,sign-off,0.102,0,0.065,,0,801306,47339,first full one-engine pass from a clean clone beside the lock in 59 min: SIGNOFF FAIL on electrical only (ring_clk level-1 buffers drive 16 against the fanout limit of 8); lock passed; own checks 4 passed; power 72.75 mW; IR 0.21%/0.40%; EM 33.4%; skew 0.508/0.178 ns; routed block -0.686 ns before the ECO
 signoff-one-engine,6fb59e7,sign-off,0.119,0,0.066,0,0,801466,47345,make signoff from a clean clone beside the lock in 63 min: SIGNOFF PASS 29 passed (lock included); own checks 4 passed; power 72.76 mW; IR 0.21%/0.39%; EM 33.4%; skew 0.508/0.177 ns; routed block -0.526 ns before the ECO; ring_clk fanout split
+antenna-strict-one-engine,6fb59e7,probe,,,,,0,,,stricter copy of the kit's antenna deck on the GDS of signoff-one-engine: no marker in 16 minutes
