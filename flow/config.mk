@@ -50,6 +50,11 @@ export BANK_BAND_ROWS = 4
 export BANK_CLEARANCE = 0.50
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# The flow's parasitic estimates use the platform's layer values with Metal5 taken from the
+# sign-off extraction (flow/layer_rc.tcl). The stock detail placement step reads the platform's
+# file again after loading, so flow/place_repair.tcl reads this one first.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl

@@ -25,7 +25,7 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(PROJECT_FLOW)/layer_rc.tcl
 source $::env(PROJECT_FLOW)/routing_layers.tcl
 source $::env(PROJECT_FLOW)/route_layers.tcl
 

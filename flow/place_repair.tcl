@@ -1,3 +1,6 @@
+# the flow's layer parasitics (flow/layer_rc.tcl), which the stock step has replaced with the platform's
+source $::env(LAYER_PARASITICS_FILE)
+
 # Long wires are buffered first: the stock repair_design left nets of over a millimetre on
 # single small drivers (2 ns of slew into label_distance_q at commit c4b268e), which setup
 # repair could not mend.

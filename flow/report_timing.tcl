@@ -16,7 +16,7 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 }
 read_db $::env(PLACED_DB)
 read_sdc $::env(TIMING_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)

@@ -19,7 +19,7 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 
 # parasitics
 # Global routing parasitics cannot be rebuilt from stored guides (GRT-0008), so a

@@ -63,6 +63,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
 
-# The extra rule decks took over 80 minutes on this die and are left out, as at a release.
+# The extra rule decks are left out, as at a release of a design of over 10,000 cells (runs/drc-extra.rst).
 [decks]
 extra_rules = false
