@@ -90,13 +90,13 @@ The plan was reviewed against the requirements before design work, by working co
      - SRAM inputs miss hold by about 0.3 ns at the fast corner and 0.6 ns at the slow one, and the two-port read path has 0.9 ns left, not 1.2.
      - Delay cells on the SRAM inputs are budgeted in the pin-side halo, the SRAM clock pins are balanced with the registers, and the read data is captured beside the pins.
      - Placed and routed timing at both corners.
-     - met on one engine (hold +0.066 ns fast, +0.140 typical, +0.244 slow; setup +0.119 ns slow; run signoff-one-engine)
+     - met on one engine (hold +0.066 ns fast, +0.139 typical, +0.244 slow; setup +0.257 ns slow; run signoff-metal5 at d0f887f; +0.119 ns setup in run signoff-one-engine)
    * - R14
      - M
      - Metal1 and Metal5 both run east to west, so full-width Metal5 straps feed no rail and only take tracks.
      - Metal1 rails join TopMetal1 straps by via stacks. Metal5 is used only in a macro grid over the SRAMs, in the band of their supply pins.
      - Grid and IR checks of the first routed run.
-     - met on one engine (static drop 0.21% on VDD, 0.39% on VSS with straps at 113.4 um; 33.4% of the DC current limit at worst; run signoff-one-engine)
+     - met on one engine (static drop 0.21% on VDD, 0.39% on VSS with straps at 113.4 um; 33.4% of the DC current limit at worst; runs signoff-one-engine and signoff-metal5)
    * - R15
      - M
      - A coefficient pair that is odd and even but not a permutation (N = 96, f2 = 2) decodes wrongly.

@@ -62,7 +62,7 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-The figures below, in ns, are of the one-engine block of run signoff-one-engine, from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
+The figures below, in ns, are of the one-engine block of run signoff-metal5, from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
 .. list-table::
    :header-rows: 1
@@ -71,34 +71,34 @@ The figures below, in ns, are of the one-engine block of run signoff-one-engine,
      - slow
      - fast
    * - clk clock-tree path, min_clock_tree_path to max_clock_tree_path
-     - 1.768 to 2.361
-     - 0.851 to 1.070
+     - 1.758 to 2.355
+     - 0.844 to 1.066
    * - ring_clk clock-tree path, min to max
      - 0.481 to 0.517
      - 0.216 to 0.242
    * - setup of inputs on clk, relative to clk at the port
-     - -1.493 to 0.890
-     - -0.726 to 0.128
+     - -1.484 to 0.880
+     - -0.720 to 0.129
    * - hold of inputs on clk
-     - 0.163 to 1.602
-     - 0.234 to 0.762
+     - 0.153 to 1.593
+     - 0.227 to 0.757
    * - clock to output on clk (scan_out included)
-     - 2.717 to 3.994
-     - 1.226 to 1.715
+     - 2.708 to 4.042
+     - 1.208 to 1.728
 
-The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.002 ns at the fast corner (in_start to a symbol register of the input unit, in the views' own session of run signoff-one-engine), against +0.066 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
+The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.003 ns at the fast corner (an input to port_symbol_q[12], a symbol register of the input unit, in the views' own session of run signoff-metal5), against +0.066 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
 
 Supplies
 --------
 
 VDD and VSS are TopMetal1 straps running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them. Nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The strap width and pitch of the one-engine layout follow from the specification's Power grid section, which sizes a strap for a feed from one end only. A grid fed from fewer points than every strap's full length drops more than the sign-off figures show.
 
-On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um, and its sign-off run (signoff-one-engine) gave 72.76 mW from the workload at the typical corner, a static drop of 0.21% on VDD and 0.39% on VSS with every strap fed over its full length, and 33.4% of the technology LEF's DC current limit at the densest supply segment. The two-engine layout drew 132 mW.
+On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um, and its sign-off run (signoff-metal5) gave 72.76 mW from the workload at the typical corner, a static drop of 0.21% on VDD and 0.39% on VSS with every strap fed over its full length, and 33.4% of the technology LEF's DC current limit at the densest supply segment. The two-engine layout drew 132 mW.
 
 Antennas
 --------
 
-write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. The metal inside the block on those nets is not given, so a chip-level antenna check counts only the chip's own metal on them. In the one-engine layout (run signoff-one-engine) the 56 cell pins on the port nets are buffers, delay cells and one diode, so every input port drives buffers, delay cells or a diode only, and every output is driven by a buffer.
+write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. The metal inside the block on those nets is not given, so a chip-level antenna check counts only the chip's own metal on them. In the one-engine layout (runs signoff-one-engine and signoff-metal5) the 56 cell pins on the port nets are buffers, delay cells and one diode, so every input port drives buffers, delay cells or a diode only, and every output is driven by a buffer.
 
 Test
 ----

@@ -46,8 +46,9 @@ resistance and the other layers stay the platform's. The flow reads it in every 
 estimates parasitics (LAYER_PARASITICS_FILE for the stock steps; flow/place_repair.tcl,
 since the stock detailed placement step reads the platform's file again; the ECO, the
 stage reports and the timing report). Placement timing is estimated with the wire values
-of set_wire_rc, which are unchanged, so placement and the tree are as before; the global
-route's repair and the ECO's incremental estimates see the heavier Metal5.
+of set_wire_rc, which this leaves alone, and the placed picture of run signoff-metal5 is
+pixel for pixel that of run signoff-one-engine (only the time stamp of the PNG differs); the global route's repair and the ECO's
+incremental estimates see the heavier Metal5.
 
 Run
 ---
@@ -77,5 +78,5 @@ sign-off: SIGNOFF PASS, 30 passed (lock and record included), own checks 4 passe
 pass; power 72.76 mW, IR 0.39% on VSS, skew 0.512 ns slow and 0.180 ns fast, utilization
 47.12%, EM 33.4%.
 
-The change is taken into the flow. Its run of record is a clean clone of the commit that
-carries it (runs.csv).
+The change is taken into the flow at d0f887f. Its run of record, run signoff-metal5 from a
+clean clone of that commit, ended on the same final database (runs/signoff-metal5.rst).
