@@ -1,23 +1,9 @@
 #!/usr/bin/env python3
-"""Fit each routing layer's capacitance per micron to an extraction.
-
-Usage: layer_rc_fit.py DEF SPEF
-
-Reads every routed signal net of the DEF (its wire length on each layer) and the same net's
-total capacitance in the SPEF (wire capacitance only: the project's extraction writes no pin
-capacitance), and solves the least-squares fit, without an intercept,
-
-    C(net) = sum over layers of c(layer) * length(net, layer)
-
-over the layers that carry at least 1% of the wire. It prints c on each layer in fF/um beside
-the platform's estimate, and the mean error of each. The result stands behind the Metal5 value
-in flow/layer_rc.tcl. Python standard library only. A net found in one file and not the other,
-a line of the DEF's routes that cannot be read, or a fit that cannot be solved, fails.
-"""
+"""Usage: layer_rc_fit.py DEF SPEF"""
 import re
 import sys
 
-# the platform's layer capacitances in fF/um (setRC.tcl of the flow's ihp-sg13g2 platform)
+# platform setRC.tcl values, fF/um
 PLATFORM_FF_UM = {"Metal2": 0.169121, "Metal3": 0.182832, "Metal4": 0.166454, "Metal5": 0.0857431}
 
 
@@ -31,8 +17,6 @@ def unescape(name):
 
 
 def read_def(path):
-    """Wire length in um on each layer for each net of the NETS section."""
-    units = None
     lengths = {}
     with open(path) as def_file:
         text = def_file.read()
@@ -89,7 +73,7 @@ def read_def(path):
 
 
 def read_spef(path):
-    """Total capacitance in fF for each D_NET."""
+    # the extraction writes wire capacitance only (PIN_CAP NONE)
     names = {}
     caps = {}
     scale_pf = None
@@ -119,7 +103,6 @@ def read_spef(path):
 
 
 def solve(matrix, vector):
-    """Gaussian elimination with partial pivoting."""
     size = len(vector)
     rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
     for column in range(size):
