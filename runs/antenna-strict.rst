@@ -53,3 +53,7 @@ signoff-one-engine (``6_final.gds``, SHA-1 6047d72d) with two threads. It took 1
 and 2.7 GB, evaluated every layer's ratio and the rules Ant.b to Ant.g, and wrote a report
 with its rule categories and no marker. No gate of the one-engine layout is over the rule
 in the stricter reading either.
+
+The same copy ran on the GDS of run signoff-metal5 (``6_final.gds``, SHA-1 b95628da) with
+two threads. It took 15 minutes and 2.7 GB, wrote every rule category from Ant.a to Ant.i,
+and found no marker.

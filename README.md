@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 The sign-off run passed and every own check passed, so `signoff/pending` is empty. What is not covered or not run:
 
 - The extra DRC rule decks are left out of the sign-off run (decks.extra_rules is false in a design of over 10,000 cells), and sign-off's DRC did not check density. They were not run on the one-engine layout. On the two-engine layout four of the six extra decks ran clean and two did not finish in 180 minutes (runs/drc-extra.rst).
-- Antennas beyond sign-off's check: a stricter copy of the kit's antenna deck, in which a diode counts at a layer only once the net reaches it, found no marker on the GDS of run signoff-one-engine (runs/antenna-strict.rst); it is a probe, not part of `make signoff`.
+- Antennas beyond sign-off's check: a stricter copy of the kit's antenna deck, in which a diode counts at a layer only once the net reaches it, found no marker on the GDS of run signoff-one-engine nor on that of run signoff-metal5 (runs/antenna-strict.rst); it is a probe, not part of `make signoff`.
 - Four surviving mutants (5, 18, 22 and 98 of the draw): 5, 18 and 98 are backed by proofs on the RTL, 22 by reading only; doc/verification.rst gives each reason and the proofs' assumptions (clock gates modelled open, inputs of the core left free).
 - The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested; the release delay is taken from a probe of the RTL, not measured at the ports; scan shift and test mode are not exercised by the bench (doc/verification.rst, Not covered).
 - The flow's parasitic estimates: the platform's Metal5 capacitance was less than half of the sign-off extraction's, so run signoff-one-engine routed to -0.526 ns of setup after -0.037 ns at global route and only the ECO closed it. flow/layer_rc.tcl now takes Metal5 from a fit to the extraction (scripts/layer_rc_fit.py, runs/layer-rc.rst): the global route reads -0.002 ns and the routed block +0.160 ns before the ECO. Metal2 to Metal4 keep the platform's values (within 16% of the fit), the fit leaves a mean error of 1.3 fF a net, and the routed block still starts the ECO at -0.077 ns of hold, which the ECO repairs.
