@@ -34,3 +34,31 @@ layers of all 88,296 cells. Every cell is the kit's own layout, and the main fro
 and the wells are clean, but the extra front-end and latch-up rules stay unchecked on this
 die. Earlier, on the layout of run signoff-route, four extra decks had finished clean and
 two were stopped at 80 minutes.
+
+One-engine layout
+-----------------
+
+The same probe ran on the layout of run layer-rc, whose final database is that of run
+signoff-metal5 and whose GDS differs from it only in the time stamps of its library and
+structure records. ``signoff run --only drc`` with the copy of the configuration in which
+``extra_rules = true`` took 83 minutes beside other jobs::
+
+    PASS  drc          3 of 3 items passed, 4964 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+=====================================  ================  ==========
+deck                                   time              markers
+=====================================  ================  ==========
+main rules, back end                   5 minutes         0
+main rules, front end                  6 minutes         0
+wells                                  5.5 minutes       0
+extra 1, 2 and 3                       9 to 11 minutes   0
+extra 5                                6 minutes         0
+extra 0 (front-end and device rules)   63 minutes        0
+extra 4 (latch-up LU.c, LU.c1)         80 minutes        0
+=====================================  ================  ==========
+
+Every deck finished and none found a marker, so the one-engine layout is clean on the
+kit's extra rules too. Density was not checked by any deck. The project's configuration
+still leaves the extra decks out, since they would add over an hour to every sign-off run.

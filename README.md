@@ -33,7 +33,7 @@ Figures come from run signoff-metal5 (runs/signoff-metal5.rst) unless the row na
 | electromigration | LEF DC current limits | 33.4% of the limit at worst, a VDD Metal1 rail | em_check.py | met |
 | layers | signals Metal2 to TopMetal1, TopMetal2 free | as specified | routing | met |
 | routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna | met |
-| DRC, LVS | clean | DRC clean (main rules), LVS clean | drc, lvs | met (extra decks not run) |
+| DRC, LVS | clean | DRC clean (main rules), LVS clean; extra decks clean in a probe (drc-extra-metal5) | drc, lvs | met (density not checked) |
 | hand-off views | GDS, LEF abstract, netlist, constraints, Liberty at both corners | all written, SPEF and a typical model too; ports and arcs agree | make views, views_check.py | met |
 | CI | about 20 minutes | 6.6 minutes on 15 cores (.ci/run on a fresh clone of 85d2648 with an empty HOME) | .ci/run | met |
 | sign-off | SIGNOFF PASS from a clean checkout beside the locked limits | SIGNOFF PASS, 29 checks | signoff-metal5 | met |
@@ -83,7 +83,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 The sign-off run passed and every own check passed, so `signoff/pending` is empty. What is not covered or not run:
 
-- The extra DRC rule decks are left out of the sign-off run (decks.extra_rules is false in a design of over 10,000 cells), and sign-off's DRC did not check density. They were not run on the one-engine layout. On the two-engine layout four of the six extra decks ran clean and two did not finish in 180 minutes (runs/drc-extra.rst).
+- The extra DRC rule decks are left out of the sign-off run (decks.extra_rules is false in a design of over 10,000 cells), since they add over an hour. A probe with them on the layout of run layer-rc, which has the final database of run signoff-metal5, passed with every deck finished and no marker (runs/drc-extra.rst). No deck checked metal density.
 - Antennas beyond sign-off's check: a stricter copy of the kit's antenna deck, in which a diode counts at a layer only once the net reaches it, found no marker on the GDS of run signoff-one-engine nor on that of run signoff-metal5 (runs/antenna-strict.rst); it is a probe, not part of `make signoff`.
 - Four surviving mutants (5, 18, 22 and 98 of the draw): 5, 18 and 98 are backed by proofs on the RTL, 22 by reading only; doc/verification.rst gives each reason and the proofs' assumptions (clock gates modelled open, inputs of the core left free).
 - The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested; the release delay is taken from a probe of the RTL, not measured at the ports; scan shift and test mode are not exercised by the bench (doc/verification.rst, Not covered).
