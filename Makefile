@@ -30,9 +30,10 @@ function:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+include formal/formal.mk
 
-# continuous integration: model, bench with coverage and mutants, flow through global placement
-CI_STEPS = test-model vectors-check function-ci flow-check
+# continuous integration: model, proofs, bench with coverage and mutants, flow through global placement
+CI_STEPS = test-model vectors-check proofs function-ci flow-check
 
 ci:
 	@passed=0; failed=0; \

@@ -147,20 +147,27 @@ The survivors below are those of the one-engine draw (the default seed). The fir
    * - mutant
      - reason it survives
      - basis
-   * - ttcm_copy: written_last_q without reset
+   * - ttcm_copy: written_last_q with its reset held inactive
      - the core reset comes through the reset synchronizer, so it is low across at least two clk edges, and at the first the register loads the last-read flag, which the reset holds at 0. Only a reset that no clock edge sees could leave it set, and that happens only with test_mode at 1, where the reset comes from the port
-     - proof: module-level miter of ttcm_copy against the mutant with the reset seen at clock edges, 40 cycles from reset, passed; k-induction on the module with the unreset register beside the original, passed
-   * - ttcm_forward: metric_q without reset
-     - the forward metric is loaded with the frame-start metric at the first step of every frame and is read only on forward steps, so its value from before the first load is never used
-     - proof: property on ttcm_core that no forward step follows a reset before the first forward load, unbounded (abc pdr), passed; a cover reaches the first forward step 10 cycles from reset
+     - proof: miter of ttcm_copy against the mutant, reset asserted at the start and seen at clock edges, all outputs equal, BMC to 40 cycles and unbounded (abc pdr), passed. The same miter fails two cycles from reset if only the reset assignment is removed, so that the register keeps its power-up value
+   * - ttcm_forward: metric_q with its reset held inactive
+     - the forward metric is loaded with the frame-start metric at the first step of every frame and is read only after that load, so its value from before the first load is never used
+     - proof: property on ttcm_core that no forward step, window write or last-window capture reads the forward metric between a reset and the next forward load, unbounded (abc pdr), passed. A unit miter shows that the mutant's register equals the original's once that load has been made (k-induction), passed. A cover reaches the first forward step 10 cycles from reset
    * - ttcm_backward: metric_q updated in every cycle (load stuck at 1 in 'load | enable')
      - the backward steps of a half-iteration follow each other without a gap, and each run of them starts with a load: every ascending window loads its initial metric, and a descending half-iteration loads at the frame end and continues from window to window. An update in a cycle without a step is therefore overwritten by a load before the metric is read
-     - proof: property on ttcm_core that after a cycle with neither load nor step, no backward step and no spare-bit capture reads the metric before the next load, unbounded (abc pdr), passed; no cover was run for a descending window start
+     - proof: property on ttcm_core that after a cycle with neither load nor step, no backward step, metric copy or spare-bit capture reads the metric before the next load, unbounded (abc pdr), passed, with a unit miter against the mutant (k-induction), passed. A cover reaches a load after such a cycle 26 cycles from reset, and a descending window start is reached 226 cycles from reset
    * - ttcm_ring: count_q loaded whenever the capture strobe is low
-     - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same value, about two ring_clk cycles earlier. The hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear
-     - reading of the RTL
+     - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same value, about two ring_clk cycles earlier. The hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear, so the bench cannot catch it
+     - caught by a proof: property on ttcm_ring that count_q changes only at a ring_clk edge at which the synchronized count request is high and not yet acknowledged, and then to the held count (the count handshake of the specification's Configuration ring section), unbounded (abc pdr), passed on the RTL and failed on the mutant one cycle after reset
 
-The two properties on ttcm_core were checked by SymbiYosys on a copy of the RTL with a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion on every read of the register. The clock gates were modelled as open, because the registers behind them (window and stack contents) are outside the assertions' cone, and the inputs of ttcm_core were left free, which admits more than the input and output units can produce. Every proof starts from reset and models the asynchronous resets as seen at clock edges, which the reset synchronizers guarantee with test_mode at 0. A port-level test could close the ring count's capture time only with a specified earliest time.
+The proofs are in formal/ and run with ``make proofs``, which CI runs: 13 SymbiYosys tasks in under a minute, each held to its expected result (a time-out, an error or a missing status fails). formal/generate.py writes the instrumented and mutated copies of the RTL into the build folder as exact text edits, and fails if an edit does not match once. The mutants are built as the mutation run builds them, with the asynchronous reset pin of the register held inactive. The core properties use a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion at every read of the register. Breaking a flag (never cleared, or never set) made the core properties fail at steps 17 and 30. The assumptions are these:
+
+* every proof starts with its reset asserted, and asynchronous resets are seen at clock edges, which the reset synchronizers guarantee with test_mode at 0
+* the clock gates are modelled as open, because the registers behind them (window and stack contents) are outside the assertions' cone
+* the inputs of ttcm_core are free, which admits more than the input and output units can produce
+* the core side of the ring's count transfer is a four-phase handshake whose held count changes only where the request rises, so a core reset during a count transfer is left out (with it, the ring's own held-count assertion fails, and no bench run resets the core during a count transfer)
+
+The mutation run of the sign-off still lists mutant 22 as a survivor, since it judges the bench alone.
 
 Netlist and layout checks
 -------------------------

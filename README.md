@@ -50,7 +50,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and global placement, the constraint and floorplan checks on the globally placed database, and `signoff run --early` on it. It takes about 7 minutes on 15 cores (398 s for `.ci/run` on a fresh clone of 85d2648 with an empty HOME). The sign-off groups of the bench, coverage and mutants take under two minutes of it.
+It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs the proofs in formal/ (`make proofs`, under a minute), runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and global placement, the constraint and floorplan checks on the globally placed database, and `signoff run --early` on it. It takes about 7 minutes on 15 cores (398 s for `.ci/run` on a fresh clone of 85d2648 with an empty HOME). The sign-off groups of the bench, coverage and mutants take under two minutes of it.
 
 The full sign-off:
 
@@ -58,11 +58,11 @@ The full sign-off:
 
 It builds the layout from the committed files (synthesis, floorplan, placement, clock tree, global and detailed route, the ECO on the routed block against the sign-off extraction, fill and GDS), runs `signoff run signoff/skara_ttcm.toml` (every group, both modes, three corners, extracted parasitics), then the project's own checks on the final database: scan shift through every chain, the four-state reset simulation, skew, utilization, pin sides, the cell count and the supply current density. Last it writes the hand-off views into `build/views/`: GDS, LEF abstract, netlist, and Liberty and SPEF at three corners, SDC for both modes (doc/integration.rst). From a clean checkout it takes about an hour on 15 cores (56 minutes in run signoff-metal5). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-Other targets: `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make route`, `make eco`, `make final`, `make layout-picture`, `make views` (hand-off views, doc/integration.rst), `make scan-shift`, `make reset-sim`, `make final-checks`, `make em-check`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
+Other targets: `make proofs`, `make test-model`, `make vectors` (regenerates `tests/cases/` from `model/gen_vectors.py`), `make bench`, `make mutants`, `make synth`, `make floorplan`, `make global-place`, `make place`, `make flow-check`, `make flow-report`, `make cts`, `make cts-report`, `make grt`, `make grt-report`, `make route`, `make eco`, `make final`, `make layout-picture`, `make views` (hand-off views, doc/integration.rst), `make scan-shift`, `make reset-sim`, `make final-checks`, `make em-check`. Builds go to `build/`; a flow stage is rerun when the content of its inputs changes.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys with read_slang, KLayout (GDS and its picture), Verilator 5, Icarus Verilog 13 (for the scan shift and reset checks), Python 3 (standard library only), ImageMagick (pictures) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys with read_slang, KLayout (GDS and its picture), Verilator 5, Icarus Verilog 13 (for the scan shift and reset checks), SymbiYosys with yosys-abc and Yices (proofs), Python 3 (standard library only), ImageMagick (pictures) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Contents
 
@@ -76,6 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 | constraints/ | SDC for the func and shift modes and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration, hooks and the ECO |
 | scripts/ | floorplan check, scan shift, four-state reset simulation, final layout checks, current density, hand-off view antenna areas and check, the layer capacitance fit behind flow/layer_rc.tcl |
+| formal/ | SymbiYosys proofs behind the surviving mutants, with the generator of their RTL copies |
 | signoff/ | sign-off configuration, the specification's limits and the pending list (empty) |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv |
 
@@ -85,7 +86,7 @@ The sign-off run passed and every own check passed, so `signoff/pending` is empt
 
 - The extra DRC rule decks are left out of the sign-off run (decks.extra_rules is false in a design of over 10,000 cells), since they add over an hour. A probe with them on the layout of run layer-rc, which has the final database of run signoff-metal5, passed with every deck finished and no marker (runs/drc-extra.rst). No deck checked metal density.
 - Antennas beyond sign-off's check: a stricter copy of the kit's antenna deck, in which a diode counts at a layer only once the net reaches it, found no marker on the GDS of run signoff-one-engine nor on that of run signoff-metal5 (runs/antenna-strict.rst); it is a probe, not part of `make signoff`.
-- Four surviving mutants (5, 18, 22 and 98 of the draw): 5, 18 and 98 are backed by proofs on the RTL, 22 by reading only; doc/verification.rst gives each reason and the proofs' assumptions (clock gates modelled open, inputs of the core left free).
+- Four mutants survive the bench (5, 18, 22 and 98 of the draw). Proofs in formal/, which `make proofs` and CI run, show that 5, 18 and 98 cannot change what the block does from reset, and catch 22 with the count handshake's crossing rule, which the bench cannot see in zero-delay simulation. doc/verification.rst gives each reason and the proofs' assumptions (clock gates modelled open, inputs of the core left free, no core reset during a count transfer).
 - The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested; the release delay is taken from a probe of the RTL, not measured at the ports; scan shift and test mode are not exercised by the bench (doc/verification.rst, Not covered).
 - The flow's parasitic estimates: the platform's Metal5 capacitance was less than half of the sign-off extraction's, so run signoff-one-engine routed to -0.526 ns of setup after -0.037 ns at global route and only the ECO closed it. flow/layer_rc.tcl now takes Metal5 from a fit to the extraction (scripts/layer_rc_fit.py, runs/layer-rc.rst): the global route reads -0.002 ns and the routed block +0.160 ns before the ECO. Metal2 to Metal4 keep the platform's values (within 16% of the fit), the fit leaves a mean error of 1.3 fF a net, and the routed block still starts the ECO at -0.077 ns of hold, which the ECO repairs.
 - Repeatability: run layer-rc and run signoff-metal5 ended on the same final database, but once before, detailed placement mirrored 15,393 cells in one run and 15,394 in another of the same inputs (runs/signoff-one-engine.rst); the cause was not found, so two clean runs can end on slightly different layouts.
