@@ -35,7 +35,7 @@ Figures come from run signoff-metal5 (runs/signoff-metal5.rst) unless the row na
 | routing, antennas | clean | 0 router violations, 0 antenna violations | routing, antenna | met |
 | DRC, LVS | clean | DRC clean (main rules), LVS clean; extra decks clean in a probe (drc-extra-metal5) | drc, lvs | met (density not checked) |
 | hand-off views | GDS, LEF abstract, netlist, constraints, Liberty at both corners | all written, SPEF and a typical model too; ports and arcs agree | make views, views_check.py | met |
-| CI | about 20 minutes | 6.6 minutes on 15 cores (.ci/run on a fresh clone of 85d2648 with an empty HOME) | .ci/run | met |
+| CI | about 20 minutes | 7.2 minutes on 15 cores (.ci/run on a fresh clone of 8af696c with an empty HOME, proofs included) | .ci/run | met |
 | sign-off | SIGNOFF PASS from a clean checkout beside the locked limits | SIGNOFF PASS, 29 checks | signoff-metal5 | met |
 
 The engine count is one: two engines placed 88,296 cells against the estimate of 32,000 (runs/signoff-clean.rst), and one engine places 47,339. The planned size is corrected to the measured count, and the specification's Size section gives the breakdown by unit. The two-engine runs stay in runs/ as history.
@@ -50,7 +50,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs the proofs in formal/ (`make proofs`, under a minute), runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and global placement, the constraint and floorplan checks on the globally placed database, and `signoff run --early` on it. It takes about 7 minutes on 15 cores (398 s for `.ci/run` on a fresh clone of 85d2648 with an empty HOME). The sign-off groups of the bench, coverage and mutants take under two minutes of it.
+It runs, counting its steps, the model's tests, checks that the committed vectors are current, runs the proofs in formal/ (`make proofs`, under a minute), runs `signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`, then synthesis, floorplan and global placement, the constraint and floorplan checks on the globally placed database, and `signoff run --early` on it. It takes about 7 minutes on 15 cores (430 s for `.ci/run` on a fresh clone of 8af696c with an empty HOME). The sign-off groups of the bench, coverage and mutants take under two minutes of it.
 
 The full sign-off:
 
