@@ -18,7 +18,7 @@ Figures come from run signoff-metal5 (runs/signoff-metal5.rst) unless the row na
 | link rate, 12 Msym/s (R20) | source never waits beyond the input buffer's four symbols at N = 64, 128 and 160 | no symbol ever queued; frame periods 626.7, 1,253.3 and 1,563.0 cycles against link periods of 626.7, 1,253.3 and 1,566.7 | bench linkrate, signoff-metal5 | met |
 | step down in N (R21) | in_ready low at most the interface's 1,422 cycles plus the input buffer, period back at the link rate from the third frame | 1,381 cycles low against 1,462; fourth frame 7,520 cycles after the third | bench stepdown, signoff-metal5 | met |
 | bit-exact with the model, stall bound | every run, RTL and both netlists | 12 of 12 runs; gatesim 24 of 24 | bench, gatesim | met |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | mutants | met |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; survivor 22 caught by a proof | mutants, make proofs | met |
 | coverage | 90% lines and branches | 99.4% lines, 99.0% branches | coverage | met |
 | core clock at the slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.257 ns (func, slow, extracted) | slack | met |
 | hold at every corner | no miss | +0.066 ns fast, +0.139 typical, +0.244 slow (func and shift alike) | slack | met |
