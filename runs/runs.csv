@@ -34,3 +34,4 @@ layer-rc,99d08b7+,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff in the wo
 signoff-metal5,d0f887f,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff from a clean clone beside the lock in 56 min: SIGNOFF PASS 29 passed (lock included); own checks 4 passed; power 72.76 mW; IR 0.21%/0.39%; EM 33.4%; skew 0.512/0.180 ns; routed block +0.160 ns before the ECO; GRT -0.002 ns; final database identical to layer-rc
 antenna-strict-metal5,d0f887f,probe,,,,,0,,,stricter copy of the kit's antenna deck on the GDS of signoff-metal5: no marker in 15 minutes
 drc-extra-metal5,d0f887f,probe,,,,,0,,,signoff run --only drc with extra_rules = true on the layout of layer-rc (same final database as signoff-metal5): PASS 3 of 3 in 83 min; every extra deck finished with no marker; density not checked
+signoff-confirm,9cc08ba,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff again from a clean clone beside the lock in 56 min: SIGNOFF PASS 29 passed (lock included); own checks 4 passed; views pass; same figures and the same final database as signoff-metal5

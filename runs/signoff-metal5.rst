@@ -104,3 +104,12 @@ The placed picture is pixel for pixel that of run signoff-one-engine (only the t
 Stage times from the flow's logs: synthesis 1 minute, floorplan 1, placement 5, clock tree
 1.5, global route 3.5, detailed route 18, the ECO's extraction and the ECO with its routing
 8, fill, GDS and the final report 3, the sign-off run 11, the own checks 2.5 and the views 2.5.
+
+Second clean run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again on a fresh clone of 9cc08ba beside the
+locked limits (run signoff-confirm), after the proofs, the records and the CI changes had
+landed. It ran for 56 minutes, ended in SIGNOFF PASS (29 passed, lock included) with every
+own check and the views passing, gave the same figures, rewrote ``runs/signoff.csv``
+unchanged and ended on the same final database (SHA-1 980ac39b).

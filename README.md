@@ -6,7 +6,7 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 The picture is the routed block of run signoff-metal5, Metal2 to TopMetal1: the four I/Q banks along the north edge and the two extrinsic banks along the south edge, each row around the core's centre line with an opening for the symbol and byte pins, and TopMetal1 supply straps running north to south.
 
-The design passes its sign-off. `make signoff SIGNOFF_ARGS=--record` on a fresh clone of d0f887f placed beside the locked limits, with an empty build folder (run signoff-metal5, 56 minutes), rebuilt the layout from the committed files, ended in SIGNOFF PASS (29 checks passed, lock among them; frozen, rebuilt, levels, faults and record had nothing to judge), passed every own check and wrote the hand-off views. The extra DRC rule decks are left out of it, as the sign-off configuration does in a design of over 10,000 cells, and ran clean in a probe on the same layout. The figures are in `runs/signoff.csv`; what is open is listed under Open.
+The design passes its sign-off. `make signoff SIGNOFF_ARGS=--record` on a fresh clone of d0f887f placed beside the locked limits, with an empty build folder (run signoff-metal5, 56 minutes), rebuilt the layout from the committed files, ended in SIGNOFF PASS (29 checks passed, lock among them; frozen, rebuilt, levels, faults and record had nothing to judge), passed every own check and wrote the hand-off views. A second clean run on 9cc08ba (run signoff-confirm) ended on the same final database with the same verdict. The extra DRC rule decks are left out of it, as the sign-off configuration does in a design of over 10,000 cells, and ran clean in a probe on the same layout. The figures are in `runs/signoff.csv`; what is open is listed under Open.
 
 ## Targets
 
