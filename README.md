@@ -89,5 +89,5 @@ The sign-off run passed and every own check passed, so `signoff/pending` is empt
 - Four mutants survive the bench (5, 18, 22 and 98 of the draw). Proofs in formal/, which `make proofs` and CI run, show that 5, 18 and 98 cannot change what the block does from reset, and catch 22 with the count handshake's crossing rule, which the bench cannot see in zero-delay simulation. doc/verification.rst gives each reason and the proofs' assumptions (clock gates modelled open, inputs of the core left free, no core reset during a count transfer).
 - The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested; the release delay is taken from a probe of the RTL, not measured at the ports; scan shift and test mode are not exercised by the bench (doc/verification.rst, Not covered).
 - The flow's parasitic estimates: the platform's Metal5 capacitance was less than half of the sign-off extraction's, so run signoff-one-engine routed to -0.526 ns of setup after -0.037 ns at global route and only the ECO closed it. flow/layer_rc.tcl now takes Metal5 from a fit to the extraction (scripts/layer_rc_fit.py, runs/layer-rc.rst): the global route reads -0.002 ns and the routed block +0.160 ns before the ECO. Metal2 to Metal4 keep the platform's values (within 16% of the fit), the fit leaves a mean error of 1.3 fF a net, and the routed block still starts the ECO at -0.077 ns of hold, which the ECO repairs.
-- Repeatability: run layer-rc and run signoff-metal5 ended on the same final database, but once before, detailed placement mirrored 15,393 cells in one run and 15,394 in another of the same inputs (runs/signoff-one-engine.rst); the cause was not found, so two clean runs can end on slightly different layouts.
+- Repeatability: runs layer-rc, signoff-metal5 and signoff-confirm ended on the same final database, but once before, detailed placement mirrored 15,393 cells in one run and 15,394 in another of the same inputs (runs/signoff-one-engine.rst); the cause was not found, so two clean runs can end on slightly different layouts.
 - The LEF abstract gives each pin's antenna gate and diffusion areas but not the block's metal on the port nets (doc/integration.rst).
