@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: 32,000 placed cells, held as a ceiling of twice that
+# estimated size: 32,000 placed cells, held as a ceiling of twice that
 cells = 64000
 
 [limits]
@@ -69,3 +69,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8600
+
+# outline fixed at RTL freeze: a die of 2,571.36 x 869.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 2235541
