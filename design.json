@@ -66,13 +66,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=sustained",
       "+test=stall +seed=1",
       "+test=stall +seed=2",
       "+test=linkrate",
       "+test=stepdown",
       "+test=reconfig",
       "+test=longshort",
-      "+test=longshort +hold=1",
       "+test=qam",
       "+test=reset",
       "+test=ring",

@@ -198,6 +198,19 @@ The values below use L = 12 and the release delay d = 14 cycles measured on the 
 
 Once the frame behind B has its slot, the block takes the queued symbols at up to one a cycle as the output unit releases the words. A frame's iteration count is never reduced because of the frame behind it, so its decoding never depends on when that frame arrives.
 
+Output backpressure
+~~~~~~~~~~~~~~~~~~~
+
+Each stalled output cycle, one with out_valid high and out_ready low, can keep in_ready low for at most one cycle longer than the times above. The output unit reads one I/Q word a cycle into its packer and a queue of four bytes, and goes on reading while out_ready is low until the queue is full. From then on each stalled cycle moves every later read of the frame by one cycle. A symbol of the frame two behind waits only for the read of the word it goes to, and a frame shorter than its slot's previous frame waits for the end of that frame's output before it is decoded (specification, Input and slots), so neither its acceptance nor its decoding moves by more than the stalled cycles. The engine never stops for the output.
+
+At the link rate and a steady N, the longest in_ready-low time of the Input rate section therefore grows by at most S cycles, where S is the number of stalled output cycles within the last frame time of N x 117.5 / 12 cycles. At most S x 12 / 117.5 symbols, rounded up, arrive in S cycles at 12 Msym/s, so the source holds at most
+
+.. code-block:: text
+
+   Q = 4 + ceil(S x 12 / 117.5)   symbols
+
+This holds while every frame's bytes, stalls included, leave within one frame time, so that the stalls of one frame do not carry into the next. The bound is conservative, because before a stall stops it the output unit has read about 23 words ahead in 8PSK and 15 in 16QAM, and the spare cycles of the slot turnover (specification, Iteration clamp) absorb more.
+
 Decoded output
 --------------
 

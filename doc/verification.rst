@@ -44,12 +44,15 @@ Bench runs
    * - test=workload
      - four 8PSK frames, N = 1,024, four iterations
      - bit-exact; FIGURE frame_cycles, the largest interval between two frame ends with the output always ready, at most 8,600
+   * - test=sustained
+     - eight frames of N = 1,024 at four iterations, 8PSK and 16QAM alternating, with residual errors
+     - acceptance at the signed-off configuration: bit-exact back to back in two passes under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it
    * - test=stall, seeds 1 and 2
      - 16QAM frames of 128 to 512 symbols, three and four iterations run, with residual errors
-     - bit-exact under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it
+     - the check of test=sustained in one stalled pass, with ring updates between frames of different N
    * - test=linkrate
-     - six frames each of N = 64, 128 and 160, 8PSK and 16QAM alternating, four iterations configured and three, three and four run
-     - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period
+     - six frames each of N = 64, 128 and 160, 8PSK and 16QAM alternating, four iterations configured and three, three and four run, sent twice
+     - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period. Then the same frames at 12 Msym/s under random output backpressure: the source queue never above 4 + ceil(S x 12 / 117.5) symbols, in_ready never low for longer than in the first pass plus S cycles, and the source held beyond four symbols at least once
    * - test=stepdown
      - 8PSK, N = 1,024 and then three frames of N = 768, four iterations
      - R21: bit-exact at exactly 12 Msym/s; in_ready low for no longer than the interface's bound plus the input buffer's four places at the link rate; from the third frame on, frame ends within 8 cycles of the link period apart
@@ -57,11 +60,8 @@ Bench runs
      - six frames whose mode, N, iterations and coefficients all differ, two to four iterations run
      - R2 and R16: ring updates with up to four frames in flight; R22 at two and three iterations
    * - test=longshort
-     - a 1,024-symbol frame at four iterations, then five 64-symbol frames at three
-     - R3: the second half-iteration of a following frame never starts before the decision copy ends; the length field 0, written for every other short frame, reads as 1
-   * - test=longshort, hold=1
-     - the same
-     - R4 and R16: out_ready held low until a short frame has been received behind the long frame's output
+     - a 1,024-symbol frame at four iterations, then five 64-symbol frames at three, sent twice
+     - R3: the second half-iteration of a following frame never starts before the decision copy ends; the length field 0, written for every other short frame, reads as 1. R4 and R16 in the second pass: out_ready held low until a short frame has been received behind the long frame's output
    * - test=qam
      - three 16QAM frames, N = 512, four iterations run
      - R6 and R17 on the hardware
@@ -79,16 +79,26 @@ Every run checks the latency of each frame's first byte against the one-engine s
 
 The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The stepdown bound uses the release delay of 14 cycles that the specification gives from a probe of the RTL; the ports do not show it, so the bench takes that value and does not measure it.
 
+The sign-off takes at most twelve bench runs. test=sustained therefore makes its two stalled passes in one run, each drawing its stalls and gaps from a seed of its own (1,001 and 2,001 for seed 1), and test=longshort makes its plain and held passes in one run. The two stall runs stay apart, since mutant 9 of the draw (start_config_q of the input unit loaded with every symbol) is caught only by the timing of seed 2. The sign-off's power figure takes its activity from test=workload, the run that measures the frame time, and none of the runs above changes it.
+
+The unstalled reference of test=sustained and test=stall is measured in the same simulation. Each run sends its file first with the output always ready and no input gaps, and then again under backpressure and gaps, and compares the frame ends of each stalled pass, counted from the pass start, with those of the first pass. The reference is then taken from the design under test, on the RTL and on both netlists alike, at the run's own ring timing, and no figure has to be kept beside the bench and renewed with every change of the RTL or the vectors. The model gives the schedule only to within the few cycles of frame start and output, which is too coarse for a bound of one cycle a stall. The cost is the reference pass, about 70,000 of the 212,799 cycles of test=sustained.
+
+In test=sustained the symbols are offered as fast as in_ready allows, so the engine sets the frame period and the input runs ahead of it. In the reference pass the frame ends are 8,416 cycles apart in both modes, except that frame 6 ends 7,396 cycles after frame 5, because its output is the first that no later input slows down by taking its I/Q macros. A stall then moves a frame end only when it falls among that frame's last bytes, and the check keeps several hundred cycles of slack.
+
+In the backpressure pass of test=linkrate, S counts in every cycle the stalled output cycles of the last frame time at the link rate, N x 117.5 / 12 cycles, as the interface description's Output backpressure section defines it. The output unit reads far ahead of a source at 12 Msym/s (interface description, Output backpressure), so the short stalls of the stall runs never hold the source back. Every frame's first byte therefore starts a burst of 200 to 400 stalled cycles, later bursts of 20 to 300 cycles start with a chance of 1% in each cycle in which a byte is offered, and single stalls come in 15% of cycles.
+
 The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
 
 R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle, and R23 another, that no port-B write reaches an extrinsic word that the decision copy has not yet read. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n. No bench run resets the core during a count transfer, so the second assertion was seen to fire only in a unit-level simulation of ttcm_ring with the held count changed under the request.
 
 Each check that is new in the one-engine bench was seen to fail on a scratch copy of the bench: the workload limit at 8,415 cycles, the stepdown bound one cycle below the measured in_ready-low time, the queue bound and the period margins set just below what was measured, the queue bound again on a source 4% faster than the link (seven symbols queued at N = 160), and both linkrate checks with their own bounds on a source at 14.1 Msym/s, where the engine falls behind at N = 64 and 160.
 
+Each check of test=sustained and of the backpressure pass was seen to fail once on a scratch copy of the bench outside the repository, with the sustained passes still drawn from one random stream, before each pass was given a seed of its own. With each frame's allowance one cycle below the measured end of the frame of least slack, test=sustained failed with "frame 0 ends 12181 cycles into stalled pass 1, allowed 12180", and pass 2 with "frame 0 ends 12153 cycles into stalled pass 2, allowed 12152". With the queue and in_ready bounds of each N one below the least margin measured, test=linkrate failed with "N 64: 6 symbols queued at cycle 25258 with 341 stalled output cycles in the last frame time, bound 5" and five more findings, one for each bound and N. Without the first-byte bursts it failed with "the backpressure never held the source beyond the input buffer's 4 symbols". A copy that takes a byte whenever out_valid is high, ignoring out_ready, failed both runs on mismatches, the first "mismatch frame 8 (file frame 0) byte 6: expected 1e, got d6" in test=sustained. A copy whose second longshort pass leaves the output ready failed with "the third frame finished its input over unread words of the first frame".
+
 Results
 -------
 
-The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only design,bench`` on the RTL of 3719c0f and the vectors of fbcda36. The bench time, coverage and mutants come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` on the RTL of 88d5532, with the reset run's frames sent alone and resets with a transfer waiting.
+The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` on the RTL of 3719c0f, with the bench and vectors that this section describes.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +106,11 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
    * - check
      - result
    * - bench
-     - twelve runs pass, 3.7 s of Verilator time (29 s with the build)
+     - twelve runs pass, 2.0 s of Verilator time (32 s with the build); test=sustained runs 212,799 cycles in 0.8 s
    * - frame_cycles
      - 8,416 (limit 8,600)
+   * - sustained bound
+     - least slack 806 cycles (pass 1) and 851 (pass 2), both at frame 0. The passes take 70,269 and 70,412 cycles against 69,904 for the reference, with 2,813 and 3,005 stalled output cycles and 2,161 and 2,322 input gap cycles
    * - stepdown, 1,024 to 768 symbols
      - in_ready low for 1,381 cycles against a bound of 1,462 (the interface's 1,422 plus 39.2); at most 141 symbols queued; the fourth frame ends 7,520 cycles after the third, the link period
    * - stall bound
@@ -135,6 +147,42 @@ The bench figures below come from ``signoff run signoff/skara_ttcm.toml --only d
      - 1
      - 1,563.0
      - 1,566.7
+
+In the backpressure pass of the same run, S is the number of stalled output cycles in the last frame time. The bound at the deepest queue is the one in force in that cycle.
+
+.. list-table:: Run linkrate under output backpressure
+   :header-rows: 1
+
+   * - N
+     - largest source queue (symbols)
+     - bound there (S)
+     - least queue margin (symbols)
+     - longest in_ready low (cycles)
+     - least in_ready margin (cycles)
+     - largest S
+   * - 64
+     - 21
+     - 61 (550)
+     - 33
+     - 212
+     - 280
+     - 551
+   * - 128
+     - 2
+     - 60 (545)
+     - 57
+     - 28
+     - 513
+     - 744
+   * - 160
+     - 12
+     - 40 (344)
+     - 27
+     - 123
+     - 0
+     - 840
+
+The in_ready margin of 0 at N = 160 is the one-cycle low time of the first pass, met again with no stall in the window. The queue bound is loose by the output unit's read-ahead and the turnover's spare cycles, as the interface description says.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -204,4 +252,4 @@ An own check that cannot run fails. ``make signoff`` counts an own check as open
 Not covered
 -----------
 
-Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. The link-rate runs keep the output always ready, so link-rate input under output backpressure is not tested. The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Link-rate input under output backpressure is run at N = 64, 128 and 160 only, on one random stream, and not after a step down, so the integration notes' rule that the stalled cycles add to the step-down time is not tested, nor are frames of 1,024 symbols at the link rate under backpressure. The frame-end check of test=sustained still passes with either term of its allowance left out (least slack 410 cycles with the input gaps alone, 66 with the stalled cycles alone, measured on the earlier single random stream), so at N = 1,024 it shows a fault on the stall path only if that fault moves a frame end by more than those margins. The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.

@@ -83,6 +83,16 @@ def stall():
             "sigma 5.8, with residual errors"), entries
 
 
+def sustained():
+    decoder = model.Decoder()
+    entries = []
+    for number in range(8):
+        mode, sigma = (PSK, 7.5) if number % 2 == 0 else (QAM, 5.5)
+        entries.append(good_frame(decoder, configure(mode, 1024, 4), 1100 + number, sigma))
+    return ("eight frames of N = 1024, 8psk and 16qam alternating, 4 iterations, sigma 7.5 (8psk) and "
+            "5.5 (16qam), with residual errors, for the sustained runs"), entries
+
+
 def linkrate():
     decoder = model.Decoder()
     entries = []
@@ -170,6 +180,7 @@ def stepdown():
 CASES = {
     "workload": workload,
     "stall": stall,
+    "sustained": sustained,
     "linkrate": linkrate,
     "reconfig": reconfig,
     "longshort": longshort,

@@ -14,11 +14,23 @@ module skara_ttcm_tb;
   localparam int RingResetSettle = 10;
   localparam real TransferResetDelays[5] = '{55.0, 65.0, 75.0, 90.0, 115.0};
   localparam int WorkloadLimit = 8600;
+  localparam int SustainedFrames = 8;
+  localparam int SustainedLength = 1024;
+  localparam int SustainedIterations = 4;
+  localparam int SustainedPasses = 2;
   localparam int HalfTail = 28;
   localparam int LinkCycles = 235;
   localparam int LinkSymbols = 24;
   localparam int BufferPlaces = 4;
   localparam int SourceQueueLimit = 4;
+  // At the link rate the output unit reads 15 to 23 words ahead of the source, so only a long
+  // stall near a frame's first byte holds the source back. Every frame's first byte starts a
+  // burst of 200 to 400 cycles, and later bursts start only while a byte is offered.
+  localparam int LinkFirstShortest = 200;
+  localparam int LinkFirstSpread = 201;
+  localparam int LinkBurstChance = 10;
+  localparam int LinkBurstShortest = 20;
+  localparam int LinkBurstSpread = 281;
   localparam int ReleaseDelay = 14;
   localparam real PeriodMargin = 8.0;
   localparam int HoldCycles = 1500;
@@ -40,7 +52,6 @@ module skara_ttcm_tb;
   string test_name = "workload";
   string run_name;
   int unsigned seed = 1;
-  int hold = 0;
   real period_ns = 8.51;
 
   // ports
@@ -146,6 +157,10 @@ module skara_ttcm_tb;
   int drive_index = 0;
   bit symbol_taken = 0;
   int out_burst = 0;
+  int burst_chance = 10;
+  int burst_shortest = 3;
+  int burst_spread = 37;
+  bit burst_on_valid = 0;
   int in_burst = 0;
 
   // core model
@@ -191,6 +206,21 @@ module skara_ttcm_tb;
   int queue_over_cycle [int];
   int low_peak [int];
   int low_peak_end [int];
+
+  // link-rate source under output backpressure, by N
+  bit link_stalled = 0;
+  int stall_window [$];
+  int steady_low [int];
+  int window_peak [int];
+  int deepest_window [int];
+  int queue_margin [int];
+  int queue_margin_cycle [int];
+  int queue_margin_depth [int];
+  int queue_margin_window [int];
+  int low_margin [int];
+  int low_margin_cycle [int];
+  int low_margin_stretch [int];
+  int low_margin_window [int];
 
   // output and reset watch
   logic seen_in_ready = 1'b0;
@@ -369,7 +399,9 @@ module skara_ttcm_tb;
       budget += int'(60.0 * RingPeriod / period_ns) + symbol_cycles * symbol_count[f];
       if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n + 40) + n / 2 + n;
     end
-    budget *= test_name == "reset" ? 4 : test_name == "stall" || test_name == "ring" ? 3 : 1;
+    budget *= test_name == "reset" || test_name == "sustained" ? 4 :
+              test_name == "stall" || test_name == "ring" ? 3 :
+              test_name == "linkrate" || test_name == "longshort" ? 2 : 1;
     return 2 * budget + 8000;
   endfunction
 
@@ -575,12 +607,58 @@ module skara_ttcm_tb;
       low_peak_end[link_length] = 0;
     end
     if (depth > queue_peak[link_length]) queue_peak[link_length] = depth;
-    if (depth > SourceQueueLimit && queue_over_cycle[link_length] < 0) queue_over_cycle[link_length] = cycle;
+    if (!link_stalled && depth > SourceQueueLimit && queue_over_cycle[link_length] < 0)
+      queue_over_cycle[link_length] = cycle;
     if (link_low > low_peak[link_length]) begin
       low_peak[link_length] = link_low;
       low_peak_end[link_length] = cycle;
     end
+    if (link_stalled) track_backpressure(depth);
     if (link_taken == link_total) link_active = 0;
+  endfunction
+
+  function automatic int link_queue_bound(int stalled);
+    return SourceQueueLimit + (stalled * LinkSymbols + LinkCycles - 1) / LinkCycles;
+  endfunction
+
+  // Each stalled output cycle can keep in_ready low for one cycle more, so both bounds grow with
+  // the stalled cycles counted over the last frame time at the link rate. The in_ready bound
+  // starts from the longest low time of the pass with the output always ready.
+  function automatic void track_backpressure(int depth);
+    int n = link_length;
+    int window_cycles = int'($ceil(link_period(n)));
+    int window, queue_bound, low_bound;
+    if (out_stalled) stall_window.push_back(cycle);
+    while (stall_window.size() != 0 && stall_window[0] <= cycle - window_cycles) void'(stall_window.pop_front());
+    window = stall_window.size();
+    queue_bound = link_queue_bound(window);
+    low_bound = (steady_low.exists(n) ? steady_low[n] : 0) + window;
+    if (!window_peak.exists(n)) begin
+      window_peak[n] = 0;
+      deepest_window[n] = 0;
+      queue_margin[n] = 1 << 30;
+      queue_margin_cycle[n] = 0;
+      queue_margin_depth[n] = 0;
+      queue_margin_window[n] = 0;
+      low_margin[n] = 1 << 30;
+      low_margin_cycle[n] = 0;
+      low_margin_stretch[n] = 0;
+      low_margin_window[n] = 0;
+    end
+    if (window > window_peak[n]) window_peak[n] = window;
+    if (depth > 0 && depth == queue_peak[n] && window > deepest_window[n]) deepest_window[n] = window;
+    if (depth > 0 && queue_bound - depth < queue_margin[n]) begin
+      queue_margin[n] = queue_bound - depth;
+      queue_margin_cycle[n] = cycle;
+      queue_margin_depth[n] = depth;
+      queue_margin_window[n] = window;
+    end
+    if (link_low > 0 && low_bound - link_low < low_margin[n]) begin
+      low_margin[n] = low_bound - link_low;
+      low_margin_cycle[n] = cycle;
+      low_margin_stretch[n] = link_low;
+      low_margin_window[n] = window;
+    end
   endfunction
 
   // sample the outputs half a cycle ahead of the edge that uses them
@@ -633,6 +711,7 @@ module skara_ttcm_tb;
     if (rst_n && seen_out_valid && out_queue.size() != 0 && out_position == 0 && !offer_seen) begin
       offer_seen = 1;
       check_latency(out_queue[0]);
+      if (link_stalled) out_burst = LinkFirstShortest + $urandom % LinkFirstSpread;
     end
     if (symbol_taken) take_symbol();
     if (link_active) track_link();
@@ -935,8 +1014,8 @@ module skara_ttcm_tb;
       out_burst--;
       return 1;
     end
-    if ($urandom % 1000 < 10) begin
-      out_burst = 3 + $urandom % 37;
+    if ((!burst_on_valid || seen_out_valid) && $urandom % 1000 < burst_chance) begin
+      out_burst = burst_shortest + $urandom % burst_spread;
       return 1;
     end
     return $urandom % 100 < 15;
@@ -1006,6 +1085,7 @@ module skara_ttcm_tb;
   // the next frame waits for the slot, so the average is allowed PeriodMargin cycles.
   task automatic test_linkrate();
     int first = job_total;
+    int deepest;
     run_link();
     for (int f = 0; f < frame_count;) begin
       logic [26:0] setting = frame_config[f][26:0];
@@ -1028,6 +1108,47 @@ module skara_ttcm_tb;
       end
       f = last + 1;
     end
+
+    // the same frames again under random output backpressure
+    foreach (low_peak[n]) steady_low[n] = low_peak[n];
+    queue_peak.delete();
+    queue_over_cycle.delete();
+    low_peak.delete();
+    low_peak_end.delete();
+    repeat (100) @(negedge clk);
+    stall_total = 0;
+    link_stalled = 1;
+    burst_chance = LinkBurstChance;
+    burst_shortest = LinkBurstShortest;
+    burst_spread = LinkBurstSpread;
+    burst_on_valid = 1;
+    out_policy = OutRandom;
+    run_link();
+    out_policy = OutAlways;
+    link_stalled = 0;
+    deepest = 0;
+    foreach (window_peak[n]) begin
+      if (queue_peak[n] > deepest) deepest = queue_peak[n];
+      $display("linkrate N %0d under backpressure: source queue at most %0d symbols (bound %0d with %0d stalled cycles), in_ready low at most %0d cycles, at most %0d stalled output cycles in one frame time",
+               n, queue_peak[n], link_queue_bound(deepest_window[n]), deepest_window[n], low_peak[n], window_peak[n]);
+      if (queue_margin[n] != 1 << 30)
+        $display("linkrate N %0d under backpressure: least queue margin %0d symbols (%0d queued at cycle %0d, %0d stalled cycles)",
+                 n, queue_margin[n], queue_margin_depth[n], queue_margin_cycle[n], queue_margin_window[n]);
+      if (low_margin[n] != 1 << 30)
+        $display("linkrate N %0d under backpressure: least in_ready margin %0d cycles (low for %0d at cycle %0d, %0d stalled cycles)",
+                 n, low_margin[n], low_margin_stretch[n], low_margin_cycle[n], low_margin_window[n]);
+      if (queue_margin[n] < 0)
+        error($sformatf("N %0d: %0d symbols queued at cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
+                        n, queue_margin_depth[n], queue_margin_cycle[n], queue_margin_window[n],
+                        queue_margin_depth[n] + queue_margin[n]));
+      if (low_margin[n] < 0)
+        error($sformatf("N %0d: in_ready low for %0d cycles up to cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
+                        n, low_margin_stretch[n], low_margin_cycle[n], low_margin_window[n],
+                        low_margin_stretch[n] + low_margin[n]));
+    end
+    $display("linkrate under backpressure: %0d stalled output cycles", stall_total);
+    if (deepest <= SourceQueueLimit)
+      error($sformatf("the backpressure never held the source beyond the input buffer's %0d symbols", SourceQueueLimit));
   endtask
 
   // After a step down from frame A to a shorter frame B, the frame behind B waits for A's slot,
@@ -1078,73 +1199,114 @@ module skara_ttcm_tb;
     $display("reconfig: up to %0d frames in flight at a ring update", in_flight_at_update);
   endtask
 
-  // The output is held after the first HoldAfterBytes bytes of the long frame. The second frame
-  // has a free slot and must finish its input during the hold. The third frame's second half
-  // lies in bank 1 words whose symbols of the long frame (from N/2 on) are still unread, so it
-  // cannot finish before the output resumes.
+  // The file is sent twice. In the second pass the output is held after the first
+  // HoldAfterBytes bytes of the long frame. The second frame has a free slot and must finish its
+  // input during the hold. The third frame's second half lies in bank 1 words whose symbols of
+  // the long frame (from N/2 on) are still unread, so it cannot finish before the output resumes.
   task automatic test_longshort();
-    int first = add_file_jobs(1);
+    int first, held_from;
+    if (frame_count < 3) fail("the longshort run needs three frames");
     early_updates = 1;
     zero_lengths = 1;
-    if (hold == 0) begin
+    first = add_file_jobs(1);
+    run_jobs(first, job_total - 1);
+    wait_drained();
+
+    first = add_file_jobs(1);
+    held_from = bytes_checked + HoldAfterBytes;
+    fork
       run_jobs(first, job_total - 1);
-    end else begin
-      if (frame_count < 3) fail("the hold run needs three frames");
-      fork
-        run_jobs(first, job_total - 1);
-        begin
-          while (bytes_checked < HoldAfterBytes) @(negedge clk);
-          out_policy = OutHeld;
-          repeat (HoldCycles) @(negedge clk);
-          if (!job_input_done[first + 1])
-            error("the second frame did not finish its input while the output was held");
-          if (job_input_done[first + 2])
-            error("the third frame finished its input over unread words of the first frame");
-          out_policy = OutAlways;
-        end
-      join
-    end
+      begin
+        while (bytes_checked < held_from) @(negedge clk);
+        out_policy = OutHeld;
+        repeat (HoldCycles) @(negedge clk);
+        if (!job_input_done[first + 1])
+          error("the second frame did not finish its input while the output was held");
+        if (job_input_done[first + 2])
+          error("the third frame finished its input over unread words of the first frame");
+        out_policy = OutAlways;
+      end
+    join
     wait_drained();
   endtask
 
-  // In the stalled pass each frame must end, counted from the pass start, no later than in the
-  // reference pass plus the stalled output cycles (out_valid high, out_ready low) and the idle
-  // input cycles (in_ready high, in_valid low, before the last symbol), both counted in the
-  // stalled pass up to that frame's end.
-  task automatic test_stall();
-    int first, second, reference_start, worst_slack;
-    early_updates = 1;
+  // The reference pass sends the file with the output always ready and no input gaps.
+  task automatic reference_pass(output int first, output int start);
     first = add_file_jobs(1);
     pass_first_job = first;
     run_jobs(first, first + frame_count - 1);
     wait_drained();
-    reference_start = pass_start_cycle;
-    repeat (100) @(negedge clk);
+    start = pass_start_cycle;
+    $display("%s reference pass: %0d cycles, frame ends at most %0d cycles apart", test_name,
+             job_end_cycle[first + frame_count - 1] - start, longest_interval(first, first + frame_count - 1));
+  endtask
 
-    second = add_file_jobs(1);
-    pass_first_job = second;
+  // In a stalled pass each frame must end, counted from the pass start, no later than in the
+  // reference pass plus the stalled output cycles (out_valid high, out_ready low) and the idle
+  // input cycles (in_ready high, in_valid low, before the last symbol), both counted in the
+  // stalled pass up to that frame's end.
+  task automatic stalled_pass(int reference_first, int reference_start, int pass);
+    int first, worst_slack, worst_frame;
+    repeat (100) @(negedge clk);
+    first = add_file_jobs(1);
+    pass_first_job = first;
     stall_total = 0;
     held_total = 0;
     out_policy = OutRandom;
     input_gaps = 1;
-    run_jobs(second, second + frame_count - 1);
+    run_jobs(first, first + frame_count - 1);
     wait_drained();
     out_policy = OutAlways;
     input_gaps = 0;
     measuring = 0;
 
     worst_slack = 1 << 30;
+    worst_frame = 0;
     for (int f = 0; f < frame_count; f++) begin
-      int reference = job_end_cycle[first + f] - reference_start;
-      int actual = job_end_cycle[second + f] - pass_start_cycle;
-      int allowed = reference + job_end_allowance[second + f];
-      $display("stall frame %0d: reference %0d, stalled %0d, allowed %0d", f, reference, actual, allowed);
-      if (allowed - actual < worst_slack) worst_slack = allowed - actual;
+      int reference = job_end_cycle[reference_first + f] - reference_start;
+      int actual = job_end_cycle[first + f] - pass_start_cycle;
+      int allowed = reference + job_end_allowance[first + f];
+      $display("%s pass %0d frame %0d: reference %0d, stalled %0d, allowed %0d", test_name, pass, f,
+               reference, actual, allowed);
+      if (allowed - actual < worst_slack) begin
+        worst_slack = allowed - actual;
+        worst_frame = f;
+      end
       if (actual > allowed)
-        error($sformatf("frame %0d ends %0d cycles into the stalled pass, allowed %0d", f, actual, allowed));
+        error($sformatf("frame %0d ends %0d cycles into stalled pass %0d, allowed %0d", f, actual, pass, allowed));
     end
-    $display("stall: out_ready low in %0d of %0d cycles, %0d stalled output cycles, least slack %0d cycles",
-             held_total, job_end_cycle[second + frame_count - 1] - pass_start_cycle, stall_total, worst_slack);
+    $display("%s pass %0d: out_ready low in %0d of %0d cycles, %0d stalled output cycles, %0d idle input cycles, least slack %0d cycles (frame %0d)",
+             test_name, pass, held_total, job_end_cycle[first + frame_count - 1] - pass_start_cycle, stall_total,
+             idle_cycles, worst_slack, worst_frame);
+  endtask
+
+  task automatic test_stall();
+    int reference_first, reference_start;
+    early_updates = 1;
+    reference_pass(reference_first, reference_start);
+    stalled_pass(reference_first, reference_start, 1);
+  endtask
+
+  // frames at the signed-off configuration, both modes, back to back
+  task automatic test_sustained();
+    int reference_first, reference_start;
+    bit modes [2] = '{0, 0};
+    if (frame_count < SustainedFrames)
+      error($sformatf("bench: the sustained run has %0d frames, %0d are needed", frame_count, SustainedFrames));
+    for (int f = 0; f < frame_count; f++) begin
+      logic [26:0] setting = frame_config[f][26:0];
+      if (frame_length(setting) != SustainedLength || iterations_run(setting) != SustainedIterations)
+        error($sformatf("bench: sustained frame %0d is %s", f, describe(setting)));
+      modes[setting[0]] = 1;
+    end
+    if (!modes[0] || !modes[1]) error("bench: the sustained run needs frames of both modes");
+    early_updates = 1;
+    reference_pass(reference_first, reference_start);
+    // each stalled pass draws its stalls and gaps from a seed of its own
+    for (int pass = 1; pass <= SustainedPasses; pass++) begin
+      void'($urandom(seed + 1000 * pass));
+      stalled_pass(reference_first, reference_start, pass);
+    end
   endtask
 
   function automatic int entry_in_force();
@@ -1389,11 +1551,9 @@ module skara_ttcm_tb;
     string path, problem;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("hold=%d", hold));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
     void'($urandom(seed));
     run_name = $sformatf("test=%s seed=%0d", test_name, seed);
-    if (hold != 0) run_name = {run_name, " hold=1"};
     path = $sformatf("tests/cases/%s.hex", test_name == "ring" ? "drops" : test_name);
     problem = load_vectors(path);
     if (problem != "") begin
@@ -1419,6 +1579,7 @@ module skara_ttcm_tb;
     case (test_name)
       "workload": test_workload();
       "stall": test_stall();
+      "sustained": test_sustained();
       "linkrate": test_linkrate();
       "stepdown": test_stepdown();
       "reconfig": test_reconfig();
