@@ -32,6 +32,24 @@ At a steady N and the link rate, the demodulator never has more than four symbol
 
 The table uses the release delay of 14 cycles measured on the RTL.
 
+Backpressure from the deframer adds to these figures. At the link rate and a steady N, a deframer that holds out_ready low while a byte is offered for S cycles within any frame time (N x 117.5 / 12 cycles) makes the demodulator hold up to 4 + ceil(S x 12 / 117.5) symbols, by the interface description's Output backpressure section. This assumes that every frame's bytes, stalls included, leave within one frame time. After a step down, the stalled cycles of the longer frame's output add to T in the same way.
+
+.. list-table:: Symbols to hold at the link rate under output backpressure
+   :header-rows: 1
+
+   * - stalled output cycles in one frame time
+     - symbols to hold
+   * - 0
+     - 4
+   * - 100
+     - 15
+   * - 250
+     - 30
+   * - 500
+     - 56
+   * - 1,000
+     - 107
+
 Hand-off views
 --------------
 
@@ -98,7 +116,47 @@ On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um, and 
 Antennas
 --------
 
-write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. The metal inside the block on those nets is not given, so a chip-level antenna check counts only the chip's own metal on them. In the one-engine layout (runs signoff-one-engine and signoff-metal5) the 56 cell pins on the port nets are buffers, delay cells and one diode, so every input port drives buffers, delay cells or a diode only, and every output is driven by a buffer.
+write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_antenna.py adds to each signal pin, on the layer of its port, the gate area of the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of the cell outputs and diodes on it (ANTENNADIFFAREA), from the cell library's LEF. It also adds the block's own metal on the net, as ANTENNAPARTIALMETALAREA for each routing layer and ANTENNAPARTIALCUTAREA for each cut layer that the net uses, so that a chip-level antenna check counts the block's share along with the chip's metal. In the one-engine layout (runs signoff-one-engine and signoff-metal5) the 56 cell pins on the port nets are buffers, delay cells and one diode, so every input port drives buffers, delay cells or a diode only, and every output is driven by a buffer.
+
+The metal and cut areas come from the final database (``make final``), in the session of flow/views.tcl that writes the abstract. flow/port_metal.tcl merges the port's pin shapes with the net's wire segments, vias and router patches layer by layer, and writes the area of each layer beside the port-pin list. Each figure is the whole of that layer on the net, whichever layer joins it to the pin or to the cells, so a check on these figures is conservative. The Metal1 figure is the pads under the Via1 cuts, because the Metal1 of the cell pins belongs to the cells. No side area is given, because the technology LEF sets area ratios only (ANTENNACUMAREARATIO 200 on Metal1 to TopMetal2, ANTENNAAREARATIO 20 on Via1 to TopVia2) with no ANTENNASIDEAREARATIO, and the kit's antenna deck checks the metal and via area on a net against its gate area (rules Ant.b and Ant.e for metal, Ant.d and Ant.f for vias), so the cut areas are given as well.
+
+.. list-table:: Largest area on each layer over the 54 signal pins, final database of run signoff-metal5 (SHA-1 980ac39b)
+   :header-rows: 1
+
+   * - layer
+     - area (um2)
+     - pin
+   * - Metal1
+     - 0.1218
+     - clk, scan_in[4]
+   * - Via1
+     - 0.0722
+     - clk, scan_in[4]
+   * - Metal2
+     - 49.6971
+     - clk
+   * - Via2
+     - 0.3249
+     - clk
+   * - Metal3
+     - 243.9210
+     - clk
+   * - Via3
+     - 0.1444
+     - in_q[3], out_data[2], out_data[3]
+   * - Metal4
+     - 66.4818
+     - out_data[7]
+   * - Via4
+     - 0.1444
+     - out_data[3], out_data[5]
+   * - Metal5
+     - 79.3540
+     - scan_out[1]
+
+No port net reaches TopMetal1. Counted in this way, the block's metal on five inputs (in_end, in_start, in_q[3], in_i[1] and in_i[4]) already comes to more than 200 times their gate area, 347 times on in_end. These nets rely on the diffusion of the chip's driver, with which the kit's rule Ant.e allows a ratio of 20,000.
+
+scripts/views_check.py fails on a signal pin without ANTENNAPARTIALMETALAREA, or without one on the layer of its port. It was run on a copy of the views whose abstract had its ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA lines removed, and failed with 54 findings, one for each signal pin.
 
 Test
 ----

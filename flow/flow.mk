@@ -200,7 +200,7 @@ views: $(FLOW_WORK)/final.odb
 	cd $(FLOW_PROJECT) && VIEWS_CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_SPEF)/slow_1p08V_125C.spef VIEWS_SDC=constraints/shift.sdc \
 		VIEWS_WRITE=sdc $(VIEWS_SESSION) > $(VIEWS_LOGS)/shift.log 2>&1 || { tail -20 $(VIEWS_LOGS)/shift.log; exit 1; }
 	python3 $(FLOW_PROJECT)/scripts/lef_antenna.py $(VIEWS_DIR)/skara_ttcm.lef $(VIEWS_LOGS)/skara_ttcm.port_pins \
-		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+		$(VIEWS_LOGS)/skara_ttcm.port_metal $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/skara_ttcm.gds
 	cp $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/skara_ttcm.v
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/skara_ttcm_$$corner.spef; done

@@ -68,6 +68,8 @@ if {"lef" in $write} {
         }
     }
     close $pins
+    # the same nets' own metal and cuts, layer by layer
+    source [file join [file dirname [info script]] port_metal.tcl]
 }
 if {"lib" in $write} {
     # write_timing_model counts the source latency into the model, and the clock ports have none here

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give the signal pins of the block's LEF abstract the antenna gate and diffusion areas of the cell pins on their nets."""
+"""Give the signal pins of the block's LEF abstract the antenna areas of their nets: the gate and diffusion areas of the cell pins, and the block's own metal and cuts."""
 
 import argparse
 import re
@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("abstract", type=Path, help="rewritten in place, or left as it was on any failure")
     parser.add_argument("port_pins", type=Path, help="lines of 'port master pin' from flow/views.tcl")
+    parser.add_argument("port_metal", type=Path, help="lines of 'port ROUTING|CUT layer area' from flow/port_metal.tcl")
     parser.add_argument("cell_lefs", type=Path, nargs="+")
     args = parser.parse_args()
     abstract = args.abstract
@@ -51,6 +52,16 @@ def main():
         areas[port][0] += gate
         areas[port][1] += diff
 
+    metal = defaultdict(list)
+    keywords = {"ROUTING": "ANTENNAPARTIALMETALAREA", "CUT": "ANTENNAPARTIALCUTAREA"}
+    for number, line in enumerate(args.port_metal.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4 or fields[1] not in keywords or not re.fullmatch(r"\d+\.\d+", fields[3]):
+            problems.append(f"line {number} of the port metal is not 'port ROUTING|CUT layer area': {line!r}")
+            continue
+        port, kind, layer, area = fields
+        metal[port].append(f"    {keywords[kind]} {area} LAYER {layer} ;")
+
     annotated = 0
 
     def annotate(match):
@@ -58,9 +69,11 @@ def main():
         name, body = match.group(1), match.group(2)
         if re.search(r"USE\s+(POWER|GROUND)", body):
             return match.group(0)
+        lines = metal.pop(name, [])
         if name not in areas:
             problems.append(f"pin {name} of the abstract has no cell pin on its net")
             return match.group(0)
+        gate, diff = areas.pop(name)
         if "ANTENNA" in body:
             problems.append(f"pin {name} of the abstract already has antenna values")
             return match.group(0)
@@ -68,8 +81,9 @@ def main():
         if not layer:
             problems.append(f"pin {name} of the abstract has no port layer")
             return match.group(0)
-        gate, diff = areas.pop(name)
-        lines = []
+        if not any("ANTENNAPARTIALMETALAREA" in line for line in lines):
+            problems.append(f"pin {name} of the abstract has no metal area on its net")
+            return match.group(0)
         if diff:
             lines.append(f"    ANTENNADIFFAREA {diff:.4f} LAYER {layer.group(1)} ;")
         if gate:
@@ -82,6 +96,8 @@ def main():
     result = re.sub(r"^  PIN\s+(\S+)(.*?)^  END\s+\1$", annotate, text, flags=re.M | re.S)
     for port in sorted(areas):
         problems.append(f"port {port} has cell pins but no pin in the abstract")
+    for port in sorted(metal):
+        problems.append(f"port {port} has metal areas but no pin in the abstract")
     if annotated == 0:
         problems.append("no pin of the abstract was annotated")
     for problem in problems:

@@ -19,7 +19,7 @@ def bits(name, width_from, width_to):
     return [f"{name}[{index}]" for index in range(low, high + 1)]
 
 
-def lef_ports(text, problems):
+def lef_ports(text, problems, metal):
     ports = {}
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         name, body = match.group(1), match.group(2)
@@ -32,6 +32,15 @@ def lef_ports(text, problems):
         wanted = {"input": "ANTENNAGATEAREA", "output": "ANTENNADIFFAREA"}.get(ports[name])
         if wanted and not re.search(rf"{wanted}\s+[\d.]+", body):
             problems.append(f"LEF pin {name} has no {wanted}")
+        areas = re.findall(r"ANTENNAPARTIALMETALAREA\s+([\d.]+)\s+LAYER\s+(\S+)\s*;", body)
+        port_layer = re.search(r"^\s*PORT\s*$.*?LAYER\s+(\S+)\s*;", body, re.M | re.S)
+        if not areas:
+            problems.append(f"LEF pin {name} has no ANTENNAPARTIALMETALAREA")
+        elif not port_layer or port_layer.group(1) not in {layer for _, layer in areas}:
+            problems.append(f"LEF pin {name} has no ANTENNAPARTIALMETALAREA on its port layer")
+        for area, layer in areas + re.findall(r"ANTENNAPARTIALCUTAREA\s+([\d.]+)\s+LAYER\s+(\S+)\s*;", body):
+            if float(area) > metal.get(layer, ("", 0.0))[1]:
+                metal[layer] = (name, float(area))
     if not ports:
         raise ValueError("LEF has no pins")
     return ports
@@ -116,7 +125,8 @@ def main():
         netlist_text = read(folder / f"{TOP}.v")
         if lef_text is None or netlist_text is None:
             raise ValueError("LEF or netlist missing")
-        lef = lef_ports(lef_text, problems)
+        metal = {}
+        lef = lef_ports(lef_text, problems, metal)
         netlist = netlist_ports(netlist_text)
     except ValueError as error:
         problems.append(str(error))
@@ -130,6 +140,8 @@ def main():
             if signals.get(name) != netlist.get(name):
                 problems.append(f"port {name}: LEF {signals.get(name)}, netlist {netlist.get(name)}")
         print(f"LEF and netlist: {len(signals)} and {len(netlist)} signal ports")
+        for layer, (name, area) in sorted(metal.items()):
+            print(f"LEF: largest partial area on {layer}: {area:.4f} um2 ({name})")
 
         for corner in corners:
             text = read(folder / f"{TOP}_{corner}.lib")
