@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/skara_ttcm.toml
+# every stage runs on a pinned thread count, so that a run repeats exactly
+SIGNOFF_CORES := 8
 
 .PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run own-checks clean
 
@@ -20,13 +22,13 @@ test-model:
 
 # testbench and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only function --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only function --out build/signoff/function
 
 -include flow/flow.mk
 -include scripts/checks.mk
@@ -45,24 +47,24 @@ ci:
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # sign-off: the layout from the committed files to GDS, the sign-off run in both modes,
 # then the project's own checks on the final database and the run's extraction, and the hand-off views
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
-OWN_CHECKS = scan-shift reset-sim final-checks em-check
+OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check
 OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final FINAL_DB=$(CURDIR)/build/flow/final.odb
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # An own check that fails stands only if signoff/pending lists it as own:NAME.
 own-checks:

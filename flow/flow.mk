@@ -42,18 +42,22 @@ FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
 FLOW_STAGE_INPUTS_routed = $(FLOW_STAGE_INPUTS_grt) $(FLOW_ROUTE_INPUTS)
 FLOW_ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl
 FLOW_STAGE_INPUTS_eco = $(FLOW_STAGE_INPUTS_routed) $(FLOW_ECO_INPUTS)
-FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_eco)
+FLOW_DECAP_INPUTS = $(FLOW_PROJECT)/flow/decap.tcl
+FLOW_STAGE_INPUTS_decap = $(FLOW_STAGE_INPUTS_eco) $(FLOW_DECAP_INPUTS)
+FLOW_FILL_INPUTS = $(FLOW_PROJECT)/flow/fill.py
+FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_decap) $(FLOW_FILL_INPUTS)
 flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
 flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
 flow_record = echo $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))) > $(FLOW_WORK)/$(1).digest
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/eco
 FLOW_ECO_SPEF = $(FLOW_WORK)/eco_parasitics/parasitics
+FLOW_FILL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/fill
 $(foreach stage,synth floorplan global placed cts grt routed,$(call flow_keep,$(stage)))
 # The ECO's extraction follows the routed database, and is kept by content like the stages.
 $(if $(call flow_current,routed),$(shell touch -c $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef))
-$(foreach stage,eco final,$(call flow_keep,$(stage)))
+$(foreach stage,eco decap final,$(call flow_keep,$(stage)))
 
-.PHONY: synth floorplan global-place place cts grt route eco final layout-picture flow-check flow-report cts-report grt-report
+.PHONY: synth floorplan global-place place cts grt route eco decap final layout-picture flow-check flow-report cts-report grt-report
 
 synth: $(FLOW_WORK)/synth.odb
 floorplan: $(FLOW_WORK)/floorplan.odb
@@ -63,6 +67,7 @@ cts: $(FLOW_WORK)/cts.odb
 grt: $(FLOW_WORK)/grt.odb
 route: $(FLOW_WORK)/routed.odb
 eco: $(FLOW_WORK)/eco.odb
+decap: $(FLOW_WORK)/decap.odb
 final: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/synth.odb: $(FLOW_SYNTH_INPUTS)
@@ -111,7 +116,7 @@ $(FLOW_WORK)/routed.odb: $(FLOW_WORK)/grt.odb $(FLOW_ROUTE_INPUTS)
 
 $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef: $(FLOW_WORK)/routed.odb
 	signoff run $(FLOW_PROJECT)/signoff/skara_ttcm.toml -D flow=$(dir $(FLOW_RESULTS)) -D variant=base -D layout=5_route \
-		--only parasitics --out $(FLOW_WORK)/eco_parasitics
+		-j 8 --only parasitics --out $(FLOW_WORK)/eco_parasitics
 	test -s $@
 
 $(FLOW_WORK)/eco.odb: $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef $(FLOW_ECO_INPUTS)
@@ -124,11 +129,28 @@ $(FLOW_WORK)/eco.odb: $(FLOW_ECO_SPEF)/slow_1p08V_125C.spef $(FLOW_ECO_INPUTS)
 	ln -f $(FLOW_ECO_RESULTS)/5_route.odb $@
 	$(call flow_record,eco)
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/eco.odb
-	$(FLOW_ROUTE) FLOW_VARIANT=eco clean_finish
-	$(FLOW_ROUTE) FLOW_VARIANT=eco do-finish do-gds
-	test -s $(FLOW_ECO_RESULTS)/6_final.gds
-	ln -f $(FLOW_ECO_RESULTS)/6_final.odb $@
+# Decap cells take the wide gaps in the rows and metal fill goes into the final GDS, both to meet
+# the kit's density rules inside the block, since the chip can fill nothing under its abstract.
+FLOW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' $(FLOW_PROJECT)/flow/route.mk)
+FLOW_FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_WORK)/decap.odb: $(FLOW_WORK)/eco.odb $(FLOW_DECAP_INPUTS)
+	mkdir -p $(FLOW_FILL_RESULTS)
+	cd $(FLOW_PROJECT) && DECAP_START=$(FLOW_ECO_RESULTS)/5_route.odb DECAP_RESULT=$(FLOW_FILL_RESULTS)/5_route.odb \
+		FILL_CELLS="$(FLOW_FILL_CELLS)" openroad -no_splash -threads 1 -exit flow/decap.tcl 2>&1 | tee $(FLOW_WORK)/decap.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	cp $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_FILL_RESULTS)/5_route.sdc
+	ln -f $(FLOW_FILL_RESULTS)/5_route.odb $@
+	$(call flow_record,decap)
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/decap.odb $(FLOW_FILL_INPUTS)
+	$(FLOW_ROUTE) FLOW_VARIANT=fill clean_finish
+	$(FLOW_ROUTE) FLOW_VARIANT=fill do-finish do-gds
+	mv $(FLOW_FILL_RESULTS)/6_final.gds $(FLOW_FILL_RESULTS)/6_final_unfilled.gds
+	cd $(FLOW_PROJECT) && $(FLOW_FILL_PYTHON) flow/fill.py $(FLOW_FILL_RESULTS)/6_final_unfilled.gds $(FLOW_FILL_RESULTS)/6_final.gds \
+		$(FLOW_WORK)/fill.json 8 2>&1 | tee $(FLOW_WORK)/fill.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(FLOW_FILL_RESULTS)/6_final.gds
+	ln -f $(FLOW_FILL_RESULTS)/6_final.odb $@
 	$(call flow_record,final)
 
 # slow-corner setup after placement, and the layout picture
@@ -166,12 +188,12 @@ flow-check: $(FLOW_WORK)/global.odb
 	done
 	cd $(FLOW_PROJECT) && FLOORPLAN_DB=$(FLOW_WORK)/floorplan.odb PLACED_DB=$< PLACED_STAGE=global \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
-	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml --early $< --out $(FLOW_EARLY)
+	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml -j 8 --early $< --out $(FLOW_EARLY)
 
 # picture of the final GDS, Metal2 to TopMetal1
 layout-picture: $(FLOW_WORK)/final.odb
 	mkdir -p $(FLOW_WORK)/picture $(FLOW_PROJECT)/doc/figures
-	cd $(FLOW_PROJECT) && klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_ECO_RESULTS)/6_final.gds \
+	cd $(FLOW_PROJECT) && klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_FILL_RESULTS)/6_final_unfilled.gds \
 		-rd png=$(FLOW_WORK)/picture/routed.png -rd width=2400
 	magick $(FLOW_WORK)/picture/routed.png -resize 1600x -colors 32 $(FLOW_PROJECT)/doc/figures/routed.png
 
@@ -183,7 +205,7 @@ VIEWS_DIR = $(FLOW_PROJECT)/build/views
 VIEWS_LOGS = $(FLOW_WORK)/views_logs
 VIEWS_SPEF ?= $(FLOW_PROJECT)/build/signoff/skara_ttcm/parasitics
 VIEWS_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
-VIEWS_SESSION = VIEWS_DB=$(FLOW_WORK)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) openroad -no_splash -exit flow/views.tcl
+VIEWS_SESSION = VIEWS_DB=$(FLOW_WORK)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) openroad -no_splash -threads 4 -exit flow/views.tcl
 
 .PHONY: views
 views: $(FLOW_WORK)/final.odb
@@ -201,7 +223,7 @@ views: $(FLOW_WORK)/final.odb
 		VIEWS_WRITE=sdc $(VIEWS_SESSION) > $(VIEWS_LOGS)/shift.log 2>&1 || { tail -20 $(VIEWS_LOGS)/shift.log; exit 1; }
 	python3 $(FLOW_PROJECT)/scripts/lef_antenna.py $(VIEWS_DIR)/skara_ttcm.lef $(VIEWS_LOGS)/skara_ttcm.port_pins \
 		$(VIEWS_LOGS)/skara_ttcm.port_metal $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-	cp $(FLOW_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/skara_ttcm.gds
-	cp $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/skara_ttcm.v
+	cp $(FLOW_FILL_RESULTS)/6_final.gds $(VIEWS_DIR)/skara_ttcm.gds
+	cp $(FLOW_FILL_RESULTS)/6_final.v $(VIEWS_DIR)/skara_ttcm.v
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/skara_ttcm_$$corner.spef; done
 	python3 $(FLOW_PROJECT)/scripts/views_check.py $(VIEWS_DIR) $(VIEWS_CORNERS)

@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -29,3 +29,9 @@ EM_DB ?=
 
 em-check:
 	python3 $(CHECKS_PROJECT)/scripts/em_check.py $(abspath $(EM_IR)) --lef $(EM_LEF) $(if $(EM_DB),--db $(abspath $(EM_DB)))
+
+# nothing of the block on TopVia2 or TopMetal2, which belong to the chip
+FINAL_GDS ?= $(CHECKS_PROJECT)/build/flow/results/ihp-sg13g2/skara_ttcm/fill/6_final.gds
+
+topmetal2-check:
+	$(or $(PYTHON_EXE),python3) $(CHECKS_PROJECT)/scripts/topmetal2_check.py $(abspath $(FINAL_GDS))

@@ -49,7 +49,7 @@ reason = "the held count stays still while its request is up; the ring loads it 
 
 [vars]
 flow = "build/flow/results/ihp-sg13g2/skara_ttcm"
-variant = "eco"
+variant = "fill"
 layout = "6_final"
 
 [files]
@@ -66,3 +66,4 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 # The extra rule decks are left out, as at a release of a design of over 10,000 cells (runs/drc-extra.rst).
 [decks]
 extra_rules = false
+density = true
