@@ -61,11 +61,11 @@ Hand-off views
    * - file
      - contents
    * - skara_ttcm.gds
-     - the final layout, the SRAM macros' layouts merged in
+     - the final layout with its metal fill, the SRAM macros' layouts merged in
    * - skara_ttcm.lef
      - abstract: outline, signal pins, VDD and VSS straps, obstruction on Metal1 to TopMetal1 over the whole block, and the antenna areas of each signal pin
    * - skara_ttcm.v
-     - the final netlist, without supplies, fill cells and antenna diodes
+     - the final netlist, without supplies, fill and decap cells and antenna diodes
    * - skara_ttcm_slow_1p08V_125C.lib, skara_ttcm_fast_1p32V_m40C.lib, skara_ttcm_typ_1p20V_25C.lib
      - timing models of the functional mode, one for each corner
    * - skara_ttcm_slow_1p08V_125C.spef, skara_ttcm_fast_1p32V_m40C.spef, skara_ttcm_typ_1p20V_25C.spef
@@ -80,7 +80,7 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-The figures below, in ns, are of the one-engine block of run signoff-metal5, from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
+The figures below, in ns, are of release 1.0 (run release-1.0), from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
 .. list-table::
    :header-rows: 1
@@ -89,29 +89,93 @@ The figures below, in ns, are of the one-engine block of run signoff-metal5, fro
      - slow
      - fast
    * - clk clock-tree path, min_clock_tree_path to max_clock_tree_path
-     - 1.758 to 2.355
-     - 0.844 to 1.066
+     - 1.754 to 2.350
+     - 0.840 to 1.061
    * - ring_clk clock-tree path, min to max
-     - 0.481 to 0.517
-     - 0.216 to 0.242
+     - 0.484 to 0.520
+     - 0.218 to 0.245
    * - setup of inputs on clk, relative to clk at the port
-     - -1.484 to 0.880
-     - -0.720 to 0.129
+     - -1.482 to 0.901
+     - -0.718 to 0.139
    * - hold of inputs on clk
-     - 0.153 to 1.593
-     - 0.227 to 0.757
+     - 0.159 to 1.591
+     - 0.225 to 0.755
    * - clock to output on clk (scan_out included)
-     - 2.708 to 4.042
-     - 1.208 to 1.728
+     - 2.707 to 4.041
+     - 1.208 to 1.726
 
-The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.003 ns at the fast corner (an input to port_symbol_q[12], a symbol register of the input unit, in the views' own session of run signoff-metal5), against +0.066 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
+The budgets count from the mean clock arrival at the block's registers, L, which the sign-off gives as 2.644 ns at the slow corner and 1.116 ns at the fast corner. Seen from the clk pin, an input may then arrive up to L + 3.8 ns after the edge and must hold until L, and an output is needed by 8.51 + L - 3.4 ns and must hold until L. The models meet each budget at both corners:
+
+.. list-table:: Port timing against the budgets, clk ports, ns at the clk pin
+   :header-rows: 1
+
+   * - check
+     - slow: model / budget
+     - fast: model / budget
+   * - input setup, the greatest setup requirement against 8.51 - L - 3.8
+     - 0.901 / 2.066
+     - 0.139 / 3.594
+   * - input hold, the greatest hold requirement against L
+     - 1.591 / 2.644
+     - 0.755 / 1.116
+   * - output valid, the latest clock to output against 8.51 + L - 3.4
+     - 4.041 / 7.754
+     - 1.726 / 6.226
+   * - output hold, the earliest clock to output against L
+     - 2.707 / 2.644
+     - 1.208 / 1.116
+
+The output hold margin is small (0.063 ns slow, 0.092 ns fast) because the budget lets the chip capture with no hold time of its own at the block's mean clock arrival. A chip-level register that needs hold time must take it from its own clock skew.
+
+The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.004 ns at the fast corner (in the views' own session of run release-1.0), against +0.060 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
 
 Supplies
 --------
 
 VDD and VSS are TopMetal1 straps running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them. Nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The strap width and pitch of the one-engine layout follow from the specification's Power grid section, which sizes a strap for a feed from one end only. A grid fed from fewer points than every strap's full length drops more than the sign-off figures show.
 
-On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um, and its sign-off run (signoff-metal5) gave 72.76 mW from the workload at the typical corner, a static drop of 0.21% on VDD and 0.39% on VSS with every strap fed over its full length, and 33.4% of the technology LEF's DC current limit at the densest supply segment. The two-engine layout drew 132 mW.
+On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um. The sign-off run of release 1.0 (release-1.0) gave 72.78 mW from the workload at the typical corner, a static drop of 0.47% on VDD and 0.39% on VSS with every strap fed over its full length, and 42.8% of the technology LEF's DC current limit at the densest supply segment, a Metal1 rail of VDD. The two-engine layout drew 132 mW.
+
+Fill and density
+----------------
+
+The block meets the kit's density rules by itself on every layer it owns, Activ to TopMetal1, and the chip must not fill inside its outline: the abstract obstructs Metal1 to TopMetal1 over the whole block, and the block carries its own fill. Decap cells (sg13g2_decap_8 and sg13g2_decap_4) take the wide gaps in the rows and bring Activ to 37.1% and Metal1 to 35.4%. They are in the database and the GDS, joined to VDD and VSS, and are left out of the netlist like the other physical cells. Metal fill is drawn in the GDS alone, in the top cell on the filler datatype (22) of Metal1 to TopMetal1, as boxes of 1 to 5 um (5 to 8 um on TopMetal1) at least 0.5 um (Metal1), 0.6 um (Metal2 and Metal3), 1 um (Metal4 and Metal5) or 3 um (TopMetal1) from any other metal of the same layer, and at least 1 um (3 um on TopMetal1) inside the die edge. None of it is joined to a net.
+
+.. list-table:: Global density of the final GDS, percent of the die, run release-1.0
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 37.12
+     - 35 to 55
+   * - GatPoly
+     - 22.82
+     - at least 15
+   * - Metal1
+     - 36.76
+     - 35 to 60
+   * - Metal2
+     - 37.05
+     - 35 to 60
+   * - Metal3
+     - 37.74
+     - 35 to 60
+   * - Metal4
+     - 50.70
+     - 35 to 60
+   * - Metal5
+     - 53.21
+     - 35 to 60
+   * - TopMetal1
+     - 44.20
+     - 25 to 70
+   * - TopMetal2
+     - 0.00
+     - 25 to 70, the chip's
+
+TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2. The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%; the block's sign-off lists the rule (TM2.c) as open for that reason. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.229 to +0.001 ns and the worst hold slack from +0.060 to +0.057 ns in release 1.0 (runs/release-1.0.rst), so the block's margins cover it, though with nothing to spare on setup. Floating fill couples less.
 
 Antennas
 --------
@@ -120,7 +184,7 @@ write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_ante
 
 The metal and cut areas come from the final database (``make final``), in the session of flow/views.tcl that writes the abstract. flow/port_metal.tcl merges the port's pin shapes with the net's wire segments, vias and router patches layer by layer, and writes the area of each layer beside the port-pin list. Each figure is the whole of that layer on the net, whichever layer joins it to the pin or to the cells, so a check on these figures is conservative. The Metal1 figure is the pads under the Via1 cuts, because the Metal1 of the cell pins belongs to the cells. No side area is given, because the technology LEF sets area ratios only (ANTENNACUMAREARATIO 200 on Metal1 to TopMetal2, ANTENNAAREARATIO 20 on Via1 to TopVia2) with no ANTENNASIDEAREARATIO, and the kit's antenna deck checks the metal and via area on a net against its gate area (rules Ant.b and Ant.e for metal, Ant.d and Ant.f for vias), so the cut areas are given as well.
 
-.. list-table:: Largest area on each layer over the 54 signal pins, final database of run signoff-metal5 (SHA-1 980ac39b)
+.. list-table:: Largest area on each layer over the 54 signal pins, final database of run release-1.0 (SHA-1 6ffd8df5)
    :header-rows: 1
 
    * - layer
@@ -133,23 +197,23 @@ The metal and cut areas come from the final database (``make final``), in the se
      - 0.0722
      - clk, scan_in[4]
    * - Metal2
-     - 49.6971
+     - 49.8641
      - clk
    * - Via2
      - 0.3249
      - clk
    * - Metal3
-     - 243.9210
+     - 243.6690
      - clk
    * - Via3
      - 0.1444
-     - in_q[3], out_data[2], out_data[3]
+     - in_q[3] and others
    * - Metal4
      - 66.4818
      - out_data[7]
    * - Via4
      - 0.1444
-     - out_data[3], out_data[5]
+     - out_data[1] and others
    * - Metal5
      - 79.3540
      - scan_out[1]
@@ -158,7 +222,27 @@ No port net reaches TopMetal1. Counted in this way, the block's metal on five in
 
 scripts/views_check.py fails on a signal pin without ANTENNAPARTIALMETALAREA, or without one on the layer of its port. It was run on a copy of the views whose abstract had its ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA lines removed, and failed with 54 findings, one for each signal pin.
 
+Reset and ring programming
+--------------------------
+
+rst_n and ring_rst_n are asynchronous, active low, and released inside the block through a two-flop synchronizer of their own clock, so the chip can assert them at any time and release them without regard to the clocks. Each domain leaves reset two to three of its own clock edges after its reset input rises, so its clock must run for the release to take effect. A reset of one domain alone leaves the other working, as the interface description's Resets section tabulates: a core reset clears frames in flight and the output and keeps the ring's configuration, and a ring reset returns the configuration to its reset values for the next frame. The first symbol can be sent in the first cycle in which in_ready is high after a reset.
+
+Out of reset the block decodes 8PSK frames of 1,024 symbols at four iterations with f1 = 31 and f2 = 64, so a modem that uses only that configuration needs no ring access. To change it, the host shifts the 43-bit ring in on ring_in, bit 0 first, with ring_shift high at each rising ring_clk edge, and then gives one edge with ring_update high and ring_shift low. The new configuration reaches the core by a handshake and applies from the next in_start. The same update edge loads the dropped-frame count into bits 42:27, which the host then shifts out on ring_out. The ring register map, the valid coefficient pairs and the outcome of a write during a frame are in the interface description's Configuration ring section. ring_clk runs at up to 20 MHz.
+
 Test
 ----
 
 Full scan: eight chains on clk (scan_in[0] to scan_in[7], scan_out[0] to scan_out[7]) and one chain on ring_clk (scan_in[8], scan_out[8]). In the one-engine layout each clk chain holds 687 flops and the ring_clk chain 124 (5,620 scan flops in all, as check_floorplan counts them). In shift, scan_en and test_mode are 1, both clocks run at 25 MHz and the flops' asynchronous resets come from rst_n and ring_rst_n directly. The SRAMs' built-in self-test ports are tied off inside the block and not brought out; their A_DLY and B_DLY inputs are tied to 1, as the SRAM datasheet asks.
+
+Not checked
+-----------
+
+These were not checked for the hand-off views or at the block's sign-off:
+
+- TopMetal2 density, which is the chip's (Fill and density).
+- The extra DRC rule decks are left out of the sign-off run, as they are at a release of a design of over 10,000 cells. A probe with them on a filled layout of the same flow found no marker but TopMetal2 density (runs/fill.rst).
+- The fill's coupling is bounded by a run with every fill shape grounded, and is not in the SPEF or the timing models.
+- The timing models are of the functional mode only. Shift mode at the top needs the netlist, the SPEF and the shift constraints.
+- The antenna figures of the abstract are whole-layer areas on each port net, not the partial areas that a chip-level check would trace layer by layer, so they err on the high side.
+- Demodulator buffering after a step down under output backpressure, and frames of 1,024 symbols at the link rate under backpressure, were not simulated (the verification description's Not covered section).
+- Scan shift was simulated on the final netlist by the block's own scan check, with no delays; no test patterns were generated.

@@ -153,6 +153,19 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/decap.odb $(FLOW_FILL_INPUTS)
 	ln -f $(FLOW_FILL_RESULTS)/6_final.odb $@
 	$(call flow_record,final)
 
+# bound on the fill's coupling: the GDS fill joined to VSS in a copy of the final database,
+# then extracted and timed by the sign-off (runs/fill.rst)
+FLOW_GROUNDED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/skara_ttcm/grounded
+
+.PHONY: fill-bound
+fill-bound: $(FLOW_WORK)/final.odb
+	mkdir -p $(FLOW_GROUNDED_RESULTS)
+	cd $(FLOW_PROJECT) && $(FLOW_FILL_PYTHON) scripts/fill_boxes.py $(FLOW_FILL_RESULTS)/6_final.gds $(FLOW_WORK)/fill_boxes.txt
+	cd $(FLOW_PROJECT) && FILL_DB=$< FILL_BOXES=$(FLOW_WORK)/fill_boxes.txt FILL_GROUNDED_DB=$(FLOW_GROUNDED_RESULTS)/6_final.odb \
+		openroad -no_splash -threads 1 -exit scripts/fill_grounded.tcl
+	cd $(FLOW_PROJECT) && signoff run signoff/skara_ttcm.toml -j 8 -D variant=grounded --only parasitics,slack \
+		--out $(FLOW_PROJECT)/build/signoff/fill-bound
+
 # slow-corner setup after placement, and the layout picture
 flow-report: $(FLOW_WORK)/placed.odb
 	cd $(FLOW_PROJECT) && PLACED_DB=$< TIMING_SDC=constraints/func.sdc TIMING_REPORT=$(FLOW_WORK)/placed_timing.rpt \

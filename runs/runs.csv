@@ -35,3 +35,10 @@ signoff-metal5,d0f887f,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff from
 antenna-strict-metal5,d0f887f,probe,,,,,0,,,stricter copy of the kit's antenna deck on the GDS of signoff-metal5: no marker in 15 minutes
 drc-extra-metal5,d0f887f,probe,,,,,0,,,signoff run --only drc with extra_rules = true on the layout of layer-rc (same final database as signoff-metal5): PASS 3 of 3 in 83 min; every extra deck finished with no marker; density not checked
 signoff-confirm,9cc08ba,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff again from a clean clone beside the lock in 56 min: SIGNOFF PASS 29 passed (lock included); own checks 4 passed; views pass; same figures and the same final database as signoff-metal5
+density-probe,0515576,probe,,,,,10,,,signoff run --only drc with density on (configuration copy) on the layout of signoff-metal5: AFil.g; M1.j to M5.j; M2Fil.h to M5Fil.h; TM1.c; TM2.c failed (runs/fill.rst)
+fill-probe,a7c4ad0,probe,,,,,1,,,decap stage and GDS metal fill in the working build; signoff run --only drc lvs placement routing macros grid antenna: all pass but TM2.c (TopMetal2 belongs to the chip); 101 s of fill on 8 workers
+fill-baseline,a7c4ad0,probe,0.257,0,0.066,,,,,signoff run --only parasitics slack on the working build's filled layout (fill not extracted)
+fill-grounded,a7c4ad0,probe,0.042,0,0.061,,,,,as fill-baseline with every GDS fill box joined to VSS in a copy of the database: bound on the fill's coupling
+drc-extra-fill,a7c4ad0,probe,,,,,1,,,signoff run --only drc with extra_rules and density on the working build's filled layout: 862 rules in 30 min; only TM2.c
+release-1.0,a7c4ad0,sign-off,0.229,0,0.060,0,1,801460,47336,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 45 min: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; lock and both goals pass; power 72.78 mW; IR 0.47%/0.39%; EM 42.8%; skew 0.510/0.179 ns; final database 6ffd8df5; GDS 8647c834
+fill-bound,a7c4ad0,probe,0.001,0,0.057,,,,,grounded-fill bound on the release-1.0 layout (338210 boxes on VSS): setup +0.001 ns on the same worst path
