@@ -6,6 +6,7 @@ import time
 import klayout.db as db
 
 source, target, report, workers = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+critical_wires = sys.argv[5] if len(sys.argv) > 5 else None
 started = time.time()
 layout = db.Layout()
 layout.read(source)
@@ -47,6 +48,25 @@ for instance in top.each_inst():
         cells.insert(instance.bbox())
 banks = banks.sized(um(1.0))
 pins = {name: db.Region(top.begin_shapes_rec(layout.layer(rule["gds"], 2))) for name, rule in layers.items()}
+
+# Wires of near-critical nets keep fill 2 um away on their own layer and 1 um away on the
+# layers above and below, because fill beside or over them slows the paths with least slack.
+critical = {name: db.Region() for name in layers}
+order = list(layers)
+if critical_wires:
+    with open(critical_wires) as stream:
+        for line in stream:
+            name, left, bottom, right, upper = line.split()
+            if name not in critical:
+                continue
+            box = db.Box(int(left), int(bottom), int(right), int(upper))
+            position = order.index(name)
+            critical[name].insert(box.enlarged(um(2.0), um(2.0)))
+            for neighbour in order[max(position - 1, 0):position + 2]:
+                if neighbour != name:
+                    critical[neighbour].insert(box.enlarged(um(1.0), um(1.0)))
+    for name in critical:
+        critical[name].merge()
 
 # fill cells by layer and box size
 holder = layout.create_cell("fill_holder")
@@ -90,6 +110,7 @@ def fill_column(x):
             allowed &= db.Region(die.enlarged(-um(rule["edge"]), -um(rule["edge"])))
             allowed -= shapes.sized(um(rule["clearance"]))
             allowed -= (pins[name] & near).sized(um(2.0))
+            allowed -= critical[name] & near
             if rule["banks"]:
                 allowed -= banks & near
             if rule["outlines"]:

@@ -44,7 +44,7 @@ FLOW_ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl
 FLOW_STAGE_INPUTS_eco = $(FLOW_STAGE_INPUTS_routed) $(FLOW_ECO_INPUTS)
 FLOW_DECAP_INPUTS = $(FLOW_PROJECT)/flow/decap.tcl
 FLOW_STAGE_INPUTS_decap = $(FLOW_STAGE_INPUTS_eco) $(FLOW_DECAP_INPUTS)
-FLOW_FILL_INPUTS = $(FLOW_PROJECT)/flow/fill.py
+FLOW_FILL_INPUTS = $(FLOW_PROJECT)/flow/fill.py $(FLOW_PROJECT)/flow/critical_wires.tcl
 FLOW_STAGE_INPUTS_final = $(FLOW_STAGE_INPUTS_decap) $(FLOW_FILL_INPUTS)
 flow_current = $(filter $(call flow_digest,$(FLOW_STAGE_INPUTS_$(1))),$(shell cat $(FLOW_WORK)/$(1).digest 2>/dev/null))
 flow_keep = $(if $(and $(wildcard $(FLOW_WORK)/$(1).odb),$(call flow_current,$(1))),$(shell touch $(FLOW_WORK)/$(1).odb))
@@ -147,8 +147,12 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/decap.odb $(FLOW_FILL_INPUTS)
 	$(FLOW_ROUTE) FLOW_VARIANT=fill clean_finish
 	$(FLOW_ROUTE) FLOW_VARIANT=fill do-finish do-gds
 	mv $(FLOW_FILL_RESULTS)/6_final.gds $(FLOW_FILL_RESULTS)/6_final_unfilled.gds
+	cd $(FLOW_PROJECT) && CRITICAL_DB=$(FLOW_FILL_RESULTS)/6_final.odb CRITICAL_SPEF=$(FLOW_ECO_SPEF)/slow_1p08V_125C.spef \
+		CRITICAL_MARGIN=0.4 CRITICAL_WIRES=$(FLOW_WORK)/critical_wires.txt FLOW_SDC=$(FLOW_PROJECT)/constraints/flow.sdc \
+		PROJECT_FLOW=$(FLOW_PROJECT)/flow openroad -no_splash -threads 4 -exit flow/critical_wires.tcl 2>&1 | tee $(FLOW_WORK)/critical_wires.log; \
+		test $${PIPESTATUS[0]} -eq 0
 	cd $(FLOW_PROJECT) && $(FLOW_FILL_PYTHON) flow/fill.py $(FLOW_FILL_RESULTS)/6_final_unfilled.gds $(FLOW_FILL_RESULTS)/6_final.gds \
-		$(FLOW_WORK)/fill.json 8 2>&1 | tee $(FLOW_WORK)/fill.log; test $${PIPESTATUS[0]} -eq 0
+		$(FLOW_WORK)/fill.json 8 $(FLOW_WORK)/critical_wires.txt 2>&1 | tee $(FLOW_WORK)/fill.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $(FLOW_FILL_RESULTS)/6_final.gds
 	ln -f $(FLOW_FILL_RESULTS)/6_final.odb $@
 	$(call flow_record,final)
