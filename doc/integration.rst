@@ -80,7 +80,7 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-The figures below, in ns, are of release 1.0 (run release-1.0), from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
+The figures below, in ns, are of release 1.1 (run release-1.1), from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +89,22 @@ The figures below, in ns, are of release 1.0 (run release-1.0), from ``make view
      - slow
      - fast
    * - clk clock-tree path, min_clock_tree_path to max_clock_tree_path
-     - 1.754 to 2.350
-     - 0.840 to 1.061
+     - 1.758 to 2.355
+     - 0.844 to 1.066
    * - ring_clk clock-tree path, min to max
-     - 0.484 to 0.520
-     - 0.218 to 0.245
+     - 0.481 to 0.517
+     - 0.216 to 0.242
    * - setup of inputs on clk, relative to clk at the port
-     - -1.482 to 0.901
-     - -0.718 to 0.139
+     - -1.484 to 0.880
+     - -0.720 to 0.129
    * - hold of inputs on clk
-     - 0.159 to 1.591
-     - 0.225 to 0.755
+     - 0.153 to 1.593
+     - 0.227 to 0.757
    * - clock to output on clk (scan_out included)
-     - 2.707 to 4.041
-     - 1.208 to 1.726
+     - 2.708 to 4.042
+     - 1.208 to 1.728
 
-The budgets count from the mean clock arrival at the block's registers, L, which the sign-off gives as 2.644 ns at the slow corner and 1.116 ns at the fast corner. Seen from the clk pin, an input may then arrive up to L + 3.8 ns after the edge and must hold until L, and an output is needed by 8.51 + L - 3.4 ns and must hold until L. The models meet each budget at both corners:
+The budgets count from the mean clock arrival at the block's registers, L, which the sign-off gives as 2.645 ns at the slow corner and 1.118 ns at the fast corner. Seen from the clk pin, an input may then arrive up to L + 3.8 ns after the edge and must hold until L, and an output is needed by 8.51 + L - 3.4 ns and must hold until L. The models meet each budget at both corners:
 
 .. list-table:: Port timing against the budgets, clk ports, ns at the clk pin
    :header-rows: 1
@@ -113,35 +113,35 @@ The budgets count from the mean clock arrival at the block's registers, L, which
      - slow: model / budget
      - fast: model / budget
    * - input setup, the greatest setup requirement against 8.51 - L - 3.8
-     - 0.901 / 2.066
-     - 0.139 / 3.594
+     - 0.880 / 2.065
+     - 0.129 / 3.592
    * - input hold, the greatest hold requirement against L
-     - 1.591 / 2.644
-     - 0.755 / 1.116
+     - 1.593 / 2.645
+     - 0.757 / 1.118
    * - output valid, the latest clock to output against 8.51 + L - 3.4
-     - 4.041 / 7.754
-     - 1.726 / 6.226
+     - 4.042 / 7.755
+     - 1.728 / 6.228
    * - output hold, the earliest clock to output against L
-     - 2.707 / 2.644
-     - 1.208 / 1.116
+     - 2.708 / 2.645
+     - 1.208 / 1.118
 
-The output hold margin is small (0.063 ns slow, 0.092 ns fast) because the budget lets the chip capture with no hold time of its own at the block's mean clock arrival. A chip-level register that needs hold time must take it from its own clock skew.
+The output hold margin is small (0.063 ns slow, 0.090 ns fast) because the budget lets the chip capture with no hold time of its own at the block's mean clock arrival. A chip-level register that needs hold time must take it from its own clock skew.
 
-The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.004 ns at the fast corner (in the views' own session of run release-1.0), against +0.060 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
+The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.003 ns at the fast corner (in the views' own session of run release-1.1), against +0.066 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
 
 Supplies
 --------
 
 VDD and VSS are TopMetal1 straps running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them. Nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The strap width and pitch of the one-engine layout follow from the specification's Power grid section, which sizes a strap for a feed from one end only. A grid fed from fewer points than every strap's full length drops more than the sign-off figures show.
 
-On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um. The sign-off run of release 1.0 (release-1.0) gave 72.78 mW from the workload at the typical corner, a static drop of 0.47% on VDD and 0.39% on VSS with every strap fed over its full length, and 42.8% of the technology LEF's DC current limit at the densest supply segment, a Metal1 rail of VDD. The two-engine layout drew 132 mW.
+On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um. The sign-off run of release 1.1 (release-1.1) gave 72.79 mW from the workload at the typical corner, a static drop of 0.47% on VDD and 0.39% on VSS with every strap fed over its full length, and 43.2% of the technology LEF's DC current limit at the densest supply segment, a Metal1 rail of VDD. The two-engine layout drew 132 mW.
 
 Fill and density
 ----------------
 
-The block meets the kit's density rules by itself on every layer it owns, Activ to TopMetal1, and the chip must not fill inside its outline: the abstract obstructs Metal1 to TopMetal1 over the whole block, and the block carries its own fill. Decap cells (sg13g2_decap_8 and sg13g2_decap_4) take the wide gaps in the rows and bring Activ to 37.1% and Metal1 to 35.4%. They are in the database and the GDS, joined to VDD and VSS, and are left out of the netlist like the other physical cells. Metal fill is drawn in the GDS alone, in the top cell on the filler datatype (22) of Metal1 to TopMetal1, as boxes of 1 to 5 um (5 to 8 um on TopMetal1) at least 0.5 um (Metal1), 0.6 um (Metal2 and Metal3), 1 um (Metal4 and Metal5) or 3 um (TopMetal1) from any other metal of the same layer, and at least 1 um (3 um on TopMetal1) inside the die edge. None of it is joined to a net.
+The block meets the kit's density rules by itself on every layer it owns, Activ to TopMetal1, and the chip must not fill inside its outline: the abstract obstructs Metal1 to TopMetal1 over the whole block, and the block carries its own fill. Decap cells (sg13g2_decap_8 and sg13g2_decap_4) take the wide gaps in the rows and bring Activ to 37.1% and Metal1 to 35.4%. They are in the database and the GDS, joined to VDD and VSS, and are left out of the netlist like the other physical cells. Metal fill is drawn in the GDS alone, in the top cell on the filler datatype (22) of Metal1 to TopMetal1, as boxes of 1 to 5 um (5 to 8 um on TopMetal1) at least 0.5 um (Metal1), 0.6 um (Metal2 and Metal3), 1 um (Metal4 and Metal5) or 3 um (TopMetal1) from any other metal of the same layer, and at least 1 um (3 um on TopMetal1) inside the die edge. Around the wires of the nets within 0.4 ns of the worst setup slack it keeps 2 um away on their own layer and 1 um on the layers above and below. None of it is joined to a net.
 
-.. list-table:: Global density of the final GDS, percent of the die, run release-1.0
+.. list-table:: Global density of the final GDS, percent of the die, run release-1.1
    :header-rows: 1
 
    * - layer
@@ -157,25 +157,25 @@ The block meets the kit's density rules by itself on every layer it owns, Activ 
      - 36.76
      - 35 to 60
    * - Metal2
-     - 37.05
+     - 36.56
      - 35 to 60
    * - Metal3
-     - 37.74
+     - 37.26
      - 35 to 60
    * - Metal4
-     - 50.70
+     - 49.43
      - 35 to 60
    * - Metal5
-     - 53.21
+     - 52.89
      - 35 to 60
    * - TopMetal1
-     - 44.20
+     - 44.10
      - 25 to 70
    * - TopMetal2
      - 0.00
      - 25 to 70, the chip's
 
-TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2. The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%; the block's sign-off lists the rule (TM2.c) as open for that reason. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.229 to +0.001 ns and the worst hold slack from +0.060 to +0.057 ns in release 1.0 (runs/release-1.0.rst), so the block's margins cover it, though with nothing to spare on setup. Floating fill couples less.
+TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2. The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%; the block's sign-off lists the rule (TM2.c) as open for that reason. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.257 to +0.173 ns and the worst hold slack from +0.066 to +0.061 ns in release 1.1 (runs/release-1.1.rst), so the block's margins cover it. Floating fill couples less.
 
 Antennas
 --------
@@ -184,7 +184,7 @@ write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_ante
 
 The metal and cut areas come from the final database (``make final``), in the session of flow/views.tcl that writes the abstract. flow/port_metal.tcl merges the port's pin shapes with the net's wire segments, vias and router patches layer by layer, and writes the area of each layer beside the port-pin list. Each figure is the whole of that layer on the net, whichever layer joins it to the pin or to the cells, so a check on these figures is conservative. The Metal1 figure is the pads under the Via1 cuts, because the Metal1 of the cell pins belongs to the cells. No side area is given, because the technology LEF sets area ratios only (ANTENNACUMAREARATIO 200 on Metal1 to TopMetal2, ANTENNAAREARATIO 20 on Via1 to TopVia2) with no ANTENNASIDEAREARATIO, and the kit's antenna deck checks the metal and via area on a net against its gate area (rules Ant.b and Ant.e for metal, Ant.d and Ant.f for vias), so the cut areas are given as well.
 
-.. list-table:: Largest area on each layer over the 54 signal pins, final database of run release-1.0 (SHA-1 6ffd8df5)
+.. list-table:: Largest area on each layer over the 54 signal pins, final database of run release-1.1 (SHA-1 e53c5dcc)
    :header-rows: 1
 
    * - layer
@@ -197,13 +197,13 @@ The metal and cut areas come from the final database (``make final``), in the se
      - 0.0722
      - clk, scan_in[4]
    * - Metal2
-     - 49.8641
+     - 49.6971
      - clk
    * - Via2
      - 0.3249
      - clk
    * - Metal3
-     - 243.6690
+     - 243.9210
      - clk
    * - Via3
      - 0.1444
@@ -213,7 +213,7 @@ The metal and cut areas come from the final database (``make final``), in the se
      - out_data[7]
    * - Via4
      - 0.1444
-     - out_data[1] and others
+     - out_data[3] and others
    * - Metal5
      - 79.3540
      - scan_out[1]

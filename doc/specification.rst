@@ -534,7 +534,7 @@ Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid 
 Fill and density
 ----------------
 
-The abstract obstructs Metal1 to TopMetal1 over the whole block, so the block meets the kit's density rules on those layers and on Activ by itself. The kit asks for a global density of 35% on Activ and Metal1 to Metal5 and 25% on TopMetal1. The routed block reaches 32.4% Activ, 27.7% Metal1, 8.5 to 19.2% on Metal2 to Metal5 and 3.9% on TopMetal1, because plain fill cells take 52.9% of the rows. Decap cells therefore replace the plain fill cells wherever a gap in a row lies 1.92 um from every other cell and 2 um from the straps, which brings Activ to 37.1% and Metal1 to 35.4%, and metal fill boxes of 1 to 5 um (5 to 8 um on TopMetal1) in the final GDS bring Metal2 to TopMetal1 to 37 to 53%. Fill keeps 0.6 um from the wires on Metal2 and Metal3, which carry most of the routing, and 1 um on Metal4 and Metal5, the least that reaches 35% on every layer. Grounding every fill shape in an extraction costs the worst setup path 0.228 ns of its 0.229 ns in release 1.0, and floating fill couples less, so the fill is left out of the sign-off extraction. TopMetal2 is the chip's, and the chip's own wiring and fill over the block bring it to density.
+The abstract obstructs Metal1 to TopMetal1 over the whole block, so the block meets the kit's density rules on those layers and on Activ by itself. The kit asks for a global density of 35% on Activ and Metal1 to Metal5 and 25% on TopMetal1. The routed block reaches 32.4% Activ, 27.7% Metal1, 8.5 to 19.2% on Metal2 to Metal5 and 3.9% on TopMetal1, because plain fill cells take 52.9% of the rows. Decap cells therefore replace the plain fill cells wherever a gap in a row lies 1.92 um from every other cell and 2 um from the straps, which brings Activ to 37.1% and Metal1 to 35.4%, and metal fill boxes of 1 to 5 um (5 to 8 um on TopMetal1) in the final GDS bring Metal2 to TopMetal1 to 37 to 53%. Fill keeps 0.6 um from the wires on Metal2 and Metal3, which carry most of the routing, and 1 um on Metal4 and Metal5, the least that reaches 35% on every layer. Fill near the worst paths slows them, so fill also keeps 2 um from the wires of nets within 0.4 ns of the worst setup slack, and 1 um on the layers above and below them. Grounding every fill shape in an extraction then costs the worst setup path 0.085 ns instead of 0.228 ns, and floating fill couples less, so the fill is left out of the sign-off extraction. TopMetal2 is the chip's, and the chip's own wiring and fill over the block bring it to density.
 
 Size
 ----

@@ -80,6 +80,21 @@ output setup, func, slow         +2.716          +2.381
 
 The worst setup path (u_core/u_engine/step7_q[4] to beta_copy_q[11]) loses 0.215 ns with every fill shape grounded, and the block still meets every setup and hold check. The sign-off slack of +0.257 ns therefore covers the fill with +0.042 ns to spare on this layout, and the fill is left out of the extraction. Hold barely moves, because the fill slows launch and capture clocks alike. On the layout of release 1.0, whose detailed placement differs by three cells, the same bound left +0.001 ns of setup (from +0.229) and +0.057 ns of hold (runs/release-1.0.rst), so grounded fill leaves only 0.001 ns there, and floating fill takes less.
 
+Fill away from near-critical nets
+---------------------------------
+
+On the layout of release 1.0 the grounded-fill bound left +0.001 ns of setup, because fill lay beside and over the wires of the worst paths on every layer. flow/critical_wires.tcl now lists the nets whose driver lies on a setup path within 0.4 ns of failing, timed at the slow corner with the routed block's extraction (the one that the ECO reads), and writes their wire segments. flow/fill.py keeps fill 2 um from those wires on their own layer and 1 um from them on the layers above and below. The bound was taken again with each choice, on the unfilled GDS and final database of release 1.0 and with the commands of ``make fill-bound``:
+
+=========================  ==========  =================  =================  =============================
+critical nets              nets        Metal2 density     Metal3 density     grounded-fill setup slack
+=========================  ==========  =================  =================  =============================
+none (release 1.0)         0           37.05%             37.74%             +0.001 ns
+within 0.5 ns              872         35.80%             36.79%             +0.156 ns
+within 0.4 ns              333         36.43%             37.24%             +0.144 ns
+=========================  ==========  =================  =================  =============================
+
+A margin of 0.4 ns keeps the fill's cost on the worst path to 0.085 ns with more density to spare on Metal2 than 0.5 ns does, and the flow uses it from 25a57d9 on. In the working build's layout the flow listed 340 nets (4,154 wire segments), Metal2 reached 36.56% and Metal3 37.26%, and ``make fill-bound`` gave +0.173 ns of setup and +0.061 ns of hold with every fill shape grounded, against +0.257 and +0.066 ns in sign-off. Release 1.1 (runs/release-1.1.rst) ended on that same final database and gave the same figures.
+
 Extra rule decks
 ----------------
 

@@ -42,3 +42,7 @@ fill-grounded,a7c4ad0,probe,0.042,0,0.061,,,,,as fill-baseline with every GDS fi
 drc-extra-fill,a7c4ad0,probe,,,,,1,,,signoff run --only drc with extra_rules and density on the working build's filled layout: 862 rules in 30 min; only TM2.c
 release-1.0,a7c4ad0,sign-off,0.229,0,0.060,0,1,801460,47336,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 45 min: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; lock and both goals pass; power 72.78 mW; IR 0.47%/0.39%; EM 42.8%; skew 0.510/0.179 ns; final database 6ffd8df5; GDS 8647c834
 fill-bound,a7c4ad0,probe,0.001,0,0.057,,,,,grounded-fill bound on the release-1.0 layout (338210 boxes on VSS): setup +0.001 ns on the same worst path
+fill-critical-0.5,25a57d9-,probe,0.156,0,,,,,,fill kept 2 um from the wires of the 872 nets within 0.5 ns of the worst setup slack (1 um on the layers above and below) on the release-1.0 layout; grounded-fill bound; Metal2 35.80%
+fill-critical-0.4,25a57d9-,probe,0.144,0,0.057,,,,,as fill-critical-0.5 with the 333 nets within 0.4 ns; Metal2 36.43%; taken into the flow
+release-1.1,25a57d9,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 43 min: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; lock and both goals pass; power 72.79 mW; IR 0.47%/0.39%; EM 43.2%; skew 0.512/0.180 ns; database after the ECO identical to signoff-metal5; final database e53c5dcc
+fill-bound-1.1,25a57d9,probe,0.173,0,0.061,,,,,make fill-bound in the release-1.1 build: every fill box grounded

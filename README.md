@@ -4,15 +4,15 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The routed block of release 1.0 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
+The routed block of release 1.1 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
 
 ## Status
 
-Release 1.0 is commit a7c4ad0, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.0, runs/release-1.0.rst). With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
+The current release is 1.1, commit 25a57d9, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.1, runs/release-1.1.rst). With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
 
 ## Targets
 
-Figures are from run release-1.0 on commit a7c4ad0 unless the row names another run. RTL frozen at 3719c0f.
+Figures are from run release-1.1 on commit 25a57d9 unless the row names another run. RTL frozen at 3719c0f.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -21,14 +21,14 @@ Figures are from run release-1.0 on commit a7c4ad0 unless the row names another 
 | link rate, 12 Msym/s, with and without backpressure | source holds at most 4 symbols, plus S x 12/117.5 under S stalled cycles | 0 symbols queued unstalled; under backpressure at least 27 symbols inside the bound | met |
 | bench, RTL and both netlists | every run passes | 12 of 12; gatesim 24 of 24 | met |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30, 19 of 20 (survivor 22 caught by a proof); 99.4% lines, 99.0% branches | met |
-| core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.229 ns | met |
-| hold, every corner and mode | no miss | +0.060 ns fast, +0.134 typical, +0.235 slow | met |
-| size | about 47,400 placed cells | 47,336 placed, 39,976 at synthesis | met |
+| core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.257 ns; +0.173 ns with every fill shape grounded | met |
+| hold, every corner and mode | no miss | +0.066 ns fast, +0.139 typical, +0.244 slow | met |
+| size | about 47,400 placed cells | 47,339 placed, 39,976 at synthesis | met |
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
-| clock skew, clk | at most 0.6 ns | 0.510 ns slow, 0.179 ns fast | met |
-| power, IR drop, current density | 3% drop per rail, LEF limits | 72.78 mW typical; 0.47% on VDD, 0.39% on VSS; 42.8% of the limit | met |
-| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c in a probe on a filled layout of the same flow | met |
-| density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.8 to 53.2%, TopMetal1 44.2%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
+| clock skew, clk | at most 0.6 ns | 0.512 ns slow, 0.180 ns fast | met |
+| power, IR drop, current density | 3% drop per rail, LEF limits | 72.79 mW typical; 0.47% on VDD, 0.39% on VSS; 43.2% of the limit | met |
+| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c in a probe (run drc-extra-fill) | met |
+| density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written and checked, antenna metal areas on every pin | met |
 | CI | about 20 minutes | 5.4 minutes (`.ci/run` on a fresh clone of a7c4ad0 with an empty HOME, 321 s) | met |
 
@@ -37,6 +37,7 @@ Figures are from run release-1.0 on commit a7c4ad0 unless the row names another 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | a7c4ad0 | release-1.0 (runs/release-1.0.rst), final database SHA-1 6ffd8df5, GDS SHA-1 8647c834 | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.1 | 25a57d9 | release-1.1 (runs/release-1.1.rst), final database SHA-1 e53c5dcc, GDS SHA-1 2beedc0e; fill kept clear of the near-critical nets | SIGNOFF OPEN, one tool row (TM2.c) |
 
 ## Building
 
@@ -50,7 +51,7 @@ The full sign-off, from the committed files to GDS, the sign-off run in both mod
 
     make signoff SIGNOFF_ARGS=--record
 
-It takes about 45 minutes on 15 cores. Every stage runs on a pinned thread count, so a run repeats exactly: the flow's stages, the ECO and the fill on 8, the decap stage on 1, the views on 4, and `signoff run` with `-j 8`. Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
+It takes about 45 minutes on 15 cores (43 minutes in run release-1.1). Every stage runs on a pinned thread count, so a run repeats exactly: the flow's stages, the ECO and the fill on 8, the decap stage on 1, the views on 4, and `signoff run` with `-j 8`. Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
 
 ## Tools
 
@@ -59,9 +60,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 ## Open
 
 - TopMetal2 density (TM2.c): the block draws no TopMetal2, which belongs to the chip, so the kit's 25% global minimum is left to the chip's TopMetal2 over the block (tool row in `signoff/pending`; runs/fill.rst).
-- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.0 falls to +0.001 ns; floating fill couples less (runs/fill.rst, runs/release-1.0.rst).
-- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. A probe with them on a filled layout of the same flow, not the release GDS, found no marker but TM2.c (runs/fill.rst).
+- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1 falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
+- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. A probe with them on the fill of a7c4ad0 over the layout of release 1.1 (the same database after the ECO), not on the release GDS itself, found no marker but TM2.c (runs/fill.rst).
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
 - Not simulated: backpressure after a step down, 1,024-symbol frames at the link rate under backpressure, scan shift and test mode in the bench; the release delay comes from a probe of the RTL (doc/verification.rst, Not covered).
-- The routed block still needs the ECO to repair -0.069 ns of hold (74 buffers in release 1.0).
-- Detailed placement's mirroring step can mirror one instance more or fewer in two runs of the same inputs at the same thread count (15,393 against 15,394, seen twice), so two clean runs can end on slightly different layouts; the cause was not found (runs/release-1.0.rst).
+- The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers in release 1.1).
+- Detailed placement's mirroring step can mirror one instance more or fewer in two runs of the same inputs at the same thread count (15,393 against 15,394, seen in runs signoff-one-engine and release-1.0), so two clean runs can end on slightly different layouts; the cause was not found. Release 1.1 repeated the layout of runs signoff-metal5 and signoff-confirm up to the ECO (runs/release-1.1.rst).
