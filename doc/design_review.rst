@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Metal1 and Metal5 both run east to west, so full-width Metal5 straps feed no rail and only take tracks.
      - Metal1 rails join TopMetal1 straps by via stacks. Metal5 is used only in a macro grid over the SRAMs, in the band of their supply pins.
      - Grid and IR checks of the first routed run.
-     - met on one engine (static drop 0.21% on VDD, 0.39% on VSS with straps at 113.4 um; 33.4% of the DC current limit at worst; runs signoff-one-engine and signoff-metal5)
+     - met on one engine (static drop 0.21% on VDD, 0.39% on VSS with straps at 113.4 um; 33.4% of the DC current limit at worst; runs signoff-one-engine and signoff-metal5; with the decap cells of release 1.1, 0.47% on VDD, 0.39% on VSS and 43.2%)
    * - R15
      - M
      - A coefficient pair that is odd and even but not a permutation (N = 96, f2 = 2) decodes wrongly.

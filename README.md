@@ -30,7 +30,7 @@ Figures are from run release-1.1 on commit 25a57d9 unless the row names another 
 | DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c in a probe (run drc-extra-fill) | met |
 | density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written and checked, antenna metal areas on every pin | met |
-| CI | about 20 minutes | 5.4 minutes (`.ci/run` on a fresh clone of a7c4ad0 with an empty HOME, 321 s) | met |
+| CI | about 20 minutes | 5.3 minutes (`.ci/run` on a fresh clone of eab4fe1 with an empty HOME, 316 s) | met |
 
 ## Releases
 
