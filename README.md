@@ -65,4 +65,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
 - Not simulated: backpressure after a step down, 1,024-symbol frames at the link rate under backpressure, scan shift and test mode in the bench; the release delay comes from a probe of the RTL (doc/verification.rst, Not covered).
 - The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers in release 1.1).
-- Detailed placement's mirroring step can mirror one instance more or fewer in two runs of the same inputs at the same thread count (15,393 against 15,394, seen in runs signoff-one-engine and release-1.0), so two clean runs can end on slightly different layouts; the cause was not found. Release 1.1 repeated the layout of runs signoff-metal5 and signoff-confirm up to the ECO (runs/release-1.1.rst).
+- Detailed placement's mirroring step can mirror one instance more or fewer in two runs of the same inputs at the same thread count (15,393 against 15,394, seen in runs signoff-one-engine and release-1.0), so two clean runs can end on slightly different layouts. Eighteen probe runs showed that neither the thread count nor the checkout's content decides it, and that it mostly follows the checkout's path, which points at an order in the tool that follows memory layout; the exact cause was not found (runs/place-repeat.rst). Release 1.1 repeated the layout of runs signoff-metal5 and signoff-confirm up to the ECO (runs/release-1.1.rst).
