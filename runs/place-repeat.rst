@@ -17,4 +17,4 @@ checkout path                               threads     15,393 mirrored (78941ba
 /work/release11 (clone of 25a57d9)          1, 2, 8     1                           3
 ==========================================  ==========  ==========================  ==========================
 
-Neither the thread count nor the content of the checkout decides the result: a single thread splits as eight do, and the same files give either result from different paths. The result follows the real path of the checkout in 17 of the 18 runs, but not in all of them (one of four runs from /work/release11 gave the other result), so it is not a fixed function of the path either. The likely cause is an order between equal-cost candidates that follows the process's memory layout, which the environment, and with it the path, shifts. The project cannot pin that from its own inputs, so two clean runs of the same commit can end on layouts that differ by a few cells, and the figures of such runs differ by a few picoseconds (setup +0.229 against +0.257 ns between the two releases, with the same worst path). The item stays open in the README.
+Neither the thread count nor the content of the checkout decides the result: a single thread splits as eight do, and the same files give either result from different paths. The result follows the real path of the checkout in 17 of the 18 runs, but not in all of them (one of four runs from /work/release11 gave the other result), so it is not a fixed function of the path either. The likely cause is an order between equal-cost candidates that follows the process's memory layout, which the environment, and with it the path, shifts. The project cannot pin that from its own inputs, so two clean runs of the same commit can end on layouts that differ by a few cells, and their figures differ by some tens of picoseconds (setup +0.229 against +0.257 ns between the two releases, with the same worst path). The item stays open in the README.
