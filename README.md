@@ -51,7 +51,7 @@ The full sign-off, from the committed files to GDS, the sign-off run in both mod
 
     make signoff SIGNOFF_ARGS=--record
 
-It takes about 45 minutes on 15 cores (43 minutes in run release-1.1). Every stage runs on a pinned thread count, so a run repeats exactly: the flow's stages, the ECO and the fill on 8, the decap stage on 1, the views on 4, and `signoff run` with `-j 8`. Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
+It takes about 45 minutes on 15 cores (43 minutes in run release-1.1). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Detailed placement can still differ by one instance between runs (Open). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
 
 ## Tools
 
