@@ -12,6 +12,9 @@ CLOCKS = {"clk", "ring_clk"}
 RESETS = {"rst_n", "ring_rst_n"}
 HELD = {"scan_en", "test_mode"}
 SUPPLIES = {"VDD", "VSS"}
+# delays that must grow from the fast corner through typical to slow
+DELAY_KINDS = {"rising_edge", "max_clock_tree_path", "min_clock_tree_path"}
+CORNER_ORDER = ("fast", "typ", "slow")
 
 
 def bits(name, width_from, width_to):
@@ -143,6 +146,7 @@ def main():
         for layer, (name, area) in sorted(metal.items()):
             print(f"LEF: largest partial area on {layer}: {area:.4f} um2 ({name})")
 
+        delays = {}
         for corner in corners:
             text = read(folder / f"{TOP}_{corner}.lib")
             if text is None:
@@ -179,12 +183,38 @@ def main():
                 problems.append(f"{corner}: model port {name} is not in the LEF")
             print(f"{corner}: {checked} ports with their arcs checked")
             figures = defaultdict(list)
+            arc_delays = delays.setdefault(corner, {})
             for name, (_, arcs) in pins.items():
                 for related, kind, values in arcs:
                     if values:
                         figures[(related or name, kind)].extend(values)
+                    if kind in DELAY_KINDS and values:
+                        key = (name, related, kind)
+                        arc_delays[key] = max(arc_delays.get(key, values[0]), *values)
             for (clock, kind), values in sorted(figures.items()):
                 print(f"{corner}: {clock} {kind}: {min(values):.3f} to {max(values):.3f} ns")
+
+        # A model written with several corners loaded takes another corner's delays, which hides
+        # hold misses at the top, so every delay arc must order the corners as their process does.
+        ranked = []
+        for process in CORNER_ORDER:
+            named = [corner for corner in corners if corner.split("_")[0] == process]
+            if len(named) != 1:
+                problems.append(f"corner order: expected one {process} corner among {corners}")
+            elif named[0] in delays:
+                ranked.append(named[0])
+        if len(ranked) == len(CORNER_ORDER):
+            keys = set().union(*(delays[corner] for corner in ranked))
+            ordered = 0
+            for key in sorted(keys, key=str):
+                values = [delays[corner].get(key) for corner in ranked]
+                if None in values:
+                    problems.append(f"arc {key} is missing at {ranked[values.index(None)]}")
+                elif not values[0] < values[1] < values[2]:
+                    problems.append(f"arc {key}: " + ", ".join(f"{c} {v:.3f}" for c, v in zip(ranked, values)) + " ns out of corner order")
+                else:
+                    ordered += 1
+            print(f"corner order: {ordered} of {len(keys)} delay arcs grow from {ranked[0]} to {ranked[2]}")
 
     for problem in problems:
         print(f"FAIL {problem}")
