@@ -73,7 +73,7 @@ Hand-off views
    * - skara_ttcm_func.sdc, skara_ttcm_shift.sdc
      - the block's constraints of each mode, as the slow corner resolves them
 
-flow/views.tcl writes each timing model in an OpenROAD session of its own, from the final database, the cell and SRAM Liberty of that corner and the sign-off extraction, because with several corners loaded the fast model takes the slow corner's clock-to-output delays. The kit has its fast SRAM views at -55 C, and these serve the fast corner. The models leave out the driving cell that the block's constraints put on its inputs, since the chip's own drivers come on top of the model. scripts/views_check.py then holds the LEF, the netlist and each model to one list of 54 signal ports with the same directions, and checks that every output has a clock-to-output arc, every synchronous input a setup and a hold arc, and each reset a recovery arc. It also checks that each of the 24 clock-to-output and clock tree arcs is shorter at the fast corner than at the typical one, and shorter there than at the slow one, which a model that took another corner's delays would break. It fails on a missing file, a missing or extra port, a missing arc, an arc out of corner order or a pin without antenna areas. It was seen to fail on an abstract without antenna areas, on one without in_valid, and on views whose fast model was a copy of the slow one (24 findings).
+flow/views.tcl writes each timing model in an OpenROAD session of its own, from the final database, the cell and SRAM Liberty of that corner and the sign-off extraction, because with several corners loaded the fast model takes the slow corner's clock-to-output delays. The kit has its fast SRAM views at -55 C, and these serve the fast corner. The models leave out the driving cell that the block's constraints put on its inputs, since the chip's own drivers come on top of the model. scripts/views_check.py then holds the LEF, the netlist and each model to one list of 54 signal ports with the same directions, and checks that every output has a clock-to-output arc, every synchronous input a setup and a hold arc, and each reset a recovery arc. It also checks that each of the 24 clock-to-output and clock tree arcs is shorter at the fast corner than at the typical one, and shorter there than at the slow one, which a model that took another corner's delays would break. It fails on a missing file, a missing or extra port, a missing arc, an arc out of corner order or a pin without antenna areas. It was seen to fail on an abstract without antenna areas, on one without in_valid, on views whose fast model was a copy of the slow one (24 findings), and on a fast model written with the slow corner loaded in the same session (20 findings, runs/views-corners.rst).
 
 Timing at the ports
 -------------------

@@ -242,7 +242,7 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
      - a segment over its limit, a doctored via limit, an unknown layer, an unparsed line, a missing file
    * - ``scripts/views_check.py``
      - the hand-off views (``make views``): LEF, netlist and each Liberty model name the same 54 signal ports with the same directions and the supplies, every output has a clock-to-output arc, every synchronous input a setup and a hold arc, each reset a recovery arc, every LEF signal pin its antenna gate or diffusion area and its metal area on each layer of its net, its port layer among them, and every clock-to-output and clock tree arc is shorter at the fast corner than at the typical one and shorter there than at the slow one
-     - missing files, a LEF without antenna areas, a LEF without in_valid, a LEF without its ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA lines, a fast model replaced by the slow one (24 findings)
+     - missing files, a LEF without antenna areas, a LEF without in_valid, a LEF without its ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA lines, a fast model replaced by the slow one (24 findings), a fast model written with the slow corner loaded too (20 findings)
    * - ``scripts/lef_antenna.py``
      - adds each port's antenna gate and diffusion areas and its net's metal and cut area per layer to the LEF abstract, and leaves it unchanged on any unknown cell pin, unmatched port, port without metal or unparsed line
      - a port-pin list naming a cell that the cell LEF does not hold, a metal list without one port, an unparsed line

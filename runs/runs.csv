@@ -47,3 +47,4 @@ fill-critical-0.4,25a57d9-,probe,0.144,0,0.057,,,,,as fill-critical-0.5 with the
 release-1.1,25a57d9,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 43 min: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; lock and both goals pass; power 72.79 mW; IR 0.47%/0.39%; EM 43.2%; skew 0.512/0.180 ns; database after the ECO identical to signoff-metal5; final database e53c5dcc
 fill-bound-1.1,25a57d9,probe,0.173,0,0.061,,,,,make fill-bound in the release-1.1 build: every fill box grounded
 place-repeat,25a57d9,probe,,,,,,,,do-3_5_place_dp again from the same 3_4_place_resized.odb in 18 runs at 1 2 or 8 threads from seven checkout paths: 15393 or 15394 instances mirrored; follows the real checkout path in 17 of 18; not the thread count or the content
+views-corners,25a57d9,probe,,,,,,,,fast model of release 1.1 written with slow and fast loaded in one session: clk to outputs 2.745-4.059 ns against 1.208-1.728 in its own session; views_check fails with 20 findings
