@@ -46,16 +46,16 @@ Bench runs
      - bit-exact; FIGURE frame_cycles, the largest interval between two frame ends with the output always ready, at most 8,600
    * - test=sustained
      - eight frames of N = 1,024 at four iterations, 8PSK and 16QAM alternating, with residual errors
-     - acceptance at the signed-off configuration: bit-exact back to back in two passes under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it
+     - acceptance at the signed-off configuration: bit-exact back to back in two passes under random output backpressure and input gaps; each frame end later than in an unstalled pass of the same frames by at most the stalled output cycles and input gap cycles counted up to it, with one frame in each pass that ends later than either term alone allows. Then the same frames at exactly 12 Msym/s under random output backpressure: the source queue never above 4 + ceil(S x 12 / 117.5) symbols, in_ready never low for longer than S cycles, and the source held beyond four symbols at least once
    * - test=stall, seeds 1 and 2
      - 16QAM frames of 128 to 512 symbols, three and four iterations run, with residual errors
      - the check of test=sustained in one stalled pass, with ring updates between frames of different N
    * - test=linkrate
      - six frames each of N = 64, 128 and 160, 8PSK and 16QAM alternating, four iterations configured and three, three and four run, sent twice
-     - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period. Then the same frames at 12 Msym/s under random output backpressure: the source queue never above 4 + ceil(S x 12 / 117.5) symbols, in_ready never low for longer than in the first pass plus S cycles, and the source held beyond four symbols at least once
+     - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period. Then the same frames at 12 Msym/s under random output backpressure: the source queue never above 4 + ceil(S x 12 / 117.5) symbols, in_ready never low for longer than in the first pass plus S cycles, the source held beyond four symbols at least once, and every frame's bytes out within one frame time
    * - test=stepdown
      - 8PSK, N = 1,024 and then three frames of N = 768, four iterations
-     - R21: bit-exact at exactly 12 Msym/s; in_ready low for no longer than the interface's bound plus the input buffer's four places at the link rate; from the third frame on, frame ends within 8 cycles of the link period apart
+     - R21: bit-exact at exactly 12 Msym/s, sent twice, the second time under random output backpressure. From the first short frame on, in_ready low for no longer than the interface's step-down time T plus the stalled output cycles S of the long frame so far, and the source queue never above ceil((T + S) x 12 / 117.5) symbols. In the first pass the frame ends from the third frame on come within 8 cycles of the link period apart. In the second, in_ready is held low beyond T and the source beyond ceil(T x 12 / 117.5) symbols at least once
    * - test=reconfig
      - six frames whose mode, N, iterations and coefficients all differ, two to four iterations run
      - R2 and R16: ring updates with up to four frames in flight; R22 at two and three iterations
@@ -77,15 +77,21 @@ Bench runs
 
 Every run checks the latency of each frame's first byte against the one-engine schedule: no sooner than 2 I (N + 28) + N/2 cycles after its last symbol, within 40 cycles of that when the engine was free, and behind another frame no sooner than that frame's decoding and decision copy allow. A taken symbol must also find its slot free of a frame waiting for or in decoding, and its word read by the output unit.
 
-The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The stepdown bound uses the release delay of 14 cycles that the specification gives from a probe of the RTL; the ports do not show it, so the bench takes that value and does not measure it.
+The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The step-down time T uses the release delay of 14 cycles that the specification gives from a probe of the RTL. The ports do not show it, so the bench takes that value and does not measure it. From 1,024 to 768 symbols T is 1,422 cycles, in which 146 symbols arrive at the link rate, the figure of the integration notes.
 
-The sign-off takes at most twelve bench runs. test=sustained therefore makes its two stalled passes in one run, each drawing its stalls and gaps from a seed of its own (1,001 and 2,001 for seed 1), and test=longshort makes its plain and held passes in one run. The two stall runs stay apart, since mutant 9 of the draw (start_config_q of the input unit loaded with every symbol) is caught only by the timing of seed 2. The sign-off's power figure takes its activity from test=workload, the run that measures the frame time, and none of the runs above changes it.
+The sign-off takes at most twelve bench runs. test=sustained therefore makes its two stalled passes and its link-rate pass in one run, each drawing its stalls and gaps from a seed of its own (1,001, 2,001 and 3,001 for seed 1), test=stepdown makes its plain and backpressure passes in one run, and test=longshort its plain and held passes. The two stall runs stay apart, since mutant 9 of the draw (start_config_q of the input unit loaded with every symbol) is caught only by the timing of seed 2. The sign-off's power figure takes its activity from test=workload, the run that measures the frame time, and none of the runs above changes it.
 
-The unstalled reference of test=sustained and test=stall is measured in the same simulation. Each run sends its file first with the output always ready and no input gaps, and then again under backpressure and gaps, and compares the frame ends of each stalled pass, counted from the pass start, with those of the first pass. The reference is then taken from the design under test, on the RTL and on both netlists alike, at the run's own ring timing, and no figure has to be kept beside the bench and renewed with every change of the RTL or the vectors. The model gives the schedule only to within the few cycles of frame start and output, which is too coarse for a bound of one cycle a stall. The cost is the reference pass, about 70,000 of the 212,799 cycles of test=sustained.
+The unstalled reference of test=sustained and test=stall is measured in the same simulation. Each run sends its file first with the output always ready and no input gaps, and then again under backpressure and gaps, and compares the frame ends of each stalled pass, counted from the pass start, with those of the first pass. The reference is then taken from the design under test, on the RTL and on both netlists alike, at the run's own ring timing, and no figure has to be kept beside the bench and renewed with every change of the RTL or the vectors. The model gives the schedule only to within the few cycles of frame start and output, which is too coarse for a bound of one cycle a stall. The cost is the reference pass, about 70,000 of the 306,487 cycles of test=sustained.
 
-In test=sustained the symbols are offered as fast as in_ready allows, so the engine sets the frame period and the input runs ahead of it. In the reference pass the frame ends are 8,416 cycles apart in both modes, except that frame 6 ends 7,396 cycles after frame 5, because its output is the first that no later input slows down by taking its I/Q macros. A stall then moves a frame end only when it falls among that frame's last bytes, and the check keeps several hundred cycles of slack.
+In test=sustained the symbols are offered as fast as in_ready allows, so the engine sets the frame period and the input runs ahead of it. In the reference pass the frame ends are 8,416 cycles apart in both modes, except that frame 6 ends 7,396 cycles after frame 5, because its output is the first that no later input slows down by taking its I/Q macros. A gap in the input of frame 0 moves every frame end by one cycle, because frame 0 is decoded from its last symbol on, while the input of the later frames runs thousands of cycles ahead of the engine. A stall moves a frame end only once the output unit's byte queue is full, so a single stall moves nothing and a burst moves the end by its length less the cycles that the queue takes to fill. The allowance of a frame also counts the stalls and gaps of the frames before it, which do not move its end.
 
-In the backpressure pass of test=linkrate, S counts in every cycle the stalled output cycles of the last frame time at the link rate, N x 117.5 / 12 cycles, as the interface description's Output backpressure section defines it. The output unit reads far ahead of a source at 12 Msym/s (interface description, Output backpressure), so the short stalls of the stall runs never hold the source back. Every frame's first byte therefore starts a burst of 200 to 400 stalled cycles, later bursts of 20 to 300 cycles start with a chance of 1% in each cycle in which a byte is offered, and single stalls come in 15% of cycles.
+Each stalled pass therefore has one frame k whose end the stalls and gaps move in full: frame 0 (8PSK) in pass 1 and frame 1 (16QAM) in pass 2. The outputs of frames 0 to k stall only in one burst of 200 to 600 cycles, which starts at a random byte of frame k at least 16 bytes from either end, and frames 1 to k + 2, whose input comes before frame k ends, are sent without gaps. The other frames keep the random stalls and gaps of test=stall. Frame k then ends later by all the gaps of frame 0 and by the burst less what the byte queue absorbs, which is its slack: 34 cycles in 8PSK and 22 in 16QAM. Left out, either term of the allowance is 190 cycles or more short of frame k's end. Each pass checks this of its own stimulus and fails when every frame ends within either term alone. Frame 0 of pass 2 has no stalls, and its end moves by exactly its 278 gap cycles, with no slack.
+
+In the backpressure pass of test=linkrate, S counts in every cycle the stalled output cycles of the last frame time at the link rate, N x 117.5 / 12 cycles, as the interface description's Output backpressure section defines it. The output unit reads far ahead of a source at 12 Msym/s (interface description, Output backpressure), so the short stalls of the stall runs never hold the source back. Every frame's first byte therefore starts a burst of 200 to 400 stalled cycles, later bursts of 20 to 300 cycles start with a chance of 1% in each cycle in which a byte is offered, and single stalls come in 15% of cycles. The bounds hold only while every frame's bytes, stalls included, leave within one frame time, and the pass fails when a frame's last byte comes later than that after its first.
+
+The link-rate pass of test=sustained applies the same bounds at N = 1,024, over frame times of 10,026.7 cycles, with the margins kept apart by mode. The slot turnover at N = 1,024 (8,942 cycles) ends about 1,085 cycles before the frame two behind arrives, so with the output always ready the input buffer never fills, and the in_ready bound starts from 0. A stall then holds the source only when it outlasts those spare cycles, and every frame's first byte starts a burst of 1,400 to 1,900 cycles. The later bursts and single stalls are those of test=linkrate.
+
+In the backpressure pass of test=stepdown, S counts the stalled output cycles of the long frame up to the cycle checked, the cycles that the integration notes add to T after a step down. The frame behind the short one waits for the long frame's slot until the output unit reads the long frame's first word, before any byte of it is offered, so no stall can lengthen that wait. It stays at 1,381 cycles in both passes. The stalls lengthen the later waits, when the output unit has stopped reading and the queued symbols wait for their words. The long frame's first byte therefore starts a burst of 1,500 to 2,000 cycles, which holds in_ready low for 1,961 cycles, 36 cycles less than S at its end, and the source to 319 symbols, 30 below the bound. The other frames' stalls are those of test=linkrate.
 
 The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
 
@@ -93,7 +99,45 @@ R5 is an assertion in the memory interface, active in every run, that no I/Q mac
 
 Each check that is new in the one-engine bench was seen to fail on a scratch copy of the bench: the workload limit at 8,415 cycles, the stepdown bound one cycle below the measured in_ready-low time, the queue bound and the period margins set just below what was measured, the queue bound again on a source 4% faster than the link (seven symbols queued at N = 160), and both linkrate checks with their own bounds on a source at 14.1 Msym/s, where the engine falls behind at N = 64 and 160.
 
-Each check of test=sustained and of the backpressure pass was seen to fail once on a scratch copy of the bench outside the repository, with the sustained passes still drawn from one random stream, before each pass was given a seed of its own. With each frame's allowance one cycle below the measured end of the frame of least slack, test=sustained failed with "frame 0 ends 12181 cycles into stalled pass 1, allowed 12180", and pass 2 with "frame 0 ends 12153 cycles into stalled pass 2, allowed 12152". With the queue and in_ready bounds of each N one below the least margin measured, test=linkrate failed with "N 64: 6 symbols queued at cycle 25258 with 341 stalled output cycles in the last frame time, bound 5" and five more findings, one for each bound and N. Without the first-byte bursts it failed with "the backpressure never held the source beyond the input buffer's 4 symbols". A copy that takes a byte whenever out_valid is high, ignoring out_ready, failed both runs on mismatches, the first "mismatch frame 8 (file frame 0) byte 6: expected 1e, got d6" in test=sustained. A copy whose second longshort pass leaves the output ready failed with "the third frame finished its input over unread words of the first frame".
+Each check of test=sustained and of the backpressure pass of test=linkrate was seen to fail once on a scratch copy of the bench outside the repository, with the sustained passes still drawn from one random stream, before each pass was given a seed of its own. With each frame's allowance one cycle below the measured end of the frame of least slack, test=sustained failed with "frame 0 ends 12181 cycles into stalled pass 1, allowed 12180", and pass 2 with "frame 0 ends 12153 cycles into stalled pass 2, allowed 12152". With the queue and in_ready bounds of each N one below the least margin measured, test=linkrate failed with "N 64: 6 symbols queued at cycle 25258 with 341 stalled output cycles in the last frame time, bound 5" and five more findings, one for each bound and N. Without the first-byte bursts it failed with "the backpressure never held the source beyond the input buffer's 4 symbols". A copy that takes a byte whenever out_valid is high, ignoring out_ready, failed both runs on mismatches, the first "mismatch frame 8 (file frame 0) byte 6: expected 1e, got d6" in test=sustained. A copy whose second longshort pass leaves the output ready failed with "the third frame finished its input over unread words of the first frame".
+
+The step-down bounds, the link-rate pass of test=sustained and the lone bursts of the sustained passes were each seen to fail once on a scratch copy of the bench outside the repository, on the bench and vectors of the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the scratch copy
+     - failure
+   * - step-down in_ready bound 42 cycles lower
+     - "in_ready low for 1381 cycles up to cycle 19266 after the step down with 0 stalled output cycles of the long frame, bound 1380", and the same in the backpressure pass
+   * - step-down in_ready bound 1,423 cycles lower after the first stall
+     - "in_ready low for 1 cycles up to cycle 60052 after the step down with 1 stalled output cycles of the long frame, bound 0"
+   * - step-down queue bound 6 symbols lower before the first stall and 13 after it
+     - "141 symbols queued at cycle 19264 after the step down with 0 stalled output cycles of the long frame, bound 140", and two more findings, one for each pass and bound
+   * - the long frame's stalled cycles left out of S
+     - "in_ready low for 1961 cycles up to cycle 62048 after the step down with 0 stalled output cycles of the long frame, bound 1422" and "319 symbols queued at cycle 62041 ..., bound 146"
+   * - the long frame's first burst shortened to 200 to 700 cycles
+     - "the backpressure never held in_ready low beyond the step-down time of 1422.0 cycles"
+   * - sustained allowance without the input gap cycles
+     - "frame 0 ends 12502 cycles into stalled pass 1, allowed 12312", and frames 0 and 1 of pass 2
+   * - sustained allowance without the stalled output cycles
+     - "frame 0 ends 12502 cycles into stalled pass 1, allowed 12236", and frame 1 of pass 2
+   * - sustained allowance one cycle below the measured end at frame 0 of both passes and frame 1 of pass 2
+     - "frame 0 ends 12502 cycles into stalled pass 1, allowed 12501", and frames 0 and 1 of pass 2
+   * - random stalls on the outputs up to the lone burst
+     - "stalled pass 1: every frame ends within the stalled output cycles alone (least slack 164), so the idle input cycles go unchecked", and pass 2
+   * - gaps in the inputs of the frames after the first
+     - "stalled pass 1: every frame ends within the idle input cycles alone (least slack 195), so the stalled output cycles go unchecked", and pass 2
+   * - N = 1,024 queue bound one symbol below the least margin of each mode
+     - "N 1024 8psk: 1 symbols queued at cycle 233463 with 1380 stalled output cycles in the last frame time, bound 0", and "N 1024 16qam: 17 symbols queued at cycle 263621 with 1681 stalled output cycles in the last frame time, bound 16"
+   * - N = 1,024 in_ready bound one cycle below the least margin of each mode
+     - "N 1024 8psk: in_ready low for 1 cycles up to cycle 233455 with 1372 stalled output cycles in the last frame time, bound 0", and "N 1024 16qam: in_ready low for 173 cycles up to cycle 263627 with 1677 stalled output cycles in the last frame time, bound 172"
+   * - stalled cycles left out of the N = 1,024 window
+     - four findings, the first "N 1024 8psk: 40 symbols queued at cycle 233854 with 0 stalled output cycles in the last frame time, bound 4"
+   * - N = 1,024 first-byte bursts of 200 to 700 cycles
+     - "the backpressure never held the source beyond the input buffer's 4 symbols"
+   * - frame-time limit of the output two cycles lower
+     - "bench: at N 64 a frame's bytes took 625 cycles, longer than the frame time that the bounds assume" in test=linkrate
 
 Results
 -------
@@ -106,13 +150,15 @@ The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,de
    * - check
      - result
    * - bench
-     - twelve runs pass, 2.0 s of Verilator time (32 s with the build); test=sustained runs 212,799 cycles in 0.8 s
+     - twelve runs pass, 4.1 s of Verilator time (16 s with the build); test=sustained runs 306,487 cycles in 1.8 s and test=stepdown 81,992 cycles in 0.6 s
    * - frame_cycles
      - 8,416 (limit 8,600)
    * - sustained bound
-     - least slack 806 cycles (pass 1) and 851 (pass 2), both at frame 0. The passes take 70,269 and 70,412 cycles against 69,904 for the reference, with 2,813 and 3,005 stalled output cycles and 2,161 and 2,322 input gap cycles
+     - least slack 34 cycles in 8PSK (pass 1, frame 0) and 22 in 16QAM (pass 2, frame 1), and 0 at frame 0 of pass 2, which has gaps and no stalls. With the stalled cycles alone the least slack is -190 and -278, with the gap cycles alone -266 and -201. The other frames keep at least 731 cycles in 8PSK and 948 in 16QAM. The passes take 70,324 and 70,312 cycles against 69,904 for the reference, with 2,824 and 2,180 stalled output cycles and 1,611 and 1,172 input gap cycles
+   * - sustained at the link rate, N = 1,024
+     - 8PSK: at most 40 symbols queued, least queue margin 144 symbols, in_ready low for at most 391 cycles, least in_ready margin 1,371 cycles. 16QAM: at most 37 symbols, least margin 159, at most 370 cycles, least margin 1,504. At most 2,662 stalled cycles in one frame time, and every frame's bytes out within 3,921 cycles of its first
    * - stepdown, 1,024 to 768 symbols
-     - in_ready low for 1,381 cycles against a bound of 1,462 (the interface's 1,422 plus 39.2); at most 141 symbols queued; the fourth frame ends 7,520 cycles after the third, the link period
+     - T = 1,422 cycles. Output always ready: in_ready low for 1,381 cycles (margin 41) and at most 141 symbols queued against 146 (margin 5); the fourth frame ends 7,520 cycles after the third, the link period. Under backpressure the least margins are the same before the long frame's first stall, when S is still 0, and 1,422 cycles and 12 symbols after it, with in_ready low for up to 1,961 cycles, up to 319 symbols queued and 3,169 stalled cycles of the long frame
    * - stall bound
      - least slack 159 cycles (seed 1) and 281 (seed 2)
    * - coverage
@@ -255,4 +301,8 @@ An own check that cannot run fails. ``make signoff`` counts an own check as open
 Not covered
 -----------
 
-Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Link-rate input under output backpressure is run at N = 64, 128 and 160 only, on one random stream, and not after a step down, so the integration notes' rule that the stalled cycles add to the step-down time is not tested, nor are frames of 1,024 symbols at the link rate under backpressure. The frame-end check of test=sustained still passes with either term of its allowance left out (least slack 410 cycles with the input gaps alone, 66 with the stalled cycles alone, measured on the earlier single random stream), so at N = 1,024 it shows a fault on the stall path only if that fault moves a frame end by more than those margins. The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Link-rate input under output backpressure is run at N = 64, 128, 160 and 1,024, each on one random stream, and one step down under backpressure, from 1,024 to 768 symbols in 8PSK. Larger steps (1,024 to 512 or 64), a step down in 16QAM and stalls in the output of a frame ahead of the long one are not run.
+
+The step-down bound cannot show the stalled cycles lengthening the short frame's wait for the long frame's slot, because that wait ends before the long frame's first byte. After the first stall the bound is loose by about T (least margin 1,422 cycles), so it shows only a fault that holds in_ready low for longer than the stalled cycles plus T. At N = 1,024 the link-rate bounds are loose by the turnover's spare cycles (least margins 144 symbols and 1,371 cycles), so they show only faults of that size.
+
+The frame-end check of test=sustained is tight at one frame of each pass, frame 0 (8PSK) of pass 1 and frame 1 (16QAM) of pass 2, where it shows a fault on the stall or gap path of more than 34 or 22 cycles. At the other frames the allowance also counts the stalls and gaps of earlier frames, which do not move their ends, and keeps at least 731 cycles of slack. The stall runs keep their random stimulus, which mutant 9 needs, and their check still passes with the stalled cycles left out (least slack 96 and 177 with the gap cycles alone). The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.

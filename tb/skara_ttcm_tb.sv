@@ -21,7 +21,6 @@ module skara_ttcm_tb;
   localparam int HalfTail = 28;
   localparam int LinkCycles = 235;
   localparam int LinkSymbols = 24;
-  localparam int BufferPlaces = 4;
   localparam int SourceQueueLimit = 4;
   // At the link rate the output unit reads 15 to 23 words ahead of the source, so only a long
   // stall near a frame's first byte holds the source back. Every frame's first byte starts a
@@ -31,6 +30,19 @@ module skara_ttcm_tb;
   localparam int LinkBurstChance = 10;
   localparam int LinkBurstShortest = 20;
   localparam int LinkBurstSpread = 281;
+  // At N = 1,024 the slot turnover leaves about 1,085 cycles spare at the link rate, so a
+  // first-byte burst must be longer than that to hold the source at all.
+  localparam int LongFirstShortest = 1400;
+  localparam int LongFirstSpread = 501;
+  // After a step down the long frame's first byte starts a burst longer than the step-down time,
+  // so that the in_ready-low stretch it causes needs the stalled cycles in its bound.
+  localparam int StepFirstShortest = 1500;
+  localparam int StepFirstSpread = 501;
+  // In a sustained pass one frame's output stalls in one burst only, since a stall moves a frame
+  // end only once the output unit's byte queue is full.
+  localparam int LoneBurstShortest = 200;
+  localparam int LoneBurstSpread = 401;
+  localparam int LoneBurstLead = 16;
   localparam int ReleaseDelay = 14;
   localparam real PeriodMargin = 8.0;
   localparam int HoldCycles = 1500;
@@ -138,7 +150,8 @@ module skara_ttcm_tb;
   int job_offer_cycle [MaxJobs];
   bit job_offered [MaxJobs];
   int job_end_cycle [MaxJobs];
-  int job_end_allowance [MaxJobs];
+  int job_end_stalls [MaxJobs];
+  int job_end_idle [MaxJobs];
 
   // run state
   int cycle = 0;
@@ -162,6 +175,16 @@ module skara_ttcm_tb;
   int burst_spread = 37;
   bit burst_on_valid = 0;
   int in_burst = 0;
+  bit first_bursts = 0;
+  int first_burst_shortest = LinkFirstShortest;
+  int first_burst_spread = LinkFirstSpread;
+  int calm_job = -1;
+  int lone_burst_job = -1;
+  int lone_burst_byte = 0;
+  int lone_burst_cycles = 0;
+  bit lone_burst_done = 0;
+  int quiet_first = -1;
+  int quiet_last = -2;
 
   // core model
   logic [26:0] core_config = ResetConfig;
@@ -207,7 +230,7 @@ module skara_ttcm_tb;
   int low_peak [int];
   int low_peak_end [int];
 
-  // link-rate source under output backpressure, by N
+  // link-rate source under output backpressure, by 2 N, or by 2 N + mode
   bit link_stalled = 0;
   int stall_window [$];
   int steady_low [int];
@@ -221,6 +244,28 @@ module skara_ttcm_tb;
   int low_margin_cycle [int];
   int low_margin_stretch [int];
   int low_margin_window [int];
+  int pressure_peak [int];
+  int pressure_low_peak [int];
+  bit link_by_mode = 0;
+  int link_mode = 0;
+
+  // step down, with the stalled output cycles of the long frame
+  bit step_tracked = 0;
+  int step_long_job = -1;
+  real step_time = 0.0;
+  int step_stalls = 0;
+  int step_queue_peak = 0;
+  int step_low_peak = 0;
+  int step_low_peak_end = 0;
+  // margins before and after the long frame's first stalled cycle
+  int step_queue_margin [2];
+  int step_queue_cycle [2];
+  int step_queue_depth [2];
+  int step_queue_stalls [2];
+  int step_low_margin [2];
+  int step_low_cycle [2];
+  int step_low_stretch [2];
+  int step_low_stalls [2];
 
   // output and reset watch
   logic seen_in_ready = 1'b0;
@@ -401,7 +446,7 @@ module skara_ttcm_tb;
     end
     budget *= test_name == "reset" || test_name == "sustained" ? 4 :
               test_name == "stall" || test_name == "ring" ? 3 :
-              test_name == "linkrate" || test_name == "longshort" ? 2 : 1;
+              test_name == "linkrate" || test_name == "longshort" || test_name == "stepdown" ? 2 : 1;
     return 2 * budget + 8000;
   endfunction
 
@@ -541,7 +586,8 @@ module skara_ttcm_tb;
     if (out_position == byte_count[entry]) begin
       offer_seen = 0;
       job_end_cycle[job] = cycle;
-      job_end_allowance[job] = stall_cycles + idle_cycles;
+      job_end_stalls[job] = stall_cycles;
+      job_end_idle[job] = idle_cycles;
       frames_done++;
       out_position = 0;
       void'(out_queue.pop_front());
@@ -614,7 +660,39 @@ module skara_ttcm_tb;
       low_peak_end[link_length] = cycle;
     end
     if (link_stalled) track_backpressure(depth);
+    if (step_tracked && job_started[step_long_job + 1]) track_stepdown(depth);
     if (link_taken == link_total) link_active = 0;
+  endfunction
+
+  // symbols that arrive at the link rate in the step-down time and the stalled cycles, rounded up
+  function automatic int step_queue_bound(int stalled);
+    return int'($ceil((step_time + stalled) * LinkSymbols / LinkCycles));
+  endfunction
+
+  // From the first symbol of the short frame on, in_ready may stay low for the step-down time T
+  // plus the stalled output cycles of the long frame so far, and the source may hold what
+  // arrives in that time.
+  function automatic void track_stepdown(int depth);
+    int low_bound = int'($floor(step_time)) + step_stalls;
+    int queue_bound = step_queue_bound(step_stalls);
+    int stalled = step_stalls > 0;
+    if (depth > step_queue_peak) step_queue_peak = depth;
+    if (link_low > step_low_peak) begin
+      step_low_peak = link_low;
+      step_low_peak_end = cycle;
+    end
+    if (depth > 0 && queue_bound - depth < step_queue_margin[stalled]) begin
+      step_queue_margin[stalled] = queue_bound - depth;
+      step_queue_cycle[stalled] = cycle;
+      step_queue_depth[stalled] = depth;
+      step_queue_stalls[stalled] = step_stalls;
+    end
+    if (link_low > 0 && low_bound - link_low < step_low_margin[stalled]) begin
+      step_low_margin[stalled] = low_bound - link_low;
+      step_low_cycle[stalled] = cycle;
+      step_low_stretch[stalled] = link_low;
+      step_low_stalls[stalled] = step_stalls;
+    end
   endfunction
 
   function automatic int link_queue_bound(int stalled);
@@ -626,6 +704,7 @@ module skara_ttcm_tb;
   // starts from the longest low time of the pass with the output always ready.
   function automatic void track_backpressure(int depth);
     int n = link_length;
+    int key = 2 * n + (link_by_mode ? link_mode : 0);
     int window_cycles = int'($ceil(link_period(n)));
     int window, queue_bound, low_bound;
     if (out_stalled) stall_window.push_back(cycle);
@@ -633,31 +712,35 @@ module skara_ttcm_tb;
     window = stall_window.size();
     queue_bound = link_queue_bound(window);
     low_bound = (steady_low.exists(n) ? steady_low[n] : 0) + window;
-    if (!window_peak.exists(n)) begin
-      window_peak[n] = 0;
-      deepest_window[n] = 0;
-      queue_margin[n] = 1 << 30;
-      queue_margin_cycle[n] = 0;
-      queue_margin_depth[n] = 0;
-      queue_margin_window[n] = 0;
-      low_margin[n] = 1 << 30;
-      low_margin_cycle[n] = 0;
-      low_margin_stretch[n] = 0;
-      low_margin_window[n] = 0;
+    if (!window_peak.exists(key)) begin
+      pressure_peak[key] = 0;
+      pressure_low_peak[key] = 0;
+      window_peak[key] = 0;
+      deepest_window[key] = 0;
+      queue_margin[key] = 1 << 30;
+      queue_margin_cycle[key] = 0;
+      queue_margin_depth[key] = 0;
+      queue_margin_window[key] = 0;
+      low_margin[key] = 1 << 30;
+      low_margin_cycle[key] = 0;
+      low_margin_stretch[key] = 0;
+      low_margin_window[key] = 0;
     end
-    if (window > window_peak[n]) window_peak[n] = window;
-    if (depth > 0 && depth == queue_peak[n] && window > deepest_window[n]) deepest_window[n] = window;
-    if (depth > 0 && queue_bound - depth < queue_margin[n]) begin
-      queue_margin[n] = queue_bound - depth;
-      queue_margin_cycle[n] = cycle;
-      queue_margin_depth[n] = depth;
-      queue_margin_window[n] = window;
+    if (depth > pressure_peak[key]) pressure_peak[key] = depth;
+    if (link_low > pressure_low_peak[key]) pressure_low_peak[key] = link_low;
+    if (window > window_peak[key]) window_peak[key] = window;
+    if (depth > 0 && depth == pressure_peak[key] && window > deepest_window[key]) deepest_window[key] = window;
+    if (depth > 0 && queue_bound - depth < queue_margin[key]) begin
+      queue_margin[key] = queue_bound - depth;
+      queue_margin_cycle[key] = cycle;
+      queue_margin_depth[key] = depth;
+      queue_margin_window[key] = window;
     end
-    if (link_low > 0 && low_bound - link_low < low_margin[n]) begin
-      low_margin[n] = low_bound - link_low;
-      low_margin_cycle[n] = cycle;
-      low_margin_stretch[n] = link_low;
-      low_margin_window[n] = window;
+    if (link_low > 0 && low_bound - link_low < low_margin[key]) begin
+      low_margin[key] = low_bound - link_low;
+      low_margin_cycle[key] = cycle;
+      low_margin_stretch[key] = link_low;
+      low_margin_window[key] = window;
     end
   endfunction
 
@@ -704,6 +787,7 @@ module skara_ttcm_tb;
     end
 
     if (out_stalled) stall_total++;
+    if (out_stalled && out_queue.size() != 0 && out_queue[0] == step_long_job) step_stalls++;
     if (measuring && !out_ready) held_total++;
     if (measuring && out_stalled) stall_cycles++;
     if (measuring && !input_finished && rst_n && !in_valid && seen_in_ready) idle_cycles++;
@@ -711,7 +795,9 @@ module skara_ttcm_tb;
     if (rst_n && seen_out_valid && out_queue.size() != 0 && out_position == 0 && !offer_seen) begin
       offer_seen = 1;
       check_latency(out_queue[0]);
-      if (link_stalled) out_burst = LinkFirstShortest + $urandom % LinkFirstSpread;
+      if (first_bursts)
+        out_burst = out_queue[0] == step_long_job ? StepFirstShortest + $urandom % StepFirstSpread
+                                                  : first_burst_shortest + $urandom % first_burst_spread;
     end
     if (symbol_taken) take_symbol();
     if (link_active) track_link();
@@ -896,6 +982,10 @@ module skara_ttcm_tb;
   // input side
   function automatic bit input_gap();
     if (!input_gaps) return 0;
+    if (drive_job >= quiet_first && drive_job <= quiet_last) begin
+      in_burst = 0;
+      return 0;
+    end
     if (in_burst > 0) begin
       in_burst--;
       return 1;
@@ -917,6 +1007,7 @@ module skara_ttcm_tb;
     int entry = job_entry[job];
     drive_job = job;
     link_length = frame_length(frame_config[entry][26:0]);
+    link_mode = int'(frame_config[entry][0]);
     for (int s = 0; s < symbol_count[entry]; s++) begin
       drive_index = s;
       forever begin
@@ -1014,6 +1105,14 @@ module skara_ttcm_tb;
       out_burst--;
       return 1;
     end
+    if (out_queue.size() != 0 && out_queue[0] >= calm_job && out_queue[0] <= lone_burst_job) begin
+      if (out_queue[0] == lone_burst_job && !lone_burst_done && out_valid && out_position == lone_burst_byte) begin
+        lone_burst_done = 1;
+        out_burst = lone_burst_cycles - 1;
+        return 1;
+      end
+      return 0;
+    end
     if ((!burst_on_valid || seen_out_valid) && $urandom % 1000 < burst_chance) begin
       out_burst = burst_shortest + $urandom % burst_spread;
       return 1;
@@ -1085,7 +1184,6 @@ module skara_ttcm_tb;
   // the next frame waits for the slot, so the average is allowed PeriodMargin cycles.
   task automatic test_linkrate();
     int first = job_total;
-    int deepest;
     run_link();
     for (int f = 0; f < frame_count;) begin
       logic [26:0] setting = frame_config[f][26:0];
@@ -1111,78 +1209,143 @@ module skara_ttcm_tb;
 
     // the same frames again under random output backpressure
     foreach (low_peak[n]) steady_low[n] = low_peak[n];
+    first = job_total;
+    backpressure_link(LinkFirstShortest, LinkFirstSpread);
+    check_backpressure("linkrate", first);
+  endtask
+
+  task automatic clear_link_peaks();
     queue_peak.delete();
     queue_over_cycle.delete();
     low_peak.delete();
     low_peak_end.delete();
-    repeat (100) @(negedge clk);
-    stall_total = 0;
-    link_stalled = 1;
+  endtask
+
+  // Every frame's first byte starts a burst of the given length, later bursts start only while
+  // a byte is offered.
+  function automatic void link_stalls(int first_shortest, int first_spread);
+    first_bursts = 1;
+    first_burst_shortest = first_shortest;
+    first_burst_spread = first_spread;
     burst_chance = LinkBurstChance;
     burst_shortest = LinkBurstShortest;
     burst_spread = LinkBurstSpread;
     burst_on_valid = 1;
     out_policy = OutRandom;
+  endfunction
+
+  // the file at the link rate once more, with random output backpressure
+  task automatic backpressure_link(int first_shortest, int first_spread);
+    clear_link_peaks();
+    repeat (100) @(negedge clk);
+    stall_total = 0;
+    link_stalled = 1;
+    link_stalls(first_shortest, first_spread);
     run_link();
     out_policy = OutAlways;
     link_stalled = 0;
-    deepest = 0;
-    foreach (window_peak[n]) begin
-      if (queue_peak[n] > deepest) deepest = queue_peak[n];
-      $display("linkrate N %0d under backpressure: source queue at most %0d symbols (bound %0d with %0d stalled cycles), in_ready low at most %0d cycles, at most %0d stalled output cycles in one frame time",
-               n, queue_peak[n], link_queue_bound(deepest_window[n]), deepest_window[n], low_peak[n], window_peak[n]);
-      if (queue_margin[n] != 1 << 30)
-        $display("linkrate N %0d under backpressure: least queue margin %0d symbols (%0d queued at cycle %0d, %0d stalled cycles)",
-                 n, queue_margin[n], queue_margin_depth[n], queue_margin_cycle[n], queue_margin_window[n]);
-      if (low_margin[n] != 1 << 30)
-        $display("linkrate N %0d under backpressure: least in_ready margin %0d cycles (low for %0d at cycle %0d, %0d stalled cycles)",
-                 n, low_margin[n], low_margin_stretch[n], low_margin_cycle[n], low_margin_window[n]);
-      if (queue_margin[n] < 0)
-        error($sformatf("N %0d: %0d symbols queued at cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
-                        n, queue_margin_depth[n], queue_margin_cycle[n], queue_margin_window[n],
-                        queue_margin_depth[n] + queue_margin[n]));
-      if (low_margin[n] < 0)
-        error($sformatf("N %0d: in_ready low for %0d cycles up to cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
-                        n, low_margin_stretch[n], low_margin_cycle[n], low_margin_window[n],
-                        low_margin_stretch[n] + low_margin[n]));
-    end
-    $display("linkrate under backpressure: %0d stalled output cycles", stall_total);
-    if (deepest <= SourceQueueLimit)
-      error($sformatf("the backpressure never held the source beyond the input buffer's %0d symbols", SourceQueueLimit));
+    first_bursts = 0;
   endtask
 
+  function automatic void check_backpressure(string label, int first);
+    int deepest = 0;
+    int span [int];
+    for (int job = first; job < job_total; job++) begin
+      int n = job_length[job];
+      if (!span.exists(n) || job_end_cycle[job] - job_offer_cycle[job] > span[n]) span[n] = job_end_cycle[job] - job_offer_cycle[job];
+    end
+    foreach (span[n]) begin
+      $display("%s N %0d under backpressure: output at most %0d cycles from first to last byte, frame time %0.1f",
+               label, n, span[n], link_period(n));
+      if (span[n] > link_period(n))
+        error($sformatf("bench: at N %0d a frame's bytes took %0d cycles, longer than the frame time that the bounds assume",
+                        n, span[n]));
+    end
+    foreach (window_peak[key]) begin
+      string mode = key % 2 ? "16qam" : "8psk";
+      string name = link_by_mode ? $sformatf("N %0d %s", key / 2, mode) : $sformatf("N %0d", key / 2);
+      if (pressure_peak[key] > deepest) deepest = pressure_peak[key];
+      $display("%s %s under backpressure: source queue at most %0d symbols (bound %0d with %0d stalled cycles), in_ready low at most %0d cycles, at most %0d stalled output cycles in one frame time",
+               label, name, pressure_peak[key], link_queue_bound(deepest_window[key]), deepest_window[key],
+               pressure_low_peak[key], window_peak[key]);
+      if (queue_margin[key] != 1 << 30)
+        $display("%s %s under backpressure: least queue margin %0d symbols (%0d queued at cycle %0d, %0d stalled cycles)",
+                 label, name, queue_margin[key], queue_margin_depth[key], queue_margin_cycle[key], queue_margin_window[key]);
+      if (low_margin[key] != 1 << 30)
+        $display("%s %s under backpressure: least in_ready margin %0d cycles (low for %0d at cycle %0d, %0d stalled cycles)",
+                 label, name, low_margin[key], low_margin_stretch[key], low_margin_cycle[key], low_margin_window[key]);
+      if (queue_margin[key] < 0)
+        error($sformatf("%s: %0d symbols queued at cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
+                        name, queue_margin_depth[key], queue_margin_cycle[key], queue_margin_window[key],
+                        queue_margin_depth[key] + queue_margin[key]));
+      if (low_margin[key] < 0)
+        error($sformatf("%s: in_ready low for %0d cycles up to cycle %0d with %0d stalled output cycles in the last frame time, bound %0d",
+                        name, low_margin_stretch[key], low_margin_cycle[key], low_margin_window[key],
+                        low_margin_stretch[key] + low_margin[key]));
+    end
+    $display("%s under backpressure: %0d stalled output cycles", label, stall_total);
+    if (deepest <= SourceQueueLimit)
+      error($sformatf("the backpressure never held the source beyond the input buffer's %0d symbols", SourceQueueLimit));
+  endfunction
+
   // After a step down from frame A to a shorter frame B, the frame behind B waits for A's slot,
-  // which is busy for A's decoding, its N/2-cycle decision copy and the release delay. in_ready
-  // may stay low for that time less B's time on the link, plus the input buffer's places at the
-  // link rate. From the third frame on the frames must follow at the link period again.
+  // which is busy for A's decoding, its N/2-cycle decision copy and the release delay. From B's
+  // first symbol on, in_ready may stay low for that time less B's time on the link, plus the
+  // stalled output cycles of A, and the source may hold what arrives meanwhile.
+  task automatic stepdown_pass(string label);
+    step_long_job = job_total;
+    step_stalls = 0;
+    step_queue_peak = 0;
+    step_low_peak = 0;
+    step_low_peak_end = 0;
+    step_queue_margin = '{1 << 30, 1 << 30};
+    step_low_margin = '{1 << 30, 1 << 30};
+    clear_link_peaks();
+    step_tracked = 1;
+    run_link();
+    step_tracked = 0;
+    foreach (low_peak[n])
+      $display("%s N %0d: source queue at most %0d symbols, in_ready low at most %0d cycles",
+               label, n, queue_peak[n], low_peak[n]);
+    $display("%s: in_ready low for %0d cycles (to cycle %0d), source queue at most %0d symbols, %0d stalled output cycles of the first frame",
+             label, step_low_peak, step_low_peak_end, step_queue_peak, step_stalls);
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      string phase = stalled ? "after" : "before";
+      if (step_low_margin[stalled] != 1 << 30)
+        $display("%s: least in_ready margin %s the first stall %0d cycles (low for %0d at cycle %0d, %0d stalled cycles)",
+                 label, phase, step_low_margin[stalled], step_low_stretch[stalled], step_low_cycle[stalled],
+                 step_low_stalls[stalled]);
+      if (step_queue_margin[stalled] != 1 << 30)
+        $display("%s: least queue margin %s the first stall %0d symbols (%0d queued at cycle %0d, %0d stalled cycles)",
+                 label, phase, step_queue_margin[stalled], step_queue_depth[stalled], step_queue_cycle[stalled],
+                 step_queue_stalls[stalled]);
+      if (step_low_margin[stalled] < 0)
+        error($sformatf("in_ready low for %0d cycles up to cycle %0d after the step down with %0d stalled output cycles of the long frame, bound %0d",
+                        step_low_stretch[stalled], step_low_cycle[stalled], step_low_stalls[stalled],
+                        step_low_stretch[stalled] + step_low_margin[stalled]));
+      if (step_queue_margin[stalled] < 0)
+        error($sformatf("%0d symbols queued at cycle %0d after the step down with %0d stalled output cycles of the long frame, bound %0d",
+                        step_queue_depth[stalled], step_queue_cycle[stalled], step_queue_stalls[stalled],
+                        step_queue_depth[stalled] + step_queue_margin[stalled]));
+    end
+  endtask
+
+  // The plain pass must bring the frames back to the link period from the third frame on. The
+  // backpressure pass must hold in_ready low and the source beyond what the step down alone
+  // allows, so that the stalled cycles are needed in both bounds.
   task automatic test_stepdown();
     int first = job_total;
-    int long_n, short_n, runs, bound, stretch, stretch_end;
+    int long_n, short_n, runs;
     if (frame_count < 4) fail("the step-down run needs four frames");
     long_n = frame_length(frame_config[0][26:0]);
     short_n = frame_length(frame_config[1][26:0]);
     runs = iterations_run(frame_config[0][26:0]);
     if (short_n >= long_n) fail("bench: the step-down run needs a shorter second frame");
-    run_link();
+    step_time = 2 * runs * (long_n + HalfTail) + long_n / 2 + ReleaseDelay - link_period(short_n);
+    $display("stepdown N %0d to %0d at %0d iterations: step-down time %0.1f cycles, %0d symbols at the link rate",
+             long_n, short_n, runs, step_time, step_queue_bound(0));
 
-    bound = int'($ceil(2 * runs * (long_n + HalfTail) + long_n / 2 + ReleaseDelay - link_period(short_n) +
-                       link_period(BufferPlaces)));
-    stretch = 0;
-    stretch_end = 0;
-    foreach (low_peak[n]) begin
-      if (low_peak[n] > stretch) begin
-        stretch = low_peak[n];
-        stretch_end = low_peak_end[n];
-      end
-      $display("stepdown N %0d: source queue at most %0d symbols, in_ready low at most %0d cycles",
-               n, queue_peak[n], low_peak[n]);
-    end
-    $display("stepdown N %0d to %0d at %0d iterations: in_ready low for %0d cycles (to cycle %0d), bound %0d with the buffer's %0.1f",
-             long_n, short_n, runs, stretch, stretch_end, bound, link_period(BufferPlaces));
-    if (stretch > bound)
-      error($sformatf("in_ready low for %0d cycles up to cycle %0d after the step from N %0d to %0d, bound %0d",
-                      stretch, stretch_end, long_n, short_n, bound));
-
+    stepdown_pass("stepdown");
     for (int f = 3; f < frame_count; f++) begin
       int spacing = job_end_cycle[first + f] - job_end_cycle[first + f - 1];
       real period = link_period(frame_length(frame_config[f][26:0]));
@@ -1191,6 +1354,18 @@ module skara_ttcm_tb;
         error($sformatf("frame %0d ends %0d cycles after frame %0d, off the link period %0.1f by more than %0.1f",
                         f, spacing, f - 1, period, PeriodMargin));
     end
+
+    repeat (100) @(negedge clk);
+    stall_total = 0;
+    link_stalls(LinkFirstShortest, LinkFirstSpread);
+    stepdown_pass("stepdown under backpressure");
+    out_policy = OutAlways;
+    first_bursts = 0;
+    $display("stepdown under backpressure: %0d stalled output cycles", stall_total);
+    if (step_low_peak <= int'($floor(step_time)))
+      error($sformatf("the backpressure never held in_ready low beyond the step-down time of %0.1f cycles", step_time));
+    if (step_queue_peak <= step_queue_bound(0))
+      error($sformatf("the backpressure never held the source beyond the step down's %0d symbols", step_queue_bound(0)));
   endtask
 
   task automatic test_reconfig();
@@ -1245,11 +1420,26 @@ module skara_ttcm_tb;
   // reference pass plus the stalled output cycles (out_valid high, out_ready low) and the idle
   // input cycles (in_ready high, in_valid low, before the last symbol), both counted in the
   // stalled pass up to that frame's end.
-  task automatic stalled_pass(int reference_first, int reference_start, int pass);
-    int first, worst_slack, worst_frame;
+  //
+  // With a lone frame k, the outputs up to frame k stall only in one burst within frame k, and
+  // the frames after the first up to frame k + 2, whose input comes before frame k ends, get no
+  // gaps. Frame k then ends later by all the first frame's gaps and by its burst less what the
+  // byte queue absorbs, and the pass fails unless both terms of the allowance are needed.
+  task automatic stalled_pass(int reference_first, int reference_start, int pass, int lone_frame);
+    int first, worst_slack, worst_frame, stall_slack, idle_slack;
     repeat (100) @(negedge clk);
     first = add_file_jobs(1);
     pass_first_job = first;
+    if (lone_frame >= 0) begin
+      int bytes = byte_count[job_entry[first + lone_frame]];
+      calm_job = first;
+      lone_burst_job = first + lone_frame;
+      lone_burst_byte = LoneBurstLead + int'($urandom % (bytes - 2 * LoneBurstLead));
+      lone_burst_cycles = LoneBurstShortest + int'($urandom % LoneBurstSpread);
+      lone_burst_done = 0;
+      quiet_first = first + 1;
+      quiet_last = first + lone_frame + 2;
+    end
     stall_total = 0;
     held_total = 0;
     out_policy = OutRandom;
@@ -1259,37 +1449,53 @@ module skara_ttcm_tb;
     out_policy = OutAlways;
     input_gaps = 0;
     measuring = 0;
+    calm_job = -1;
+    lone_burst_job = -1;
+    quiet_first = -1;
+    quiet_last = -2;
 
     worst_slack = 1 << 30;
     worst_frame = 0;
+    stall_slack = 1 << 30;
+    idle_slack = 1 << 30;
     for (int f = 0; f < frame_count; f++) begin
       int reference = job_end_cycle[reference_first + f] - reference_start;
       int actual = job_end_cycle[first + f] - pass_start_cycle;
-      int allowed = reference + job_end_allowance[first + f];
-      $display("%s pass %0d frame %0d: reference %0d, stalled %0d, allowed %0d", test_name, pass, f,
-               reference, actual, allowed);
+      int stalls = job_end_stalls[first + f];
+      int idle = job_end_idle[first + f];
+      int allowed = reference + stalls + idle;
+      $display("%s pass %0d frame %0d: reference %0d, stalled %0d, allowed %0d (%0d stalled, %0d idle)", test_name,
+               pass, f, reference, actual, allowed, stalls, idle);
       if (allowed - actual < worst_slack) begin
         worst_slack = allowed - actual;
         worst_frame = f;
       end
+      if (reference + stalls - actual < stall_slack) stall_slack = reference + stalls - actual;
+      if (reference + idle - actual < idle_slack) idle_slack = reference + idle - actual;
       if (actual > allowed)
         error($sformatf("frame %0d ends %0d cycles into stalled pass %0d, allowed %0d", f, actual, pass, allowed));
     end
-    $display("%s pass %0d: out_ready low in %0d of %0d cycles, %0d stalled output cycles, %0d idle input cycles, least slack %0d cycles (frame %0d)",
+    $display("%s pass %0d: out_ready low in %0d of %0d cycles, %0d stalled output cycles, %0d idle input cycles, least slack %0d cycles (frame %0d), %0d with the stalled cycles alone, %0d with the idle cycles alone",
              test_name, pass, held_total, job_end_cycle[first + frame_count - 1] - pass_start_cycle, stall_total,
-             idle_cycles, worst_slack, worst_frame);
+             idle_cycles, worst_slack, worst_frame, stall_slack, idle_slack);
+    if (lone_frame >= 0 && stall_slack >= 0)
+      error($sformatf("stalled pass %0d: every frame ends within the stalled output cycles alone (least slack %0d), so the idle input cycles go unchecked",
+                      pass, stall_slack));
+    if (lone_frame >= 0 && idle_slack >= 0)
+      error($sformatf("stalled pass %0d: every frame ends within the idle input cycles alone (least slack %0d), so the stalled output cycles go unchecked",
+                      pass, idle_slack));
   endtask
 
   task automatic test_stall();
     int reference_first, reference_start;
     early_updates = 1;
     reference_pass(reference_first, reference_start);
-    stalled_pass(reference_first, reference_start, 1);
+    stalled_pass(reference_first, reference_start, 1, -1);
   endtask
 
   // frames at the signed-off configuration, both modes, back to back
   task automatic test_sustained();
-    int reference_first, reference_start;
+    int reference_first, reference_start, first;
     bit modes [2] = '{0, 0};
     if (frame_count < SustainedFrames)
       error($sformatf("bench: the sustained run has %0d frames, %0d are needed", frame_count, SustainedFrames));
@@ -1302,11 +1508,19 @@ module skara_ttcm_tb;
     if (!modes[0] || !modes[1]) error("bench: the sustained run needs frames of both modes");
     early_updates = 1;
     reference_pass(reference_first, reference_start);
-    // each stalled pass draws its stalls and gaps from a seed of its own
+    // each pass draws its stalls and gaps from a seed of its own, and has the lone burst in a
+    // frame of the other mode
     for (int pass = 1; pass <= SustainedPasses; pass++) begin
       void'($urandom(seed + 1000 * pass));
-      stalled_pass(reference_first, reference_start, pass);
+      stalled_pass(reference_first, reference_start, pass, (pass - 1) % 2);
     end
+
+    // the same frames at the link rate under backpressure
+    void'($urandom(seed + 1000 * (SustainedPasses + 1)));
+    first = job_total;
+    link_by_mode = 1;
+    backpressure_link(LongFirstShortest, LongFirstSpread);
+    check_backpressure("sustained", first);
   endtask
 
   function automatic int entry_in_force();
