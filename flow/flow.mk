@@ -15,7 +15,7 @@ ORFS = cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Ma
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/flow/synth.mk
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk layer_rc.tcl outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
 FLOW_GLOBAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_connect.tcl)
-FLOW_PLACE_INPUTS = $(FLOW_PROJECT)/flow/place_repair.tcl
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,place_repair.tcl mirror.sh mirror.tcl)
 
 # The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
 FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
@@ -89,9 +89,17 @@ $(FLOW_WORK)/global.odb: $(FLOW_WORK)/floorplan.odb $(FLOW_GLOBAL_INPUTS)
 	ln -f $(FLOW_RESULTS)/3_3_place_gp.odb $@
 	$(call flow_record,global)
 
+# Cells are mirrored after setup repair in a process of their own, from a scratch folder of fixed
+# name length and an emptied environment. In the repair's own session optimize_mirroring gave
+# 15,393 or 15,394 mirrored cells from identical databases, and in a fresh one its result still
+# followed the paths in the environment (runs/place-repeat.rst).
+FLOW_MIRROR = $(FLOW_PROJECT)/flow/mirror.sh
+
 $(FLOW_WORK)/placed.odb: $(FLOW_WORK)/global.odb $(FLOW_PLACE_INPUTS)
 	rm -f $(addprefix $(FLOW_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(FLOW_MIRROR) $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_WORK)/mirror.log
+	$(ORFS) do-3_place do-3_place.sdc
 	ln -f $(FLOW_RESULTS)/3_place.odb $@
 	$(call flow_record,placed)
 

@@ -12,7 +12,6 @@ estimate_parasitics -placement
 # builds from the smallest buffers are resized before they are judged. Hold waits for the tree.
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
 utl::info FLW 960 "placement violations after setup repair: [check_placement -verbose]"
 estimate_parasitics -placement
 

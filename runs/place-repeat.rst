@@ -17,4 +17,31 @@ checkout path                               threads     15,393 mirrored (78941ba
 /work/release11 (clone of 25a57d9)          1, 2, 8     1                           3
 ==========================================  ==========  ==========================  ==========================
 
-Neither the thread count nor the content of the checkout decides the result: a single thread splits as eight do, and the same files give either result from different paths. The result follows the real path of the checkout in 17 of the 18 runs, but not in all of them (one of four runs from /work/release11 gave the other result), so it is not a fixed function of the path either. The likely cause is an order between equal-cost candidates that follows the process's memory layout, which the environment, and with it the path, shifts. The project cannot pin that from its own inputs, so two clean runs of the same commit can end on layouts that differ by a few cells, and their figures differ by some tens of picoseconds (setup +0.229 against +0.257 ns between the two releases, with the same worst path). The item stays open in the README.
+Neither the thread count nor the content of the checkout decides the result: a single thread splits as eight do, and the same files give either result from different paths. In these 18 runs the result mostly followed the real path of the checkout, but not in all of them.
+
+Cause
+-----
+
+Further runs of the same step from /work/release11, at two threads, narrowed it down:
+
+==================================================================  ====  ==============  ==============
+runs                                                                 n     15,393          15,394
+==================================================================  ====  ==============  ==============
+step as in the flow, address randomization off (setarch -R)          4     2               2
+step as in the flow, database written on both sides of the hook's    5     4               1
+optimize_mirroring
+optimize_mirroring at the start of the tree stage, on the placement  6     6               0
+loaded afresh, from /work/release11
+the same from /work/main, with longer build folder names             2     0               2
+optimize_mirroring alone on the database written before it, in a     8     0               8
+bare session (read_db, optimize_mirroring, write_db)
+==================================================================  ====  ==============  ==============
+
+The stock mirroring inside the detailed placement step gave the same count (3,927) and wire length in every run. The split comes from the second call, which flow/place_repair.tcl made after setup repair and legalization in the same session. All five databases written just before that call were identical (SHA-1 6e924464), so the call itself gives either result from the same database. With address randomization off it still splits, so the order it follows comes from the session's own history (setup repair allocates from several threads) and not from where the process is loaded. In a session of its own it repeats exactly, but its result still changes with the checkout and build paths, which shift the allocations made while the paths are read.
+
+Before the fix, two clean runs of one commit could therefore end on layouts a few cells apart, and their figures differed by some tens of picoseconds (setup +0.229 against +0.257 ns between releases 1.0 and 1.1, with the same worst path).
+
+Fix
+---
+
+The mirroring after setup repair now runs in a process of its own (flow/mirror.sh with flow/mirror.tcl): the database is copied to a scratch folder whose name always has the same length, and openroad runs there on one thread with the environment emptied but for PATH and HOME, so that no path of the checkout or the build reaches the session. Three calls on the same unmirrored database, from /tmp, from /work/release11 with an extra environment variable, and from a copy of the scripts in a folder with a longer name, all mirrored 15,394 cells and wrote the same database (SHA-1 9ad52d8c). It is byte for byte the detailed placement of release 1.1, so the layout of release 1.1 is the one that the flow now builds.
