@@ -240,9 +240,9 @@ Not checked
 These were not checked for the hand-off views or at the block's sign-off:
 
 - TopMetal2 density, which is the chip's (Fill and density).
-- The extra DRC rule decks are left out of the sign-off run, as they are at a release of a design of over 10,000 cells. A probe with them on a filled layout of the same flow found no marker but TopMetal2 density (runs/fill.rst).
+- The extra DRC rule decks are left out of the sign-off run, as they are at a release of a design of over 10,000 cells. With them on the GDS of release 1.1 (``make drc-extra``) the only marker was TopMetal2 density (runs/fill.rst).
 - The fill's coupling is bounded by a run with every fill shape grounded, and is not in the SPEF or the timing models.
 - The timing models are of the functional mode only. Shift mode at the top needs the netlist, the SPEF and the shift constraints.
 - The antenna figures of the abstract are whole-layer areas on each port net, not the partial areas that a chip-level check would trace layer by layer, so they err on the high side.
-- Demodulator buffering after a step down under output backpressure, and frames of 1,024 symbols at the link rate under backpressure, were not simulated (the verification description's Not covered section).
+- Demodulator buffering under output backpressure was simulated after one step down (1,024 to 768 symbols, 8PSK) and at the link rate with N of 64, 128, 160 and 1,024. Larger steps, a step down in 16QAM and stalls on a frame ahead of the long one were not (the verification description's Not covered section).
 - Scan shift was simulated on the final netlist by the block's own scan check, with no delays; no test patterns were generated.

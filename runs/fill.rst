@@ -103,7 +103,14 @@ The extra DRC rule decks hold the filler rules of minimum width and space (MFil.
     FAIL  drc          3 of 4 items passed, 1808 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1285.68, 434.70) in skara_ttcm
 
-That layout differs from release 1.0 by the three cells of its detailed placement and what follows from them (runs/release-1.0.rst); the release GDS itself was checked with the main decks and density only.
+That layout differs from release 1.0 by the three cells of its detailed placement and what follows from them (runs/release-1.0.rst).
+
+``make drc-extra`` now writes that copy of the configuration into the build folder and runs it. It ran on the GDS of release 1.1 in that release's own build (SHA-1 2beedc0e, run drc-extra-1.1, signoff 1.6d, 33 minutes), with the same result: every deck finished and the one marker was TM2.c::
+
+    FAIL  drc          3 of 4 items passed, 1969 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1285.68, 434.70) in skara_ttcm
+
+The copy is named drc-extra, so the tool row of the sign-off configuration does not apply to it and the verdict is FAIL rather than OPEN.
 
 Not checked
 -----------

@@ -13,7 +13,7 @@ cts-buffers,8cb34f3,cts,-0.088,-0.673,0.028,,,1319849,86305,trial with CTS_BUF_L
 grt-layers,8cb34f3,global route,-0.130,-0.734,-0.015,0,,1388377,86933,adjustments 0.65/0.5/0.15; func SDC; parasitics from a second global route; 522 more hold cells; 0 antenna violations after 141 jumpers and 4 diodes; utilization 59.10%; 32 min
 place-copies,c4b268e,detail place,-0.422,-3.114,-0.659,,,,,register copies and local mode registers; func SDC at slow corner; ideal clocks; worst path ends in a 1.5 ns edge on a 0.155 pF net driven by one sg13g2_a21oi_1
 place-wires,c4b268e,detail place,-0.025,-0.025,-0.659,,,1296465,83686,repair_design -max_wire_length 400 before the setup repair; func SDC at slow corner; ideal clocks; 76159 cells at synthesis; core 3112.32 x 1035.72 um; utilization 55.19%
-cts-wires,0a6463e,cts,0.020,0,0.021,,,1444206,87913,placement of place-wires; func SDC; slow setup and hold +0.056 ns, fast hold +0.021 ns; skew 0.335 ns slow and 0.183 ns fast; bank clock pins within 0.062 ns of the register mean; 925 hold delay cells; utilization 59.77%
+cts-wires,0a6463e,cts,0.020,0,0.021,,,1444206,87913,placement of place-wires; func SDC; slow setup and hold +0.056 ns; fast hold +0.021 ns; skew 0.335 ns slow and 0.183 ns fast; bank clock pins within 0.062 ns of the register mean; 925 hold delay cells; utilization 59.77%
 grt-wires,0a6463e,global route,0.006,0,0.018,0,,1446059,88042,no overflow; 0 antenna violations after repair; slow hold +0.100 ns; skew 0.583 ns slow and 0.243 ns fast; 6.12 m of wire; Metal2 and Metal3 54% used; 17 min
 route-prefill,bf3959e+route.mk,detail route,,,,0,0,,,fill placed before detailed_route; 0 router violations after 37 min; 8 antenna violations; diode placement failed (DPL-0036) for want of free sites; no database written
 route-first,e6b3a4c,detail route,-0.489,-10.34,-0.028,0,0,,,46 min detailed route plus 10 min antenna round; signoff timing on its own extraction; setup misses on weak fanout buffers of the forward metrics; hold misses on iq_ram1 inputs; skew 0.477 ns (signoff figure)
@@ -48,3 +48,5 @@ release-1.1,25a57d9,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF
 fill-bound-1.1,25a57d9,probe,0.173,0,0.061,,,,,make fill-bound in the release-1.1 build: every fill box grounded
 place-repeat,25a57d9,probe,,,,,,,,do-3_5_place_dp again from the same 3_4_place_resized.odb in 18 runs at 1 2 or 8 threads from seven checkout paths: 15393 or 15394 instances mirrored; follows the real checkout path in 17 of 18; not the thread count or the content
 views-corners,25a57d9,probe,,,,,,,,fast model of release 1.1 written with slow and fast loaded in one session: clk to outputs 2.745-4.059 ns against 1.208-1.728 in its own session; views_check fails with 20 findings
+drc-extra-1.1,25a57d9,probe,,,,,1,,,make drc-extra on the release-1.1 GDS (2beedc0e) with signoff 1.6d: 862 rules with density; every deck finished; only TM2.c (33 min)
+tm2-retry,25a57d9,probe,,,,,1,,,signoff 1.6d --only drc on the release-1.1 GDS: TM2.c still reported (0.00% TopMetal2 against the 25% global minimum); tool row kept
