@@ -80,7 +80,7 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
-The figures below, in ns, are of release 1.1 (run release-1.1), from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
+The figures below, in ns, are of release 1.1 (run release-1.1), and release 1.2 (run release-1.2) gave the same from the same final database file. They come from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
 .. list-table::
    :header-rows: 1

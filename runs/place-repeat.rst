@@ -45,3 +45,22 @@ Fix
 ---
 
 The mirroring after setup repair now runs in a process of its own (flow/mirror.sh with flow/mirror.tcl): the database is copied to a scratch folder whose name always has the same length, and openroad runs there on one thread with the environment emptied but for PATH and HOME, so that no path of the checkout or the build reaches the session. Three calls on the same unmirrored database, from /tmp, from /work/release11 with an extra environment variable, and from a copy of the scripts in a folder with a longer name, all mirrored 15,394 cells and wrote the same database (SHA-1 9ad52d8c). It is byte for byte the detailed placement of release 1.1, so the layout of release 1.1 is the one that the flow now builds.
+
+Confirmation
+------------
+
+The flow then ran twice from the committed files at d8d5211: a clean clone at /work/rel12 with an empty build folder (run release-1.2), and the working checkout at /work/main, whose synthesis, floorplan and global placement were kept and whose later stages reran. Every stage's database matched, and both matched release 1.1:
+
+============  ===========  ===========  ==============================
+database      release-1.2  /work/main   release-1.1 (25a57d9)
+============  ===========  ===========  ==============================
+global        8ad23eda     8ad23eda     8ad23eda
+placed        9ad52d8c     9ad52d8c     9ad52d8c
+cts           4c679a9e     4c679a9e     4c679a9e
+grt           9059a729     f5f9e4f2     9059a729
+routed        ec116baa     ec116baa     ec116baa
+eco           980ac39b     980ac39b     980ac39b
+final         e53c5dcc     e53c5dcc     e53c5dcc
+============  ===========  ===========  ==============================
+
+The global-route database of /work/main differs in 212 bytes, pairs of values in swapped order, while its DEF, its route guides and the order of its instances, nets and pins are the same as the others'. Detailed routing gave the same database from both, so the difference, whatever stored entry it is, does not reach the layout. It was not traced further.

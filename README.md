@@ -4,21 +4,22 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The routed block of release 1.1 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
+The routed block of releases 1.1 and 1.2 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
 
 ## Status
 
-The current release is 1.1, commit 25a57d9, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.1, runs/release-1.1.rst). With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
+The current release is 1.2, commit d8d5211, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.2, runs/release-1.2.rst, signoff 1.6d). Its layout is that of release 1.1, the same final database file, and the flow now builds that layout from any checkout. With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. It was tried again with signoff 1.6d and is still reported. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
 
 ## Targets
 
-Figures are from run release-1.1 on commit 25a57d9 unless the row names another run. RTL frozen at 3719c0f.
+Figures are from run release-1.2 on commit d8d5211 unless the row names another run. RTL frozen at 3719c0f.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | frame time, 1,024 symbols, four iterations | at most 8,600 cycles | 8,416 cycles | met |
-| sustained run under backpressure and input gaps | bit-exact, each stalled cycle adds at most one cycle | 8 frames of 1,024 symbols, 8PSK and 16QAM, two seeds: bit-exact, least slack 806 and 851 cycles | met |
-| link rate, 12 Msym/s, with and without backpressure | source holds at most 4 symbols, plus S x 12/117.5 under S stalled cycles | 0 symbols queued unstalled; under backpressure at least 27 symbols inside the bound | met |
+| sustained run under backpressure and input gaps | bit-exact, each stalled cycle adds at most one cycle | 8 frames of 1,024 symbols, 8PSK and 16QAM, two stalled passes: bit-exact, least slack 34 and 22 cycles at the frames where the check needs both terms | met |
+| link rate, 12 Msym/s, with and without backpressure | source holds at most 4 symbols, plus S x 12/117.5 under S stalled cycles | 0 symbols queued unstalled; under backpressure at least 27 symbols inside the bound at N = 64 to 160, and 144 at N = 1,024 | met |
+| step down 1,024 to 768 symbols at 12 Msym/s | in_ready low at most T, plus the long frame's stalled cycles S | 1,381 cycles against T = 1,422 unstalled; at most 1,961 against T + S under backpressure | met |
 | bench, RTL and both netlists | every run passes | 12 of 12; gatesim 24 of 24 | met |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30, 19 of 20 (survivor 22 caught by a proof); 99.4% lines, 99.0% branches | met |
 | core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.257 ns; +0.173 ns with every fill shape grounded | met |
@@ -27,9 +28,9 @@ Figures are from run release-1.1 on commit 25a57d9 unless the row names another 
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
 | clock skew, clk | at most 0.6 ns | 0.512 ns slow, 0.180 ns fast | met |
 | power, IR drop, current density | 3% drop per rail, LEF limits | 72.79 mW typical; 0.47% on VDD, 0.39% on VSS; 43.2% of the limit | met |
-| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c in a probe (run drc-extra-fill) | met |
+| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c on the same layout (run drc-extra-1.1, `make drc-extra`) | met |
 | density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
-| hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written and checked, antenna metal areas on every pin | met |
+| hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order | met |
 | CI | about 20 minutes | 5.3 minutes (`.ci/run` on a fresh clone of eab4fe1 with an empty HOME, 316 s) | met |
 
 ## Releases
@@ -38,6 +39,7 @@ Figures are from run release-1.1 on commit 25a57d9 unless the row names another 
 |---|---|---|---|
 | 1.0 | a7c4ad0 | release-1.0 (runs/release-1.0.rst), final database SHA-1 6ffd8df5, GDS SHA-1 8647c834 | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.1 | 25a57d9 | release-1.1 (runs/release-1.1.rst), final database SHA-1 e53c5dcc, GDS SHA-1 2beedc0e; fill kept clear of the near-critical nets | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views | SIGNOFF OPEN, one tool row (TM2.c) |
 
 ## Building
 
@@ -51,7 +53,7 @@ The full sign-off, from the committed files to GDS, the sign-off run in both mod
 
     make signoff SIGNOFF_ARGS=--record
 
-It takes about 45 minutes on 15 cores (43 minutes in run release-1.1). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Detailed placement can still differ by one instance between runs (Open). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
+It takes about 45 minutes on 15 cores (43 minutes in run release-1.1, 59 in run release-1.2 beside another build). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the mirroring after setup repair and the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Runs from three different checkouts built the same final database file (runs/place-repeat.rst). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
 
 ## Tools
 
@@ -59,10 +61,10 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Open
 
-- TopMetal2 density (TM2.c): the block draws no TopMetal2, which belongs to the chip, so the kit's 25% global minimum is left to the chip's TopMetal2 over the block (tool row in `signoff/pending`; runs/fill.rst).
-- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1 falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
-- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. A probe with them on the fill of a7c4ad0 over the layout of release 1.1 (the same database after the ECO), not on the release GDS itself, found no marker but TM2.c (runs/fill.rst).
+- TopMetal2 density (TM2.c): the block draws no TopMetal2, which belongs to the chip, so the kit's 25% global minimum is left to the chip's TopMetal2 over the block (tool row in `signoff/pending`, still reported by signoff 1.6d; runs/fill.rst).
+- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1, whose layout release 1.2 has, falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
+- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. `make drc-extra` ran them on the GDS of release 1.1, the same layout as release 1.2, and found no marker but TM2.c (runs/fill.rst); they were not run on the GDS file of release 1.2.
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
-- Not simulated: backpressure after a step down, 1,024-symbol frames at the link rate under backpressure, scan shift and test mode in the bench; the release delay comes from a probe of the RTL (doc/verification.rst, Not covered).
-- The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers in release 1.1).
-- Detailed placement's mirroring step can mirror one instance more or fewer in two runs of the same inputs at the same thread count (15,393 against 15,394, seen in runs signoff-one-engine and release-1.0), so two clean runs can end on slightly different layouts. Eighteen probe runs showed that neither the thread count nor the checkout's content decides it, and that it mostly follows the checkout's path, which points at an order in the tool that follows memory layout; the exact cause was not found (runs/place-repeat.rst). Release 1.1 repeated the layout of runs signoff-metal5 and signoff-confirm up to the ECO (runs/release-1.1.rst).
+- Not simulated: step downs other than 1,024 to 768 symbols in 8PSK, with or without backpressure, and stalls on a frame ahead of the long one; scan shift and test mode in the bench. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
+- The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers).
+- The global-route database of one of three repeat runs differed from the others in 212 bytes of stored order, though the routed databases were identical (runs/place-repeat.rst). It was not traced.
