@@ -138,7 +138,7 @@ The plan was reviewed against the requirements before design work, by working co
      - After a step down in N the shorter frame fills the other slot before the longer frame's slot is free, and the frame behind it waits. From 1,024 to 768 symbols at four iterations in_ready stays low for about 1,400 cycles, and from 1,024 to 512 for about 3,900.
      - The interface description states the longest in_ready-low time as a formula in the two frames' N and iteration counts, and the integration notes give the symbols the demodulator must hold. A frame's iterations are not cut for the frame behind it, because its decoding would then depend on when that frame arrives.
      - Bench run stepdown, against the stated bound.
-     - passed on one engine (bench and model at d33e445)
+     - passed on one engine (bench and model at d33e445). The bench's step from 1,024 to 64 symbols later showed the integration notes' symbols to hold 42 short (892 against 850), because a short frame goes into the long frame's slot only as the output unit reads its words. The notes now give a bound for steps to short frames (910 at that step)
    * - R22
      - M
      - A single register for the last window's forward metric serves both decoders. At two iterations decoder 2's first half-iteration overwrites decoder 1's value, and decoder 1's even half-iteration starts window W - 1 from the wrong metric.

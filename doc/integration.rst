@@ -8,7 +8,9 @@ Frame timing and the symbol source
 
 The block decodes a 1,024-symbol frame at four iterations in 8,416 cycles (71.6 us at 117.5 MHz), while the frame takes 85.3 us to arrive at 12 Msym/s. Out of reset, with no ring write, it runs the ring's reset configuration: 8PSK, N = 1,024, four iterations, f1 = 31 and f2 = 64. Frames of 64 to 128 symbols run at most three iterations, and longer frames at most four, by the specification's iteration clamp.
 
-At a steady N and the link rate, the demodulator never has more than four symbols waiting for in_ready. After a step down in N, in_ready can stay low for the time T given in the interface description's Input rate section, and the demodulator must hold the symbols that arrive meanwhile, T x 12 / 117.5 of them. The largest step the modem uses sets the size of that buffer.
+At a steady N and the link rate, the demodulator never has more than four symbols waiting for in_ready. After a step down from frame A (N_A symbols) to frames of N_B, in_ready can stay low for the time T given in the interface description's Input rate section, and the demodulator must hold the symbols that arrive meanwhile, ceil(T x 12 / 117.5) of them. The largest step the modem uses sets the size of that buffer.
+
+That figure holds only while the symbols queued at the end of T all belong to the frame behind the first short one, and that frame goes in at least as fast as they arrive, which needs N_B of at least N_A x 12 / 117.5 and of at least T x 12 / 117.5. Otherwise the queue keeps growing after in_ready has risen. The frame behind the first short one goes into the long frame's slot only as the output unit reads the long frame's words, one a cycle and one retry for each write, and the frame after it waits until the output unit has also read the first short frame's words. The demodulator then holds up to ceil((T + N_A + 3 N_B) x 12 / 117.5) - N_B symbols. Frames of N_B symbols go in from then on as fast as the engine decodes them, which is faster than they arrive at every N (specification, Iteration clamp), so the queue falls again.
 
 .. list-table:: Symbols to hold after a step down, 1,024-symbol frame at four iterations first
    :header-rows: 1
@@ -28,11 +30,11 @@ At a steady N and the link rate, the demodulator never has more than four symbol
    * - 1,024
      - 64
      - 8,316
-     - 850
+     - 910
 
-The table uses the release delay of 14 cycles measured on the RTL.
+The table uses the release delay of 14 cycles measured on the RTL. The first two steps keep ceil(T x 12 / 117.5), and the step to 64 symbols takes the larger bound. The bench's largest queues at these steps are 141, 397 and 892 symbols (the verification description's Results section). Before the bench ran the step to 64 symbols these notes gave 850 symbols for it, which the bench showed to be 42 symbols short.
 
-Backpressure from the deframer adds to these figures. At the link rate and a steady N, a deframer that holds out_ready low while a byte is offered for S cycles within any frame time (N x 117.5 / 12 cycles) makes the demodulator hold up to 4 + ceil(S x 12 / 117.5) symbols, by the interface description's Output backpressure section. This assumes that every frame's bytes, stalls included, leave within one frame time. After a step down, the stalled cycles of the longer frame's output add to T in the same way.
+Backpressure from the deframer adds to these figures. At the link rate and a steady N, a deframer that holds out_ready low while a byte is offered for S cycles within any frame time (N x 117.5 / 12 cycles) makes the demodulator hold up to 4 + ceil(S x 12 / 117.5) symbols, by the interface description's Output backpressure section. This assumes that every frame's bytes, stalls included, leave within one frame time. After a step down, the stalled cycles of the longer frame's output add to T in the same way, in either bound.
 
 .. list-table:: Symbols to hold at the link rate under output backpressure
    :header-rows: 1
@@ -244,5 +246,5 @@ These were not checked for the hand-off views or at the block's sign-off:
 - The fill's coupling is bounded by a run with every fill shape grounded, and is not in the SPEF or the timing models.
 - The timing models are of the functional mode only. Shift mode at the top needs the netlist, the SPEF and the shift constraints.
 - The antenna figures of the abstract are whole-layer areas on each port net, not the partial areas that a chip-level check would trace layer by layer, so they err on the high side.
-- Demodulator buffering under output backpressure was simulated after one step down (1,024 to 768 symbols, 8PSK) and at the link rate with N of 64, 128, 160 and 1,024. Larger steps, a step down in 16QAM and stalls on a frame ahead of the long one were not (the verification description's Not covered section).
+- Demodulator buffering was simulated after three step downs from 1,024 symbols (to 768 and to 64 in 8PSK, to 512 in 16QAM), each with and without output backpressure, once behind a stalled frame ahead, and at the link rate under backpressure with N of 64, 128, 160 and 1,024. Steps from shorter frames or at fewer iterations were not, and the bound for the step to short frames is derived and checked at one step only (the verification description's Not covered section).
 - Scan shift was simulated on the final netlist by the block's own scan check, with no delays; no test patterns were generated.

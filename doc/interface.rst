@@ -196,7 +196,7 @@ The values below use L = 12 and the release delay d = 14 cycles measured on the 
      - 64
      - 8,316
 
-Once the frame behind B has its slot, the block takes the queued symbols at up to one a cycle as the output unit releases the words. A frame's iteration count is never reduced because of the frame behind it, so its decoding never depends on when that frame arrives.
+Once the frame behind B has its slot, the block takes the queued symbols at up to one a cycle as the output unit releases the words. A short frame goes into A's slot only as fast as the output unit reads A's words, so when B is short the source queue can still grow for about one output time of A after in_ready has risen. The integration notes give the symbols that the source must hold in either case. A frame's iteration count is never reduced because of the frame behind it, so its decoding never depends on when that frame arrives.
 
 Output backpressure
 ~~~~~~~~~~~~~~~~~~~

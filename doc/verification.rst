@@ -54,8 +54,8 @@ Bench runs
      - six frames each of N = 64, 128 and 160, 8PSK and 16QAM alternating, four iterations configured and three, three and four run, sent twice
      - R20: bit-exact at exactly 12 Msym/s; the source queue never above four symbols; over the last four frames of each N the frame ends on average at most 8 cycles beyond the link period. Then the same frames at 12 Msym/s under random output backpressure: the source queue never above 4 + ceil(S x 12 / 117.5) symbols, in_ready never low for longer than in the first pass plus S cycles, the source held beyond four symbols at least once, and every frame's bytes out within one frame time
    * - test=stepdown
-     - 8PSK, N = 1,024 and then three frames of N = 768, four iterations
-     - R21: bit-exact at exactly 12 Msym/s, sent twice, the second time under random output backpressure. From the first short frame on, in_ready low for no longer than the interface's step-down time T plus the stalled output cycles S of the long frame so far, and the source queue never above ceil((T + S) x 12 / 117.5) symbols. In the first pass the frame ends from the third frame on come within 8 cycles of the link period apart. In the second, in_ready is held low beyond T and the source beyond ceil(T x 12 / 117.5) symbols at least once
+     - three step downs from N = 1,024 at four iterations: to three frames of 768 in 8PSK, to three frames of 512 in 16QAM and to 32 frames of 64 in 8PSK, the short frames of the last two taken in turn from two in the file
+     - R21: bit-exact at exactly 12 Msym/s. Each step is sent twice, the second time under random output backpressure, and the step to 768 symbols a third time behind a 16QAM frame of 1,024 symbols whose output stalls. From the first short frame on, in_ready low for no longer than the step's own step-down time T plus the stalled output cycles S counted so far, and the source queue never above the integration notes' bound with S added to T, ceil((T + S) x 12 / 117.5) symbols, or ceil((T + S + N_A + 3 N_B) x 12 / 117.5) - N_B at the step to 64 symbols. With the output always ready, the queue never above the integration notes' symbols to hold, and T rounded up equal to the interface description's figure. At the step to 768 symbols the frame ends from the third frame on come within 8 cycles of the link period apart. Under backpressure, in_ready is held low and the source held beyond the bounds without the stalled cycles under test at least once, and behind the stalled frame the long frame's first byte comes later than a free engine and output allow
    * - test=reconfig
      - six frames whose mode, N, iterations and coefficients all differ, two to four iterations run
      - R2 and R16: ring updates with up to four frames in flight; R22 at two and three iterations
@@ -77,9 +77,11 @@ Bench runs
 
 Every run checks the latency of each frame's first byte against the one-engine schedule: no sooner than 2 I (N + 28) + N/2 cycles after its last symbol, within 40 cycles of that when the engine was free, and behind another frame no sooner than that frame's decoding and decision copy allow. A taken symbol must also find its slot free of a frame waiting for or in decoding, and its word read by the output unit.
 
-The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The step-down time T uses the release delay of 14 cycles that the specification gives from a probe of the RTL. The ports do not show it, so the bench takes that value and does not measure it. From 1,024 to 768 symbols T is 1,422 cycles, in which 146 symbols arrive at the link rate, the figure of the integration notes.
+Both checks infer the decoding and the read position of a frame from its first byte. The output unit reads on into the next frame while the last bytes of a frame wait under a stall, so a first byte that comes within 64 cycles of the previous frame's last byte may have waited for that output. Such a first byte is used neither for its own frame's slot nor for the decoding of the frame after it. Without this exception the step from 1,024 to 64 symbols under backpressure failed on the seeds that put a burst on the last bytes of a frame while a backlog of short frames waited, for example "frame 76 offered its first byte at cycle 232341, sooner than cycle 232347 after frame 75" with seed 5. The exception changes no margin of the other eleven runs. test=stepdown has 5 such first bytes, and linkrate, longshort, reconfig and each stall run one or two.
 
-The sign-off takes at most twelve bench runs. test=sustained therefore makes its two stalled passes and its link-rate pass in one run, each drawing its stalls and gaps from a seed of its own (1,001, 2,001 and 3,001 for seed 1), test=stepdown makes its plain and backpressure passes in one run, and test=longshort its plain and held passes. The two stall runs stay apart, since mutant 9 of the draw (start_config_q of the input unit loaded with every symbol) is caught only by the timing of seed 2. The sign-off's power figure takes its activity from test=workload, the run that measures the frame time, and none of the runs above changes it.
+The source of linkrate and stepdown makes symbol k due at cycle floor(k x 117.5 / 12) from the start of the run, which keeps the fraction instead of rounding the period, and its queue drives in_valid. The queue is counted after each clock edge as the symbols due but not yet taken, so a symbol taken on its own cycle never counts. Frames follow each other with no gap, and the ring is loaded ahead of each change of N, so that no configuration ever holds the source back. The bound on the queue is the interface's four symbols at a steady N. The frame ends move by a few cycles because the output retries a read behind each input write to its I/Q macro, which happens at N = 160 where the frame after next waits for its slot, and the 8-cycle margin covers that. The step-down time T uses the release delay of 14 cycles that the specification gives from a probe of the RTL. The ports do not show it, so the bench takes that value and does not measure it. From 1,024 symbols at four iterations T is 1,422 cycles to 768 symbols, 3,928.7 to 512 and 8,315.3 to 64, in which 146, 402 and 850 symbols arrive at the link rate, the figures of the integration notes. The interface description gives T rounded up, 1,422, 3,929 and 8,316 cycles.
+
+The sign-off takes at most twelve bench runs. test=sustained therefore makes its two stalled passes and its link-rate pass in one run, each drawing its stalls and gaps from a seed of its own (1,001, 2,001 and 3,001 for seed 1), test=stepdown makes all seven of its passes in one run, and test=longshort its plain and held passes. The two stall runs stay apart, since mutant 9 of the draw (start_config_q of the input unit loaded with every symbol) is caught only by the timing of seed 2. The sign-off's power figure takes its activity from test=workload, the run that measures the frame time, and none of the runs above changes it.
 
 The unstalled reference of test=sustained and test=stall is measured in the same simulation. Each run sends its file first with the output always ready and no input gaps, and then again under backpressure and gaps, and compares the frame ends of each stalled pass, counted from the pass start, with those of the first pass. The reference is then taken from the design under test, on the RTL and on both netlists alike, at the run's own ring timing, and no figure has to be kept beside the bench and renewed with every change of the RTL or the vectors. The model gives the schedule only to within the few cycles of frame start and output, which is too coarse for a bound of one cycle a stall. The cost is the reference pass, about 70,000 of the 306,487 cycles of test=sustained.
 
@@ -91,7 +93,9 @@ In the backpressure pass of test=linkrate, S counts in every cycle the stalled o
 
 The link-rate pass of test=sustained applies the same bounds at N = 1,024, over frame times of 10,026.7 cycles, with the margins kept apart by mode. The slot turnover at N = 1,024 (8,942 cycles) ends about 1,085 cycles before the frame two behind arrives, so with the output always ready the input buffer never fills, and the in_ready bound starts from 0. A stall then holds the source only when it outlasts those spare cycles, and every frame's first byte starts a burst of 1,400 to 1,900 cycles. The later bursts and single stalls are those of test=linkrate.
 
-In the backpressure pass of test=stepdown, S counts the stalled output cycles of the long frame up to the cycle checked, the cycles that the integration notes add to T after a step down. The frame behind the short one waits for the long frame's slot until the output unit reads the long frame's first word, before any byte of it is offered, so no stall can lengthen that wait. It stays at 1,381 cycles in both passes. The stalls lengthen the later waits, when the output unit has stopped reading and the queued symbols wait for their words. The long frame's first byte therefore starts a burst of 1,500 to 2,000 cycles, which holds in_ready low for 1,961 cycles, 36 cycles less than S at its end, and the source to 319 symbols, 30 below the bound. The other frames' stalls are those of test=linkrate.
+In the backpressure passes of test=stepdown, S counts the stalled output cycles of the long frame up to the cycle checked, the cycles that the integration notes add to T after a step down. The frame behind the short one waits for the long frame's slot until the output unit reads the long frame's first word, before any byte of it is offered, so no stall can lengthen that wait. It stays at 1,381, 3,888 and 8,275 cycles in both passes of the three steps. The stalls lengthen the later waits, when the output unit has stopped reading and the queued symbols wait for their words. The long frame's first byte therefore starts a burst of T rounded up to a multiple of 500 cycles, plus up to 500 cycles (1,500 to 2,000, 4,000 to 4,500 and 8,500 to 9,000 cycles), so that in_ready stays low for longer than T. At the step to 768 symbols the burst holds in_ready low for 1,961 cycles, 36 cycles less than S at its end, and the source to 319 symbols, 30 below the bound. The other frames' stalls are those of test=linkrate.
+
+The documents give no step-down bound for stalls in the output of a frame ahead of the long one. The integration notes add only the longer frame's stalled cycles to T, and the interface description's step-down table has the output always ready. The bench takes its bound from the first rule of the interface description's Output backpressure section, that each stalled output cycle can keep in_ready low for at most one cycle longer than the times of the Input rate section. Behind a stalled frame, S therefore counts the stalled output cycles of the long frame and of the frame ahead of it from the start of the pass, and the queue bound follows from T + S as before. The frame ahead is a 16QAM frame of 1,024 symbols, and its first byte starts a burst of 11,000 to 11,500 cycles. The burst holds the short frame's input, which goes into the words that the frame ahead has not yet given up, and lasts beyond the long frame's decision copy, so that the long frame's slot is released only when the frame ahead's output ends. The pass fails unless in_ready is held low and the source held beyond the bounds with the long frame's stalled cycles alone, and unless the long frame's first byte comes later after its last symbol than a free engine and output allow (12,593 cycles, against at most 8,968).
 
 The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
 
@@ -101,7 +105,7 @@ Each check that is new in the one-engine bench was seen to fail on a scratch cop
 
 Each check of test=sustained and of the backpressure pass of test=linkrate was seen to fail once on a scratch copy of the bench outside the repository, with the sustained passes still drawn from one random stream, before each pass was given a seed of its own. With each frame's allowance one cycle below the measured end of the frame of least slack, test=sustained failed with "frame 0 ends 12181 cycles into stalled pass 1, allowed 12180", and pass 2 with "frame 0 ends 12153 cycles into stalled pass 2, allowed 12152". With the queue and in_ready bounds of each N one below the least margin measured, test=linkrate failed with "N 64: 6 symbols queued at cycle 25258 with 341 stalled output cycles in the last frame time, bound 5" and five more findings, one for each bound and N. Without the first-byte bursts it failed with "the backpressure never held the source beyond the input buffer's 4 symbols". A copy that takes a byte whenever out_valid is high, ignoring out_ready, failed both runs on mismatches, the first "mismatch frame 8 (file frame 0) byte 6: expected 1e, got d6" in test=sustained. A copy whose second longshort pass leaves the output ready failed with "the third frame finished its input over unread words of the first frame".
 
-The step-down bounds, the link-rate pass of test=sustained and the lone bursts of the sustained passes were each seen to fail once on a scratch copy of the bench outside the repository, on the bench and vectors of the results below.
+The step-down bounds, the link-rate pass of test=sustained and the lone bursts of the sustained passes were each seen to fail once on a scratch copy of the bench outside the repository. The step-down rows below were recorded when test=stepdown ran the step from 1,024 to 768 symbols alone, and its messages did not yet name the pass.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +143,44 @@ The step-down bounds, the link-rate pass of test=sustained and the lone bursts o
    * - frame-time limit of the output two cycles lower
      - "bench: at N 64 a frame's bytes took 625 cycles, longer than the frame time that the bounds assume" in test=linkrate
 
+The checks that came with the larger steps and the stalled frame ahead were each seen to fail once on a scratch copy of the bench outside the repository, with seed 1 and the vectors of the results below. The queue bound and the integration notes' figure at the step to 64 symbols first failed on the unchanged bench, against the figure that the notes gave then (Results), and the notes were corrected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the scratch copy
+     - failure
+   * - step to 512 symbols, output always ready: in_ready bound 41 cycles lower, queue bound 6 symbols lower
+     - "stepdown 16qam N 1024 to 512: in_ready low for 3888 cycles up to cycle 101305 after the step down with 0 stalled output cycles of the long frame, bound 3887" and "397 symbols queued at cycle 101303 ..., bound 396"
+   * - step to 512 symbols under backpressure: the same before the first stall, in_ready bound 3,928 cycles and queue bound 11 symbols lower after it
+     - the same two findings at cycles 134137 and 134135, then "in_ready low for 2 cycles up to cycle 134148 after the step down with 1 stalled output cycles of the long frame, bound 1" and "392 symbols queued at cycle 134148 ..., bound 391"
+   * - step to 64 symbols, output always ready: in_ready bound 41 cycles lower
+     - "stepdown 8psk N 1024 to 64: in_ready low for 8275 cycles up to cycle 169859 after the step down with 0 stalled output cycles of the long frame, bound 8274"
+   * - step to 64 symbols under backpressure: in_ready bound 41 cycles and queue bound 6 symbols lower before the first stall, in_ready bound 8,316 cycles lower after it
+     - "in_ready low for 8275 cycles up to cycle 207779 ..., bound 8274", "845 symbols queued at cycle 207777 ..., bound 844" and "in_ready low for 1 cycles up to cycle 207795 after the step down with 1 stalled output cycles of the long frame, bound 0"
+   * - the long frame's stalled cycles left out of S at the steps to 512 and 64 symbols
+     - "stepdown 16qam N 1024 to 512 under backpressure: in_ready low for 4230 cycles up to cycle 138400 after the step down with 0 stalled output cycles of the long frame, bound 3928", "814 symbols queued at cycle 138395 ..., bound 402", and "stepdown 8psk N 1024 to 64 under backpressure: in_ready low for 8501 cycles up to cycle 216331 ..., bound 8315"
+   * - behind the stalled frame: in_ready bound 2,708 cycles and queue bound 279 symbols lower
+     - "stepdown 8psk N 1024 to 768 behind a stalled frame: in_ready low for 1 cycles up to cycle 256646 after the step down with 1286 stalled output cycles of the long frame and the frame ahead, bound 0" and "1 symbols queued at cycle 256663 ..., bound 0"
+   * - the frame ahead's stalled cycles left out of S
+     - "in_ready low for 9932 cycles up to cycle 266585 after the step down with 0 stalled output cycles of the long frame and the frame ahead, bound 1422" and "1014 symbols queued at cycle 266582 ..., bound 146"
+   * - integration notes' symbols to hold 6 lower at the steps to 768 and 512 symbols
+     - "stepdown 8psk N 1024 to 768: 141 symbols queued, more than the 140 symbols to hold of the integration notes" and "stepdown 16qam N 1024 to 512: 397 symbols queued, more than the 396 symbols to hold of the integration notes"
+   * - interface description's T one cycle higher at the step to 512 symbols
+     - "bench: stepdown 16qam N 1024 to 512 gives a step-down time of 3928.7 cycles, the interface description 3930"
+   * - the long frame's first burst shortened to 200 to 700 cycles at the steps to 512 and 64 symbols
+     - "stepdown 16qam N 1024 to 512 under backpressure: the backpressure never held in_ready low beyond its bound without the stalled cycles", and the same at the step to 64 symbols
+   * - the frame ahead's burst shortened to 1,000 to 1,500 cycles
+     - "stepdown 8psk N 1024 to 768 behind a stalled frame: the backpressure never held in_ready low beyond its bound without the stalled cycles of the frame ahead", the same of the source, and "the long frame's first byte came 8951 cycles after its last symbol, so the frame ahead never held its slot"
+   * - none, with the notes' first figure at the step to 64 symbols, ceil(T x 12 / 117.5) = 850
+     - "stepdown 8psk N 1024 to 64: 892 symbols queued at cycle 170944 after the step down with 0 stalled output cycles of the long frame, bound 850", "892 symbols queued, more than the 850 symbols to hold of the integration notes" and "stepdown 8psk N 1024 to 64 under backpressure: 1822 symbols queued at cycle 217970 after the step down with 9212 stalled output cycles of the long frame, bound 1791"
+   * - the notes' corrected figure at the step to 64 symbols one lower (891)
+     - "stepdown 8psk N 1024 to 64: 892 symbols queued, more than the 891 symbols to hold of the integration notes"
+
 Results
 -------
 
-The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` on the RTL of 3719c0f, with the bench and vectors that this section describes.
+The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,design,bench,coverage,mutants`` on the RTL of 3719c0f, with the bench and vectors that this section describes. test=stepdown fails at the step from 1,024 to 64 symbols, and the sign-off runs coverage and mutants only when every bench run passes, so their figures come from the same command on a copy of the project outside the repository whose bench prints those three findings instead of failing on them.
 
 .. list-table::
    :header-rows: 1
@@ -150,21 +188,95 @@ The figures below come from ``signoff run signoff/skara_ttcm.toml --only lock,de
    * - check
      - result
    * - bench
-     - twelve runs pass, 4.1 s of Verilator time (16 s with the build); test=sustained runs 306,487 cycles in 1.8 s and test=stepdown 81,992 cycles in 0.6 s
+     - eleven runs pass, and test=stepdown fails on its queue checks at the step to 64 symbols. 4.4 s of Verilator time (15 s with the build). test=sustained runs 306,487 cycles in 1.6 s, and test=stepdown 290,436 cycles in 1.2 s against a watchdog of 1,023,426 cycles
    * - frame_cycles
      - 8,416 (limit 8,600)
    * - sustained bound
      - least slack 34 cycles in 8PSK (pass 1, frame 0) and 22 in 16QAM (pass 2, frame 1), and 0 at frame 0 of pass 2, which has gaps and no stalls. With the stalled cycles alone the least slack is -190 and -278, with the gap cycles alone -266 and -201. The other frames keep at least 731 cycles in 8PSK and 948 in 16QAM. The passes take 70,324 and 70,312 cycles against 69,904 for the reference, with 2,824 and 2,180 stalled output cycles and 1,611 and 1,172 input gap cycles
    * - sustained at the link rate, N = 1,024
      - 8PSK: at most 40 symbols queued, least queue margin 144 symbols, in_ready low for at most 391 cycles, least in_ready margin 1,371 cycles. 16QAM: at most 37 symbols, least margin 159, at most 370 cycles, least margin 1,504. At most 2,662 stalled cycles in one frame time, and every frame's bytes out within 3,921 cycles of its first
-   * - stepdown, 1,024 to 768 symbols
-     - T = 1,422 cycles. Output always ready: in_ready low for 1,381 cycles (margin 41) and at most 141 symbols queued against 146 (margin 5); the fourth frame ends 7,520 cycles after the third, the link period. Under backpressure the least margins are the same before the long frame's first stall, when S is still 0, and 1,422 cycles and 12 symbols after it, with in_ready low for up to 1,961 cycles, up to 319 symbols queued and 3,169 stalled cycles of the long frame
+   * - stepdown
+     - the table below. At the step to 768 symbols the fourth frame ends 7,520 cycles after the third, the link period
    * - stall bound
      - least slack 159 cycles (seed 1) and 281 (seed 2)
    * - coverage
-     - 99.4% of lines and 99.0% of branches
+     - 99.4% of lines and 99.0% of branches, on the copy. The bench as it stands gives none (coverage ERROR, "run test=stepdown of skara_ttcm_tb does not pass")
    * - mutants
-     - 27 of 30 and 19 of 20 control mutants caught (bars 26 and 14)
+     - 27 of 30 and 19 of 20 control mutants caught (bars 26 and 14), on the copy, with the survivors below. The bench as it stands gives none (mutants ERROR, "with no mutant on, run test=stepdown of skara_ttcm_tb does not pass")
+
+In test=stepdown, S is the number of stalled output cycles of the long frame, and behind the stalled frame also of the frame ahead, counted up to the cycle checked. The margins are given before the first stalled cycle and after it. The last column gives how far in_ready stayed low and the source held beyond the bounds without the stalled cycles under test, all of them after a plain step and those of the frame ahead behind the stalled frame.
+
+.. list-table:: Run stepdown
+   :header-rows: 1
+
+   * - pass
+     - T (cycles)
+     - longest in_ready low (cycles)
+     - least in_ready margin (cycles)
+     - largest source queue (symbols)
+     - least queue margin (symbols)
+     - S at the end (cycles)
+     - beyond the bounds without S (cycles, symbols)
+   * - 8PSK, 1,024 to 768
+     - 1,422
+     - 1,381
+     - 41
+     - 141
+     - 5
+     - 0
+     -
+   * - the same under backpressure
+     - 1,422
+     - 1,961
+     - 41, then 1,422
+     - 319
+     - 5, then 12
+     - 3,169
+     - 539, 173
+   * - 16QAM, 1,024 to 512
+     - 3,928.7
+     - 3,888
+     - 40
+     - 397
+     - 5
+     - 0
+     -
+   * - the same under backpressure
+     - 3,928.7
+     - 4,230
+     - 40, then 3,927
+     - 814
+     - 5, then 10
+     - 5,015
+     - 302, 412
+   * - 8PSK, 1,024 to 64
+     - 8,315.3
+     - 8,275
+     - 40
+     - 892
+     - 18
+     - 0
+     -
+   * - the same under backpressure
+     - 8,315.3
+     - 8,501
+     - 40, then 8,315
+     - 1,822
+     - 65, then 29
+     - 9,212
+     - 186, 972
+   * - 8PSK, 1,024 to 768 behind a stalled 16QAM frame
+     - 1,422
+     - 9,932
+     - 2,707
+     - 1,014
+     - 278
+     - 1,191 of the long frame, 12,004 of the frame ahead
+     - 8,510, 868
+
+The largest queue with the output always ready is also held to the integration notes' symbols to hold, 146, 402 and 910 symbols. With +seed=2 to +seed=17 the passes with the output always ready give the same figures. Under backpressure the least margins after the first stall stay close to those above: 1,422 to 1,423 cycles and 10 to 12 symbols at the step to 768 symbols, 3,927 cycles and 8 to 10 symbols at the step to 512, 8,315 to 8,316 cycles and 13 to 46 symbols at the step to 64, and 2,680 to 2,707 cycles and 274 to 278 symbols behind the stalled frame.
+
+With the output always ready, in_ready stays low for 8,275 cycles after the step from 1,024 to 64 symbols, within T, and the source holds 844 symbols when in_ready rises at cycle 169,860. The queue then keeps growing. The frame behind the short one takes its first 32 symbols and waits 482 cycles for the word of the long frame's symbol 512, into which its symbol 32 goes, and the frame after it waits another 483 cycles for the output unit to finish the long frame and reach the short frame's words. In the 1,084 cycles up to cycle 170,944 about 110 symbols arrive and about 60 go in, so the source reaches 892 symbols, 42 more than ceil(T x 12 / 117.5), the 850 symbols that the integration notes first gave. The following frames of 64 symbols go in every 552 cycles, as fast as the engine decodes them, and the queue falls by about eight symbols a frame. Under backpressure the same waits leave the source 31 symbols above ceil((T + S) x 12 / 117.5) at cycle 217,970. The in_ready-low time T holds at this step, and the first figure for the symbols to hold did not. The extra wait is about one output time of the long frame, N_A cycles, in which only the N_B symbols of one frame go in. The integration notes now count it whenever the short frame is below N_A x 12 / 117.5 or below the symbols queued at the end of T, with N_A + 3 N_B more cycles of arrivals less the N_B symbols taken, which gives 910 symbols at this step (margin 18), and the bench holds the queue to that bound with S added under backpressure.
 
 .. list-table:: Run linkrate
    :header-rows: 1
@@ -301,8 +413,8 @@ An own check that cannot run fails. ``make signoff`` counts an own check as open
 Not covered
 -----------
 
-Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Link-rate input under output backpressure is run at N = 64, 128, 160 and 1,024, each on one random stream, and one step down under backpressure, from 1,024 to 768 symbols in 8PSK. Larger steps (1,024 to 512 or 64), a step down in 16QAM and stalls in the output of a frame ahead of the long one are not run.
+Saturation of the dropped-frame count at 65,535 is tested only in the periphery unit tests, not in the bench. Link-rate input under output backpressure is run at N = 64, 128, 160 and 1,024, each on one random stream, and after the three step downs of the integration notes, each in one mode only: 1,024 to 768 and to 64 symbols in 8PSK, and 1,024 to 512 in 16QAM. No step starts from a frame shorter than 1,024 symbols or at fewer than four iterations. Stalls in the output of a frame ahead of the long one are run only before the step to 768 symbols, with one 16QAM frame ahead whose stall lasts beyond the long frame's decision copy. A frame ahead whose stalls end during the short frame's input, and more than one stalled frame ahead, are not run. The integration notes' bound for a step to short frames is derived from the interface description and checked at the step to 64 symbols only, with 18 symbols to spare with the output always ready and 13 under backpressure over seeds 1 to 17. A frame whose first byte comes within 64 cycles of the previous frame's last byte is not used to judge slot reuse or the latency of the frame after it (Bench runs), which leaves five frames of test=stepdown and one or two of several other runs unjudged there.
 
-The step-down bound cannot show the stalled cycles lengthening the short frame's wait for the long frame's slot, because that wait ends before the long frame's first byte. After the first stall the bound is loose by about T (least margin 1,422 cycles), so it shows only a fault that holds in_ready low for longer than the stalled cycles plus T. At N = 1,024 the link-rate bounds are loose by the turnover's spare cycles (least margins 144 symbols and 1,371 cycles), so they show only faults of that size.
+The step-down bounds cannot show the stalled cycles lengthening the short frame's wait for the long frame's slot, because that wait ends before the long frame's first byte. After the first stall they are loose by about T (least margins 1,422, 3,927 and 8,315 cycles), so they show only a fault that holds in_ready low for longer than the stalled cycles plus T. Behind the stalled frame the bounds also count the frame ahead's stalls from the start of the pass, and they are loose by T and the 1,286 stalled cycles before the short frame's first symbol (least margins 2,707 cycles and 278 symbols). At N = 1,024 the link-rate bounds are loose by the turnover's spare cycles (least margins 144 symbols and 1,371 cycles), so they show only faults of that size.
 
 The frame-end check of test=sustained is tight at one frame of each pass, frame 0 (8PSK) of pass 1 and frame 1 (16QAM) of pass 2, where it shows a fault on the stall or gap path of more than 34 or 22 cycles. At the other frames the allowance also counts the stalls and gaps of earlier frames, which do not move their ends, and keeps at least 731 cycles of slack. The stall runs keep their random stimulus, which mutant 9 needs, and their check still passes with the stalled cycles left out (least slack 96 and 177 with the gap cycles alone). The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.

@@ -174,7 +174,13 @@ def stepdown():
     decoder = model.Decoder()
     entries = [good_frame(decoder, configure(PSK, 1024, 4), 1000, 5.0)]
     entries += [good_frame(decoder, configure(PSK, 768, 4), 1001 + number, 5.0) for number in range(3)]
-    return "8psk, N = 1024 and then three frames of N = 768, 4 iterations, sigma 5.0", entries
+    entries.append(good_frame(decoder, configure(QAM, 1024, 4), 1004, 5.0))
+    entries += [good_frame(decoder, configure(QAM, 512, 4), 1005 + number, 5.0) for number in range(2)]
+    entries += [good_frame(decoder, configure(PSK, 64, 4), 1007 + number, 5.0) for number in range(2)]
+    # the bench sends the short frames of each step in turn as often as it needs, and takes the
+    # 8psk 1024-symbol frame again ahead of the 64-symbol frames
+    return ("8psk, N = 1024 and then three frames of N = 768; 16qam, N = 1024 and two frames of N = 512; "
+            "two 8psk frames of N = 64; 4 iterations configured and 4, or 3 at N = 64, run, sigma 5.0"), entries
 
 
 CASES = {

@@ -35,9 +35,27 @@ module skara_ttcm_tb;
   localparam int LongFirstShortest = 1400;
   localparam int LongFirstSpread = 501;
   // After a step down the long frame's first byte starts a burst longer than the step-down time,
-  // so that the in_ready-low stretch it causes needs the stalled cycles in its bound.
-  localparam int StepFirstShortest = 1500;
+  // so that the in_ready-low stretch it causes needs the stalled cycles in its bound. The burst
+  // is the step-down time rounded up to StepBurstRound cycles, plus up to StepFirstSpread - 1.
+  localparam int StepBurstRound = 500;
   localparam int StepFirstSpread = 501;
+  // step downs of the stepdown run, as file frames: the long frame, the first of the short ones,
+  // how many short ones the file holds and how many the bench sends, taking them in turn
+  localparam int Steps = 3;
+  localparam int StepLong [Steps] = '{0, 4, 0};
+  localparam int StepShort [Steps] = '{1, 5, 7};
+  localparam int StepShortFrames [Steps] = '{3, 2, 2};
+  localparam int StepShortJobs [Steps] = '{3, 3, 32};
+  // only at the first step do the frame ends return to the link period within the frames sent
+  localparam bit StepPeriodCheck [Steps] = '{1, 0, 0};
+  // in_ready-low time of the interface description and symbols to hold of the integration notes
+  localparam int StepLowTable [Steps] = '{1422, 3929, 8316};
+  localparam int StepHoldTable [Steps] = '{146, 402, 910};
+  // The frame ahead of the long one stalls from its first byte until after the long frame's
+  // decision copy, so that the long frame's slot is released only when that output ends.
+  localparam int AheadFrame = 4;
+  localparam int AheadFirstShortest = 11000;
+  localparam int AheadFirstSpread = 501;
   // In a sustained pass one frame's output stalls in one burst only, since a stall moves a frame
   // end only once the output unit's byte queue is full.
   localparam int LoneBurstShortest = 200;
@@ -149,6 +167,7 @@ module skara_ttcm_tb;
   string job_read_reason [MaxJobs];
   int job_offer_cycle [MaxJobs];
   bit job_offered [MaxJobs];
+  bit job_held [MaxJobs];
   int job_end_cycle [MaxJobs];
   int job_end_stalls [MaxJobs];
   int job_end_idle [MaxJobs];
@@ -178,6 +197,9 @@ module skara_ttcm_tb;
   bit first_bursts = 0;
   int first_burst_shortest = LinkFirstShortest;
   int first_burst_spread = LinkFirstSpread;
+  int long_burst_job = -1;
+  int long_burst_shortest = 0;
+  int long_burst_spread = 1;
   int calm_job = -1;
   int lone_burst_job = -1;
   int lone_burst_byte = 0;
@@ -208,6 +230,7 @@ module skara_ttcm_tb;
   int slot_margin = 1 << 30;
   int latency_low_margin = 1 << 30;
   int follow_margin = 1 << 30;
+  int held_offers = 0;
   int latency_high_margin = 1 << 30;
   int frames_done = 0;
   int frames_lost = 0;
@@ -249,11 +272,19 @@ module skara_ttcm_tb;
   bit link_by_mode = 0;
   int link_mode = 0;
 
-  // step down, with the stalled output cycles of the long frame
+  // step down, with the stalled output cycles of the long frame and of a frame ahead of it
   bit step_tracked = 0;
+  int step_ahead_job = -1;
   int step_long_job = -1;
   real step_time = 0.0;
+  real step_extra_cycles = 0.0;
+  int step_extra_taken = 0;
   int step_stalls = 0;
+  int step_long_stalls = 0;
+  int step_ahead_stalls = 0;
+  // largest excess over the bounds with the stalled cycles under test left out
+  int step_low_excess = 0;
+  int step_queue_excess = 0;
   int step_queue_peak = 0;
   int step_low_peak = 0;
   int step_low_peak_end = 0;
@@ -361,8 +392,8 @@ module skara_ttcm_tb;
 
   // reporting
   function automatic void summary();
-    $display("margins: latency %0d cycles above the shortest and %0d below the longest, following frames %0d, slot reuse %0d",
-             latency_low_margin, latency_high_margin, follow_margin, slot_margin);
+    $display("margins: latency %0d cycles above the shortest and %0d below the longest, following frames %0d, slot reuse %0d; %0d first bytes behind the previous frame's output",
+             latency_low_margin, latency_high_margin, follow_margin, slot_margin, held_offers);
     $display("summary %s: frames %0d, bytes checked %0d, bytes counted %0d, mismatches %0d, lost frames %0d, dropped %0d, ring bits checked %0d, count checks %0d, cycles %0d",
              run_name, frames_done, bytes_checked, bytes_counted, mismatches, frames_lost,
              dropped_total, ring_bits_checked, count_checks, cycle);
@@ -435,15 +466,30 @@ module skara_ttcm_tb;
 
   // cycles for every frame of the file to go through the ring, input, decoder and output,
   // doubled, times the passes the run makes
+  function automatic int frame_budget(int f);
+    logic [26:0] setting = frame_config[f][26:0];
+    int n = frame_length(setting);
+    int symbol_cycles = link_run() ? (LinkCycles + LinkSymbols - 1) / LinkSymbols : 1;
+    int budget = int'(60.0 * RingPeriod / period_ns) + symbol_cycles * symbol_count[f];
+    if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n + 40) + n / 2 + n;
+    return budget;
+  endfunction
+
+  // each step twice with its long burst, and the first step again behind the frame ahead
+  function automatic int stepdown_budget();
+    int budget = frame_budget(AheadFrame) + AheadFirstShortest + AheadFirstSpread;
+    for (int step = 0; step < Steps; step++) begin
+      int pass = frame_budget(StepLong[step]);
+      for (int k = 0; k < StepShortJobs[step]; k++) pass += frame_budget(StepShort[step] + k % StepShortFrames[step]);
+      budget += (step == 0 ? 3 : 2) * pass + int'(step_down_time(step)) + StepBurstRound + StepFirstSpread;
+    end
+    return budget;
+  endfunction
+
   function automatic int watchdog_budget();
     int budget = 0;
-    int symbol_cycles = link_run() ? (LinkCycles + LinkSymbols - 1) / LinkSymbols : 1;
-    for (int f = 0; f < frame_count; f++) begin
-      logic [26:0] setting = frame_config[f][26:0];
-      int n = frame_length(setting);
-      budget += int'(60.0 * RingPeriod / period_ns) + symbol_cycles * symbol_count[f];
-      if (!frame_config[f][31]) budget += 2 * iterations_run(setting) * (n + 40) + n / 2 + n;
-    end
+    if (test_name == "stepdown" && stepdown_file_problem() == "") return 2 * stepdown_budget() + 8000;
+    for (int f = 0; f < frame_count; f++) budget += frame_budget(f);
     budget *= test_name == "reset" || test_name == "sustained" ? 4 :
               test_name == "stall" || test_name == "ring" ? 3 :
               test_name == "linkrate" || test_name == "longshort" || test_name == "stepdown" ? 2 : 1;
@@ -500,6 +546,11 @@ module skara_ttcm_tb;
   // decoder, and the output unit has read or passed the word. Both are bounded from that frame's
   // first byte, which follows the decoder by at least the N/2-cycle copy and the first read by at
   // most ReadLead cycles, with one read a cycle in natural order.
+  //
+  // The output unit reads on into the next frame while the last bytes of a frame wait under a
+  // stall, so a first byte that comes within ReadLead cycles of the previous frame's last byte
+  // may have waited for that output. Such a first byte bounds neither its own frame's slot nor the
+  // decoding of the frame after it.
   function automatic void check_slot(int symbol, int taken);
     int old = slot_job[frames_accepted % 2];
     int half = frame_size / 2;
@@ -525,11 +576,13 @@ module skara_ttcm_tb;
 
   function automatic void check_slot_limits(int job);
     int limit = job_decode_limit[job] < job_read_limit[job] ? job_decode_limit[job] : job_read_limit[job];
-    if (limit - job_offer_cycle[job] < slot_margin) slot_margin = limit - job_offer_cycle[job];
-    if (job_offer_cycle[job] > job_decode_limit[job])
-      error($sformatf("%s (its first byte came at cycle %0d)", job_decode_reason[job], job_offer_cycle[job]));
-    else if (job_offer_cycle[job] > job_read_limit[job])
-      error($sformatf("%s (its first byte came at cycle %0d)", job_read_reason[job], job_offer_cycle[job]));
+    if (!job_held[job]) begin
+      if (limit - job_offer_cycle[job] < slot_margin) slot_margin = limit - job_offer_cycle[job];
+      if (job_offer_cycle[job] > job_decode_limit[job])
+        error($sformatf("%s (its first byte came at cycle %0d)", job_decode_reason[job], job_offer_cycle[job]));
+      else if (job_offer_cycle[job] > job_read_limit[job])
+        error($sformatf("%s (its first byte came at cycle %0d)", job_read_reason[job], job_offer_cycle[job]));
+    end
     job_decode_limit[job] = 1 << 30;
     job_read_limit[job] = 1 << 30;
   endfunction
@@ -613,7 +666,8 @@ module skara_ttcm_tb;
     int longest = shortest + 8 + LatencyMargin;
     bit free = previous_output < 0 || (job_input_cycle[job] >= job_offer_cycle[previous_output] &&
                                        job_end_cycle[previous_output] <= job_input_cycle[job] + shortest);
-    if (previous_output >= 0) begin
+    bit held = previous_output >= 0 && job_end_cycle[previous_output] > cycle - ReadLead;
+    if (previous_output >= 0 && !job_held[previous_output]) begin
       int previous_copy = job_length[previous_output] / 2;
       int earliest = job_offer_cycle[previous_output] - previous_copy - CopyToByte +
                      (half_iteration > previous_copy ? half_iteration : previous_copy) +
@@ -625,6 +679,8 @@ module skara_ttcm_tb;
     end
     job_offer_cycle[job] = cycle;
     job_offered[job] = 1;
+    job_held[job] = held;
+    if (held) held_offers++;
     check_slot_limits(job);
     if (latency - shortest < latency_low_margin) latency_low_margin = latency - shortest;
     if (latency < shortest)
@@ -662,37 +718,6 @@ module skara_ttcm_tb;
     if (link_stalled) track_backpressure(depth);
     if (step_tracked && job_started[step_long_job + 1]) track_stepdown(depth);
     if (link_taken == link_total) link_active = 0;
-  endfunction
-
-  // symbols that arrive at the link rate in the step-down time and the stalled cycles, rounded up
-  function automatic int step_queue_bound(int stalled);
-    return int'($ceil((step_time + stalled) * LinkSymbols / LinkCycles));
-  endfunction
-
-  // From the first symbol of the short frame on, in_ready may stay low for the step-down time T
-  // plus the stalled output cycles of the long frame so far, and the source may hold what
-  // arrives in that time.
-  function automatic void track_stepdown(int depth);
-    int low_bound = int'($floor(step_time)) + step_stalls;
-    int queue_bound = step_queue_bound(step_stalls);
-    int stalled = step_stalls > 0;
-    if (depth > step_queue_peak) step_queue_peak = depth;
-    if (link_low > step_low_peak) begin
-      step_low_peak = link_low;
-      step_low_peak_end = cycle;
-    end
-    if (depth > 0 && queue_bound - depth < step_queue_margin[stalled]) begin
-      step_queue_margin[stalled] = queue_bound - depth;
-      step_queue_cycle[stalled] = cycle;
-      step_queue_depth[stalled] = depth;
-      step_queue_stalls[stalled] = step_stalls;
-    end
-    if (link_low > 0 && low_bound - link_low < step_low_margin[stalled]) begin
-      step_low_margin[stalled] = low_bound - link_low;
-      step_low_cycle[stalled] = cycle;
-      step_low_stretch[stalled] = link_low;
-      step_low_stalls[stalled] = step_stalls;
-    end
   endfunction
 
   function automatic int link_queue_bound(int stalled);
@@ -787,7 +812,9 @@ module skara_ttcm_tb;
     end
 
     if (out_stalled) stall_total++;
-    if (out_stalled && out_queue.size() != 0 && out_queue[0] == step_long_job) step_stalls++;
+    if (out_stalled && out_queue.size() != 0 && out_queue[0] == step_long_job) step_long_stalls++;
+    if (out_stalled && out_queue.size() != 0 && out_queue[0] >= step_ahead_job && out_queue[0] < step_long_job)
+      step_ahead_stalls++;
     if (measuring && !out_ready) held_total++;
     if (measuring && out_stalled) stall_cycles++;
     if (measuring && !input_finished && rst_n && !in_valid && seen_in_ready) idle_cycles++;
@@ -796,8 +823,8 @@ module skara_ttcm_tb;
       offer_seen = 1;
       check_latency(out_queue[0]);
       if (first_bursts)
-        out_burst = out_queue[0] == step_long_job ? StepFirstShortest + $urandom % StepFirstSpread
-                                                  : first_burst_shortest + $urandom % first_burst_spread;
+        out_burst = out_queue[0] == long_burst_job ? long_burst_shortest + $urandom % long_burst_spread
+                                                   : first_burst_shortest + $urandom % first_burst_spread;
     end
     if (symbol_taken) take_symbol();
     if (link_active) track_link();
@@ -1167,14 +1194,16 @@ module skara_ttcm_tb;
       error($sformatf("frame period %0d cycles exceeds %0d", longest, WorkloadLimit));
   endtask
 
-  task automatic run_link();
-    int first;
+  task automatic run_link_jobs(int first);
     link_paced = 1;
     early_updates = 1;
-    first = add_file_jobs(0);
     run_jobs(first, job_total - 1);
     wait_drained();
     link_paced = 0;
+  endtask
+
+  task automatic run_link();
+    run_link_jobs(add_file_jobs(0));
   endtask
 
   // Frames of each length follow each other at the link rate. The source queue must stay within
@@ -1291,81 +1320,239 @@ module skara_ttcm_tb;
   // After a step down from frame A to a shorter frame B, the frame behind B waits for A's slot,
   // which is busy for A's decoding, its N/2-cycle decision copy and the release delay. From B's
   // first symbol on, in_ready may stay low for that time less B's time on the link, plus the
-  // stalled output cycles of A, and the source may hold what arrives meanwhile.
-  task automatic stepdown_pass(string label);
-    step_long_job = job_total;
+  // stalled output cycles of A and of any frame ahead of it, and the source may hold what
+  // arrives meanwhile.
+  function automatic real step_down_time(int step);
+    logic [26:0] long_setting = frame_config[StepLong[step]][26:0];
+    int long_n = frame_length(long_setting);
+    int short_n = frame_length(frame_config[StepShort[step]][26:0]);
+    return 2 * iterations_run(long_setting) * (long_n + HalfTail) + long_n / 2 + ReleaseDelay - link_period(short_n);
+  endfunction
+
+  function automatic string stepdown_file_problem();
+    if (frame_count <= AheadFrame) return $sformatf("the step-down run needs frame %0d, the frame ahead", AheadFrame);
+    for (int step = 0; step < Steps; step++) begin
+      logic [26:0] setting;
+      if (StepLong[step] >= frame_count || StepShort[step] + StepShortFrames[step] > frame_count)
+        return $sformatf("the step-down run has %0d frames, too few for step %0d", frame_count, step);
+      setting = frame_config[StepShort[step]][26:0];
+      if (frame_length(setting) >= frame_length(frame_config[StepLong[step]][26:0]))
+        return $sformatf("bench: step %0d needs frames shorter than its long one", step);
+      for (int k = 1; k < StepShortFrames[step]; k++)
+        if (normal(frame_config[StepShort[step] + k][26:0]) != normal(setting))
+          return $sformatf("bench: the short frames of step %0d differ in configuration", step);
+    end
+    return "";
+  endfunction
+
+  function automatic string step_name(int step);
+    logic [26:0] setting = frame_config[StepShort[step]][26:0];
+    string mode = "8psk";
+    if (setting[0]) mode = "16qam";
+    return $sformatf("stepdown %s N %0d to %0d", mode, frame_length(frame_config[StepLong[step]][26:0]),
+                     frame_length(setting));
+  endfunction
+
+  // the long frame, after the frame ahead when asked, then the short frames in turn
+  function automatic int add_step_jobs(int step, bit ahead);
+    int first = job_total;
+    logic [26:0] planned = shadow;
+    int entries [$];
+    if (ahead) entries.push_back(AheadFrame);
+    entries.push_back(StepLong[step]);
+    for (int k = 0; k < StepShortJobs[step]; k++) entries.push_back(StepShort[step] + k % StepShortFrames[step]);
+    foreach (entries[k]) begin
+      logic [26:0] setting = frame_config[entries[k]][26:0];
+      void'(add_job(entries[k], setting != planned, 0));
+      planned = setting;
+    end
+    return first;
+  endfunction
+
+  // symbols that arrive at the link rate in the step-down time and the stalled cycles, rounded up
+  function automatic int step_queue_bound(int stalled);
+    return int'($ceil((step_time + stalled + step_extra_cycles) * LinkSymbols / LinkCycles)) - step_extra_taken;
+  endfunction
+
+  // When the symbols queued at the end of T reach past the frame behind the short one, or that
+  // frame is taken slower than its symbols arrive, the queue keeps growing while the output unit
+  // reads the long frame's words (N_A cycles and a retry for each of that frame's writes) and then
+  // the short frame's words with their retries, so N_A + 3 N_B more cycles of arrivals count,
+  // less the N_B symbols taken meanwhile.
+  function automatic void step_queue_terms(int step);
+    int long_n = frame_length(frame_config[StepLong[step]][26:0]);
+    int short_n = frame_length(frame_config[StepShort[step]][26:0]);
+    bit growing = step_time * LinkSymbols / LinkCycles > short_n || link_period(short_n) < long_n;
+    step_extra_cycles = growing ? long_n + 3 * short_n : 0.0;
+    step_extra_taken = growing ? short_n : 0;
+  endfunction
+
+  // From the first symbol of the short frame on, in_ready may stay low for the step-down time T
+  // plus the stalled output cycles counted so far, and the source may hold what arrives in that
+  // time. The excess over the bounds without the stalled cycles under test shows that they are
+  // needed: all of them after a plain step down, those of the frame ahead when there is one.
+  function automatic void track_stepdown(int depth);
+    int untested = step_ahead_job < step_long_job ? step_long_stalls : 0;
+    int low_bound, queue_bound, stalled;
+    step_stalls = step_long_stalls + step_ahead_stalls;
+    low_bound = int'($floor(step_time)) + step_stalls;
+    queue_bound = step_queue_bound(step_stalls);
+    stalled = step_stalls > 0;
+    if (depth > step_queue_peak) step_queue_peak = depth;
+    if (link_low > step_low_peak) begin
+      step_low_peak = link_low;
+      step_low_peak_end = cycle;
+    end
+    if (link_low - int'($floor(step_time)) - untested > step_low_excess)
+      step_low_excess = link_low - int'($floor(step_time)) - untested;
+    if (depth - step_queue_bound(untested) > step_queue_excess) step_queue_excess = depth - step_queue_bound(untested);
+    if (depth > 0 && queue_bound - depth < step_queue_margin[stalled]) begin
+      step_queue_margin[stalled] = queue_bound - depth;
+      step_queue_cycle[stalled] = cycle;
+      step_queue_depth[stalled] = depth;
+      step_queue_stalls[stalled] = step_stalls;
+    end
+    if (link_low > 0 && low_bound - link_low < step_low_margin[stalled]) begin
+      step_low_margin[stalled] = low_bound - link_low;
+      step_low_cycle[stalled] = cycle;
+      step_low_stretch[stalled] = link_low;
+      step_low_stalls[stalled] = step_stalls;
+    end
+  endfunction
+
+  // One pass of a step at the link rate, with the output always ready or under random
+  // backpressure. Under backpressure one frame's first byte starts a long burst: the long
+  // frame's, or the frame ahead's when there is one.
+  task automatic stepdown_pass(int step, bit stalled, bit ahead);
+    string label = step_name(step);
+    string counted = "of the long frame";
+    string tested = "";
+    int first;
+    if (ahead) begin
+      label = {label, " behind a stalled frame"};
+      counted = "of the long frame and the frame ahead";
+      tested = " of the frame ahead";
+    end else if (stalled) begin
+      label = {label, " under backpressure"};
+    end
+    if (job_total > 0) repeat (100) @(negedge clk);
+    step_time = step_down_time(step);
+    step_queue_terms(step);
+    if (stalled) begin
+      stall_total = 0;
+      link_stalls(LinkFirstShortest, LinkFirstSpread);
+    end
+    first = add_step_jobs(step, ahead);
+    step_ahead_job = first;
+    step_long_job = first + int'(ahead);
+    if (stalled) begin
+      long_burst_job = first;
+      long_burst_shortest = ahead ? AheadFirstShortest : StepBurstRound * int'($ceil(step_time / StepBurstRound));
+      long_burst_spread = ahead ? AheadFirstSpread : StepFirstSpread;
+    end
+    step_long_stalls = 0;
+    step_ahead_stalls = 0;
     step_stalls = 0;
+    step_low_excess = 0;
+    step_queue_excess = 0;
     step_queue_peak = 0;
     step_low_peak = 0;
     step_low_peak_end = 0;
     step_queue_margin = '{1 << 30, 1 << 30};
     step_low_margin = '{1 << 30, 1 << 30};
     clear_link_peaks();
+    $display("%s at %0d iterations: step-down time %0.1f cycles, %0d symbols at the link rate", label,
+             iterations_run(frame_config[StepLong[step]][26:0]), step_time, step_queue_bound(0));
     step_tracked = 1;
-    run_link();
+    run_link_jobs(first);
     step_tracked = 0;
+    out_policy = OutAlways;
+    first_bursts = 0;
+    long_burst_job = -1;
+
     foreach (low_peak[n])
       $display("%s N %0d: source queue at most %0d symbols, in_ready low at most %0d cycles",
                label, n, queue_peak[n], low_peak[n]);
-    $display("%s: in_ready low for %0d cycles (to cycle %0d), source queue at most %0d symbols, %0d stalled output cycles of the first frame",
-             label, step_low_peak, step_low_peak_end, step_queue_peak, step_stalls);
-    for (int stalled = 0; stalled < 2; stalled++) begin
-      string phase = stalled ? "after" : "before";
-      if (step_low_margin[stalled] != 1 << 30)
+    $display("%s: in_ready low for %0d cycles (to cycle %0d), source queue at most %0d symbols, %0d stalled output cycles of the long frame and %0d of the frame ahead",
+             label, step_low_peak, step_low_peak_end, step_queue_peak, step_long_stalls, step_ahead_stalls);
+    for (int phase = 0; phase < 2; phase++) begin
+      string moment = phase ? "after" : "before";
+      if (step_low_margin[phase] != 1 << 30)
         $display("%s: least in_ready margin %s the first stall %0d cycles (low for %0d at cycle %0d, %0d stalled cycles)",
-                 label, phase, step_low_margin[stalled], step_low_stretch[stalled], step_low_cycle[stalled],
-                 step_low_stalls[stalled]);
-      if (step_queue_margin[stalled] != 1 << 30)
+                 label, moment, step_low_margin[phase], step_low_stretch[phase], step_low_cycle[phase],
+                 step_low_stalls[phase]);
+      if (step_queue_margin[phase] != 1 << 30)
         $display("%s: least queue margin %s the first stall %0d symbols (%0d queued at cycle %0d, %0d stalled cycles)",
-                 label, phase, step_queue_margin[stalled], step_queue_depth[stalled], step_queue_cycle[stalled],
-                 step_queue_stalls[stalled]);
-      if (step_low_margin[stalled] < 0)
-        error($sformatf("in_ready low for %0d cycles up to cycle %0d after the step down with %0d stalled output cycles of the long frame, bound %0d",
-                        step_low_stretch[stalled], step_low_cycle[stalled], step_low_stalls[stalled],
-                        step_low_stretch[stalled] + step_low_margin[stalled]));
-      if (step_queue_margin[stalled] < 0)
-        error($sformatf("%0d symbols queued at cycle %0d after the step down with %0d stalled output cycles of the long frame, bound %0d",
-                        step_queue_depth[stalled], step_queue_cycle[stalled], step_queue_stalls[stalled],
-                        step_queue_depth[stalled] + step_queue_margin[stalled]));
+                 label, moment, step_queue_margin[phase], step_queue_depth[phase], step_queue_cycle[phase],
+                 step_queue_stalls[phase]);
+      if (step_low_margin[phase] < 0)
+        error($sformatf("%s: in_ready low for %0d cycles up to cycle %0d after the step down with %0d stalled output cycles %s, bound %0d",
+                        label, step_low_stretch[phase], step_low_cycle[phase], step_low_stalls[phase], counted,
+                        step_low_stretch[phase] + step_low_margin[phase]));
+      if (step_queue_margin[phase] < 0)
+        error($sformatf("%s: %0d symbols queued at cycle %0d after the step down with %0d stalled output cycles %s, bound %0d",
+                        label, step_queue_depth[phase], step_queue_cycle[phase], step_queue_stalls[phase], counted,
+                        step_queue_depth[phase] + step_queue_margin[phase]));
+    end
+
+    if (!stalled) begin
+      $display("%s: at most %0d symbols queued against the integration notes' %0d", label, step_queue_peak,
+               StepHoldTable[step]);
+      if (step_queue_peak > StepHoldTable[step])
+        error($sformatf("%s: %0d symbols queued, more than the %0d symbols to hold of the integration notes",
+                        label, step_queue_peak, StepHoldTable[step]));
+    end
+    if (!stalled && StepPeriodCheck[step]) begin
+      for (int job = first + 3; job < job_total; job++) begin
+        int spacing = job_end_cycle[job] - job_end_cycle[job - 1];
+        real period = link_period(job_length[job]);
+        $display("%s: frame %0d ends %0d cycles after frame %0d, link period %0.1f", label, job - first,
+                 spacing, job - first - 1, period);
+        if (spacing > period + PeriodMargin || spacing < period - PeriodMargin)
+          error($sformatf("%s: frame %0d ends %0d cycles after frame %0d, off the link period %0.1f by more than %0.1f",
+                          label, job - first, spacing, job - first - 1, period, PeriodMargin));
+      end
+    end
+    if (stalled) begin
+      $display("%s: %0d stalled output cycles, in_ready low at most %0d cycles and the source at most %0d symbols beyond the bounds without the stalled cycles%s",
+               label, stall_total, step_low_excess, step_queue_excess, tested);
+      if (step_low_excess == 0)
+        error($sformatf("%s: the backpressure never held in_ready low beyond its bound without the stalled cycles%s",
+                        label, tested));
+      if (step_queue_excess == 0)
+        error($sformatf("%s: the backpressure never held the source beyond its bound without the stalled cycles%s",
+                        label, tested));
+    end
+    if (ahead) begin
+      logic [26:0] setting = frame_config[StepLong[step]][26:0];
+      int n = frame_length(setting);
+      int latency = job_offer_cycle[step_long_job] - job_input_cycle[step_long_job];
+      int longest = 2 * iterations_run(setting) * (n + HalfTail) + n / 2 + 8 + LatencyMargin;
+      $display("%s: the long frame's first byte came %0d cycles after its last symbol, at most %0d with a free engine and output",
+               label, latency, longest);
+      if (latency <= longest)
+        error($sformatf("%s: the long frame's first byte came %0d cycles after its last symbol, so the frame ahead never held its slot",
+                        label, latency));
     end
   endtask
 
-  // The plain pass must bring the frames back to the link period from the third frame on. The
-  // backpressure pass must hold in_ready low and the source beyond what the step down alone
-  // allows, so that the stalled cycles are needed in both bounds.
+  // Each step is sent with the output always ready and then under backpressure, and the first
+  // step once more behind a frame whose output stalls.
   task automatic test_stepdown();
-    int first = job_total;
-    int long_n, short_n, runs;
-    if (frame_count < 4) fail("the step-down run needs four frames");
-    long_n = frame_length(frame_config[0][26:0]);
-    short_n = frame_length(frame_config[1][26:0]);
-    runs = iterations_run(frame_config[0][26:0]);
-    if (short_n >= long_n) fail("bench: the step-down run needs a shorter second frame");
-    step_time = 2 * runs * (long_n + HalfTail) + long_n / 2 + ReleaseDelay - link_period(short_n);
-    $display("stepdown N %0d to %0d at %0d iterations: step-down time %0.1f cycles, %0d symbols at the link rate",
-             long_n, short_n, runs, step_time, step_queue_bound(0));
-
-    stepdown_pass("stepdown");
-    for (int f = 3; f < frame_count; f++) begin
-      int spacing = job_end_cycle[first + f] - job_end_cycle[first + f - 1];
-      real period = link_period(frame_length(frame_config[f][26:0]));
-      $display("stepdown frame %0d ends %0d cycles after frame %0d, link period %0.1f", f, spacing, f - 1, period);
-      if (spacing > period + PeriodMargin || spacing < period - PeriodMargin)
-        error($sformatf("frame %0d ends %0d cycles after frame %0d, off the link period %0.1f by more than %0.1f",
-                        f, spacing, f - 1, period, PeriodMargin));
+    string problem = stepdown_file_problem();
+    if (problem != "") begin
+      fail(problem);
+      return;
     end
-
-    repeat (100) @(negedge clk);
-    stall_total = 0;
-    link_stalls(LinkFirstShortest, LinkFirstSpread);
-    stepdown_pass("stepdown under backpressure");
-    out_policy = OutAlways;
-    first_bursts = 0;
-    $display("stepdown under backpressure: %0d stalled output cycles", stall_total);
-    if (step_low_peak <= int'($floor(step_time)))
-      error($sformatf("the backpressure never held in_ready low beyond the step-down time of %0.1f cycles", step_time));
-    if (step_queue_peak <= step_queue_bound(0))
-      error($sformatf("the backpressure never held the source beyond the step down's %0d symbols", step_queue_bound(0)));
+    for (int step = 0; step < Steps; step++) begin
+      real low_time = step_down_time(step);
+      if (int'($ceil(low_time)) != StepLowTable[step])
+        error($sformatf("bench: %s gives a step-down time of %0.1f cycles, the interface description %0d",
+                        step_name(step), low_time, StepLowTable[step]));
+      stepdown_pass(step, 0, 0);
+      stepdown_pass(step, 1, 0);
+    end
+    stepdown_pass(0, 1, 1);
   endtask
 
   task automatic test_reconfig();
