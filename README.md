@@ -19,7 +19,7 @@ Figures are from run release-1.2 on commit d8d5211 unless the row names another 
 | frame time, 1,024 symbols, four iterations | at most 8,600 cycles | 8,416 cycles | met |
 | sustained run under backpressure and input gaps | bit-exact, each stalled cycle adds at most one cycle | 8 frames of 1,024 symbols, 8PSK and 16QAM, two stalled passes: bit-exact, least slack 34 and 22 cycles at the frames where the check needs both terms | met |
 | link rate, 12 Msym/s, with and without backpressure | source holds at most 4 symbols, plus S x 12/117.5 under S stalled cycles | 0 symbols queued unstalled; under backpressure at least 27 symbols inside the bound at N = 64 to 160, and 144 at N = 1,024 | met |
-| step down 1,024 to 768 symbols at 12 Msym/s | in_ready low at most T, plus the long frame's stalled cycles S | 1,381 cycles against T = 1,422 unstalled; at most 1,961 against T + S under backpressure | met |
+| step down from 1,024 to 768, 512 and 64 symbols at 12 Msym/s | in_ready low at most T, plus the stalled cycles S; source queue within the integration notes' symbols to hold | in_ready low 1,381, 3,888 and 8,275 cycles against T = 1,422, 3,929 and 8,316; queue 141, 397 and 892 symbols against 146, 402 and 910; within T + S and its queue bound under backpressure | met |
 | bench, RTL and both netlists | every run passes | 12 of 12; gatesim 24 of 24 | met |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30, 19 of 20 (survivor 22 caught by a proof); 99.4% lines, 99.0% branches | met |
 | core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.257 ns; +0.173 ns with every fill shape grounded | met |
@@ -65,6 +65,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 - The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1, whose layout release 1.2 has, falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
 - The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. `make drc-extra` ran them on the GDS of release 1.1, the same layout as release 1.2, and found no marker but TM2.c (runs/fill.rst); they were not run on the GDS file of release 1.2.
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
-- Not simulated: step downs other than 1,024 to 768 symbols in 8PSK, with or without backpressure, and stalls on a frame ahead of the long one; scan shift and test mode in the bench. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
+- Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
 - The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers).
 - The global-route database of one of three repeat runs differed from the others in 212 bytes of stored order, though the routed databases were identical (runs/place-repeat.rst). It was not traced.
