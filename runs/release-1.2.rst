@@ -25,4 +25,4 @@ The final database has SHA-1 e53c5dcc2fbd4bfe941592c12f503b05718a868e, the same 
 
 Every figure of the layout is therefore that of release 1.1: setup +0.257 ns, hold +0.066 / +0.139 / +0.244 ns at fast, typical and slow, 47,339 placed cells, skew 0.512 / 0.180 ns, utilization 47.12%, 72.79 mW, static drop 0.47% / 0.39%, current density 43.19% of the limit, and the grounded-fill bound +0.173 / +0.061 ns. Coverage is 99.38% of lines and 99.01% of branches, and the mutants 27 of 30 and 19 of 20 with survivors 5, 18, 22 and 98, as before the bench changes.
 
-The extra DRC rule decks ran on the GDS of release 1.1 (run drc-extra-1.1, runs/fill.rst), whose layout this is, with TM2.c the only marker. They were not run on this run's GDS file.
+The extra DRC rule decks ran on this run's GDS file with ``make drc-extra`` in the release build (run drc-extra-1.2, 35 minutes), with TM2.c the only marker, as on the GDS of release 1.1 (runs/fill.rst).
