@@ -63,4 +63,4 @@ eco           980ac39b     980ac39b     980ac39b
 final         e53c5dcc     e53c5dcc     e53c5dcc
 ============  ===========  ===========  ==============================
 
-The global-route database of /work/main differs in 212 bytes, pairs of values in swapped order, while its DEF, its route guides and the order of its instances, nets and pins are the same as the others'. Detailed routing gave the same database from both, so the difference, whatever stored entry it is, does not reach the layout. It was not traced further.
+The global-route database of /work/main differs in 212 bytes, pairs of values in swapped order, while its DEF, its route guides and the order of its instances, nets and pins are the same as the others'. Detailed routing gave the same database from both, so the difference, whatever stored entry it is, does not reach the layout. The preferred access point of every pin is the same in both. Release 1.3, from /work/rel13, gave the global-route database of /work/main and again the same routed and final databases, so the difference follows neither the path nor its length. It was not traced further.

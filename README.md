@@ -4,15 +4,15 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The routed block of releases 1.1 and 1.2 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
+The routed block of releases 1.1 to 1.3 without its metal fill, Metal2 to TopMetal1: four I/Q banks along the north edge, two extrinsic banks along the south edge, and TopMetal1 supply straps running north to south.
 
 ## Status
 
-The current release is 1.2, commit d8d5211, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.2, runs/release-1.2.rst, signoff 1.6d). Its layout is that of release 1.1, the same final database file, and the flow now builds that layout from any checkout. With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. It was tried again with signoff 1.6d and is still reported. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
+The current release is 1.3, commit 85f8c8f, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.3, runs/release-1.3.rst, signoff 1.6d). Its layout is that of releases 1.1 and 1.2, the same final database file, which the flow now builds from any checkout. It corrects the integration notes' symbols to hold after a step down to short frames, which release 1.2 gives too low. With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. It was tried again with signoff 1.6d and is still reported. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
 
 ## Targets
 
-Figures are from run release-1.2 on commit d8d5211 unless the row names another run. RTL frozen at 3719c0f.
+Figures are from run release-1.3 on commit 85f8c8f unless the row names another run. RTL frozen at 3719c0f.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -39,7 +39,8 @@ Figures are from run release-1.2 on commit d8d5211 unless the row names another 
 |---|---|---|---|
 | 1.0 | a7c4ad0 | release-1.0 (runs/release-1.0.rst), final database SHA-1 6ffd8df5, GDS SHA-1 8647c834 | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.1 | 25a57d9 | release-1.1 (runs/release-1.1.rst), final database SHA-1 e53c5dcc, GDS SHA-1 2beedc0e; fill kept clear of the near-critical nets | SIGNOFF OPEN, one tool row (TM2.c) |
-| 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views; its integration notes give 850 symbols to hold after a step from 1,024 to 64 symbols, 42 too few | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.3 | 85f8c8f | release-1.3 (runs/release-1.3.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 ad3d6535; step downs to 512 and 64 symbols in the bench, corrected symbols to hold | SIGNOFF OPEN, one tool row (TM2.c) |
 
 ## Building
 
@@ -53,7 +54,7 @@ The full sign-off, from the committed files to GDS, the sign-off run in both mod
 
     make signoff SIGNOFF_ARGS=--record
 
-It takes about 45 minutes on 15 cores (43 minutes in run release-1.1, 59 in run release-1.2 beside another build). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the mirroring after setup repair and the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Runs from three different checkouts built the same final database file (runs/place-repeat.rst). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
+It takes about 45 minutes on 15 cores (43 minutes in run release-1.1, 59 in runs release-1.2 and release-1.3 beside another job). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the mirroring after setup repair and the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Runs from four different checkouts built the same final database file (runs/place-repeat.rst). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
 
 ## Tools
 
@@ -67,4 +68,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
 - Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
 - The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers).
-- The global-route database of one of three repeat runs differed from the others in 212 bytes of stored order, though the routed databases were identical (runs/place-repeat.rst). It was not traced.
+- The global-route database comes in two versions that differ in 212 bytes of stored order, not by checkout path, though the routed databases are identical (runs/place-repeat.rst). It was not traced.
