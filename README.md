@@ -31,7 +31,7 @@ Figures are from run release-1.3 on commit 85f8c8f unless the row names another 
 | DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c on the release GDS (runs drc-extra-1.1 and drc-extra-1.2, `make drc-extra`) | met |
 | density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order | met |
-| CI | about 20 minutes | 6.2 minutes (`.ci/run` on a fresh clone of 634b1ed with an empty HOME, 371 s) | met |
+| CI | about 20 minutes | 7.4 minutes (`.ci/run` on a fresh clone of 62440d6 with an empty HOME, 443 s, beside another job) | met |
 
 ## Releases
 
