@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 has the layout of releases 1.1 and 1.2 and corrects the hand-off notes. test=stepdown now runs steps from 1,024 to 512 symbols in 16QAM and to 64 symbols in 8PSK, each with the output ready and under backpressure, and the step to 768 symbols behind a stalled frame ahead. At the step to 64 symbols the source held 892 symbols, 42 more than the 850 that the integration notes gave, because a short frame goes into the long frame's slot only as fast as the output unit reads that frame's words. Release 1.2 carries the wrong figure. The integration notes now bound steps to short frames by ceil((T + N_A + 3 N_B) x 12 / 117.5) - N_B, 910 symbols at that step, and the interface description says that the queue can grow after in_ready rises (the verification description's Results section).
+Release 1.3 has the layout of releases 1.1 and 1.2 and corrects the hand-off notes. test=stepdown now runs steps from 1,024 to 512 symbols in 16QAM and to 64 symbols in 8PSK, each with the output ready and under backpressure, and the step to 768 symbols behind a stalled frame ahead. At the step to 64 symbols the source held 892 symbols, 42 more than the 850 that the integration notes gave, because a short frame goes into the long frame's slot only as fast as the output unit reads that frame's words. Releases 1.0 to 1.2 carry the wrong figure. The integration notes now bound steps to short frames by ceil((T + N_A + 3 N_B) x 12 / 117.5) - N_B, 910 symbols at that step, and the interface description says that the queue can grow after in_ready rises (the verification description's Results section).
 
 ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 85f8c8f placed beside the locked limits, with an empty build folder, ran for 59 minutes on 8 threads, from 02:52 to 03:51, with signoff 1.6d, and ended with status 0. For its first ten minutes the extra decks of release 1.2 ran beside it on 8 more threads::
 

@@ -8,7 +8,7 @@ The routed block of releases 1.1 to 1.3 without its metal fill, Metal2 to TopMet
 
 ## Status
 
-The current release is 1.3, commit 85f8c8f, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.3, runs/release-1.3.rst, signoff 1.6d). Its layout is that of releases 1.1 and 1.2, the same final database file, which the flow now builds from any checkout. It corrects the integration notes' symbols to hold after a step down to short frames, which release 1.2 gives too low. With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. It was tried again with signoff 1.6d and is still reported. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
+The current release is 1.3, commit 85f8c8f, built from a clean clone beside the locked limits with `make signoff SIGNOFF_ARGS=--record` (run release-1.3, runs/release-1.3.rst, signoff 1.6d). Its layout is that of releases 1.1 and 1.2, the same final database file, which the flow now builds from any checkout. It corrects the integration notes' symbols to hold after a step down to short frames, which the earlier releases give too low. With the kit's density rules on, the sign-off ended in SIGNOFF OPEN: 28 checks passed and one rule is open, TopMetal2 density (TM2.c), which the block cannot meet because TopMetal2 belongs to the chip. That rule is a tool row in `signoff/pending`, and the own check topmetal2 stands in for it. It was tried again with signoff 1.6d and is still reported. Every own check passed and the hand-off views were written and checked. The block is therefore not signed off by the letter of the command; every other check passed.
 
 ## Targets
 
@@ -39,8 +39,10 @@ Figures are from run release-1.3 on commit 85f8c8f unless the row names another 
 |---|---|---|---|
 | 1.0 | a7c4ad0 | release-1.0 (runs/release-1.0.rst), final database SHA-1 6ffd8df5, GDS SHA-1 8647c834 | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.1 | 25a57d9 | release-1.1 (runs/release-1.1.rst), final database SHA-1 e53c5dcc, GDS SHA-1 2beedc0e; fill kept clear of the near-critical nets | SIGNOFF OPEN, one tool row (TM2.c) |
-| 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views; its integration notes give 850 symbols to hold after a step from 1,024 to 64 symbols, 42 too few | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.3 | 85f8c8f | release-1.3 (runs/release-1.3.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 ad3d6535; step downs to 512 and 64 symbols in the bench, corrected symbols to hold | SIGNOFF OPEN, one tool row (TM2.c) |
+
+The integration notes of releases 1.0 to 1.2 give 850 symbols to hold after a step from 1,024 to 64 symbols, 42 too few. Release 1.3 gives 910 (runs/release-1.3.rst).
 
 ## Building
 
