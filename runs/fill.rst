@@ -112,7 +112,7 @@ That layout differs from release 1.0 by the three cells of its detailed placemen
 
 The copy is named drc-extra, so the tool row of the sign-off configuration does not apply to it and the verdict is FAIL rather than OPEN.
 
-The same target on the GDS file of release 1.2 (SHA-1 034e2928, the same layout, in that release's build; run drc-extra-1.2, 35 minutes) again found TM2.c alone, at the same place.
+The same target on the GDS file of release 1.2 (SHA-1 034e2928, the same layout, in that release's build; run drc-extra-1.2, 35 minutes) again found TM2.c alone, at the same place, and so did the GDS file of release 1.3 (SHA-1 ad3d6535, run drc-extra-1.3, 38 minutes).
 
 Not checked
 -----------

@@ -53,3 +53,4 @@ tm2-retry,25a57d9,probe,,,,,1,,,signoff 1.6d --only drc on the release-1.1 GDS: 
 release-1.2,d8d5211,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 59 min with signoff 1.6d: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass with 24 of 24 delay arcs in corner order; final database e53c5dcc the same file as release-1.1; GDS 034e2928
 drc-extra-1.2,d8d5211,probe,,,,,1,,,make drc-extra on the release-1.2 GDS (034e2928) in the release build: 862 rules with density; only TM2.c (35 min)
 release-1.3,85f8c8f,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 59 min with signoff 1.6d: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; final database e53c5dcc the same file as releases 1.1 and 1.2; GDS ad3d6535; stepdown queue 141 397 892 against 146 402 910
+drc-extra-1.3,85f8c8f,probe,,,,,1,,,make drc-extra on the release-1.3 GDS (ad3d6535) in the release build: 862 rules with density; only TM2.c (38 min)

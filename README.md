@@ -28,7 +28,7 @@ Figures are from run release-1.3 on commit 85f8c8f unless the row names another 
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
 | clock skew, clk | at most 0.6 ns | 0.512 ns slow, 0.180 ns fast | met |
 | power, IR drop, current density | 3% drop per rail, LEF limits | 72.79 mW typical; 0.47% on VDD, 0.39% on VSS; 43.2% of the limit | met |
-| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c on the release GDS (runs drc-extra-1.1 and drc-extra-1.2, `make drc-extra`) | met |
+| DRC, LVS, antennas | clean | 590 rules with density clean but TM2.c (row below); LVS and antennas clean; extra decks (862 rules) clean but TM2.c on the release GDS (runs drc-extra-1.1 to drc-extra-1.3, `make drc-extra`) | met |
 | density | the kit's rules | Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | open (TM2.c, tool row) |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order | met |
 | CI | about 20 minutes | 7.4 minutes (`.ci/run` on a fresh clone of 62440d6 with an empty HOME, 443 s, beside another job) | met |
@@ -65,8 +65,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 ## Open
 
 - TopMetal2 density (TM2.c): the block draws no TopMetal2, which belongs to the chip, so the kit's 25% global minimum is left to the chip's TopMetal2 over the block (tool row in `signoff/pending`, still reported by signoff 1.6d; runs/fill.rst).
-- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1, whose layout release 1.2 has, falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
-- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. `make drc-extra` ran them on the GDS files of releases 1.1 and 1.2, which hold the same layout, and found no marker but TM2.c (runs/fill.rst).
+- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.1, whose layout releases 1.2 and 1.3 have, falls from +0.257 to +0.173 ns; floating fill couples less (runs/fill.rst).
+- The extra DRC rule decks are left out of the sign-off run, as at a release of over 10,000 cells. `make drc-extra` ran them on the GDS files of releases 1.1, 1.2 and 1.3, which hold the same layout, and found no marker but TM2.c (runs/fill.rst).
 - Four mutants survive the bench (5, 18, 22, 98); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
 - Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
 - The routed block still needs the ECO to repair -0.077 ns of hold (76 buffers).
