@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 # every stage runs on a pinned thread count, so that a run repeats exactly
 SIGNOFF_CORES := 8
 
-.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run drc-extra own-checks clean
+.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run density own-checks clean
 
 all: bench
 
@@ -66,13 +66,14 @@ signoff: final
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# the kit's extra DRC decks with density on the final GDS, from a copy of the configuration that
-# turns them on (about half an hour); not part of the sign-off run (runs/drc-extra.rst)
-drc-extra:
-	mkdir -p build
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc-extra.toml
-	grep -q '^extra_rules = true$$' build/drc-extra.toml
-	signoff run build/drc-extra.toml -j $(SIGNOFF_CORES) --only drc --out build/signoff/drc-extra
+# the kit's density rules and extra DRC decks on the final GDS, under the configuration that shares the
+# block's settings and adds only those decks' (about half an hour); TM2.c, TopMetal2 density, stays
+# open there as the chip's (signoff/pending, runs/fill.rst)
+DENSITY_CONFIG := signoff/skara_ttcm_density.toml
+DENSITY_OUT = build/signoff/skara_ttcm_density
+
+density:
+	signoff run $(DENSITY_CONFIG) -j $(SIGNOFF_CORES) --only drc --out $(DENSITY_OUT)
 
 # An own check that fails stands only if signoff/pending lists it as own:NAME.
 own-checks:

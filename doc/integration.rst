@@ -177,7 +177,7 @@ The block meets the kit's density rules by itself on every layer it owns, Activ 
      - 0.00
      - 25 to 70, the chip's
 
-TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2. The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%; the block's sign-off lists the rule (TM2.c) as open for that reason. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.257 to +0.173 ns and the worst hold slack from +0.066 to +0.061 ns in release 1.1 (runs/release-1.1.rst), so the block's margins cover it. Floating fill couples less.
+The block's sign-off (signoff/skara_ttcm.toml) holds it to its locked limits, which set no density bar, since the kit's density rules are those of a finished die. The kit's density rules and its extra rule decks run on the block's final GDS under a second configuration that shares the block's settings (signoff/skara_ttcm_density.toml, ``make density``). Every rule there is clean on Activ, GatPoly and Metal1 to TopMetal1, and TM2.c, TopMetal2's global minimum, stays open as the chip's. TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2 (own check topmetal2). The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.257 to +0.173 ns and the worst hold slack from +0.066 to +0.061 ns in release 1.1 (runs/release-1.1.rst), so the block's margins cover it. Floating fill couples less.
 
 Antennas
 --------
@@ -242,7 +242,7 @@ Not checked
 These were not checked for the hand-off views or at the block's sign-off:
 
 - TopMetal2 density, which is the chip's (Fill and density).
-- The extra DRC rule decks are left out of the sign-off run, as they are at a release of a design of over 10,000 cells. With them on the GDS of release 1.1 (``make drc-extra``) the only marker was TopMetal2 density (runs/fill.rst).
+- Density is left to the chip by the block's sign-off, and the extra DRC rule decks are left out of it, as at a release of a design of over 10,000 cells. Both ran on the release GDS under the density configuration (``make density``), and the only open rule was TopMetal2 density, TM2.c, the chip's (runs/fill.rst).
 - The fill's coupling is bounded by a run with every fill shape grounded, and is not in the SPEF or the timing models.
 - The timing models are of the functional mode only. Shift mode at the top needs the netlist, the SPEF and the shift constraints.
 - The antenna figures of the abstract are whole-layer areas on each port net, not the partial areas that a chip-level check would trace layer by layer, so they err on the high side.

@@ -154,7 +154,10 @@ for areas, boxes in columns:
         counts[name] += 1
 for cell_index in [holder.cell_index()] + list(owner):
     layout.delete_cell(cell_index)
-layout.write(target)
+# written without time stamps, so that the same database and fill give the same GDS file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 
 # densities before and after
 die_area = die.area()

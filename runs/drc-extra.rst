@@ -62,3 +62,5 @@ extra 4 (latch-up LU.c, LU.c1)         80 minutes        0
 Every deck finished and none found a marker, so the one-engine layout is clean on the
 kit's extra rules too. Density was not checked by any deck. The project's configuration
 still leaves the extra decks out, since they would add over an hour to every sign-off run.
+
+From release 1.4 the extra decks run with the kit's density rules under ``signoff/skara_ttcm_density.toml``, which includes the block's settings and adds only the decks' settings, by ``make density`` (runs/fill.rst). The sed copy of the configuration is gone.

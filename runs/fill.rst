@@ -60,7 +60,7 @@ With the two stages in the flow of a7c4ad0, ``signoff run --only drc,lvs,placeme
     FAIL  drc          3 of 4 items passed, 502 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
 
-TopMetal2 belongs to the chip. Its straps land on the block's TopMetal1 supply pins and its wiring may cross the whole block, so the block can hold no TopMetal2 fill, and the chip's own TopMetal2 and fill over the block bring the layer to the kit's density. signoff/pending lists TM2.c as a tool row for that reason, and the own check topmetal2 (scripts/topmetal2_check.py) stands in: it fails on any shape of the block on TopVia2 or TopMetal2, and was seen to fail on a copy of the final GDS with one TopMetal2 box added.
+TopMetal2 belongs to the chip. Its straps land on the block's TopMetal1 supply pins and its wiring may cross the whole block, so the block can hold no TopMetal2 fill, and the chip's own TopMetal2 and fill over the block bring the layer to the kit's density. Up to release 1.3, signoff/pending listed TM2.c as a tool row of the block's sign-off for that reason. That was wrong: the block's sign-off configuration had turned on ``decks.density``, which holds a design to every density rule of the kit, those of a finished die, while the locked limits ask for no density. TM2.c is not a fault of the sign-off command. From release 1.4 the block's sign-off (signoff/skara_ttcm.toml) leaves density to the chip, and the kit's density rules and extra rule decks run on the same final GDS under signoff/skara_ttcm_density.toml, which includes the block's settings (signoff/skara_ttcm.block.toml) and adds only the decks' settings. ``make density`` runs it with ``--only drc``. There TM2.c is a listed row of signoff/pending under that configuration's name, as an item that the chip closes. The own check topmetal2 (scripts/topmetal2_check.py) stays: it fails on any shape of the block on TopVia2 or TopMetal2, and was seen to fail on a copy of the final GDS with one TopMetal2 box added.
 
 Coupling of the fill
 --------------------
@@ -105,12 +105,12 @@ The extra DRC rule decks hold the filler rules of minimum width and space (MFil.
 
 That layout differs from release 1.0 by the three cells of its detailed placement and what follows from them (runs/release-1.0.rst).
 
-``make drc-extra`` now writes that copy of the configuration into the build folder and runs it. It ran on the GDS of release 1.1 in that release's own build (SHA-1 2beedc0e, run drc-extra-1.1, signoff 1.6d, 33 minutes), with the same result: every deck finished and the one marker was TM2.c::
+``make drc-extra``, as it stood up to release 1.3, wrote that copy of the configuration into the build folder and ran it. It ran on the GDS of release 1.1 in that release's own build (SHA-1 2beedc0e, run drc-extra-1.1, signoff 1.6d, 33 minutes), with the same result: every deck finished and the one marker was TM2.c::
 
     FAIL  drc          3 of 4 items passed, 1969 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1285.68, 434.70) in skara_ttcm
 
-The copy is named drc-extra, so the tool row of the sign-off configuration does not apply to it and the verdict is FAIL rather than OPEN.
+The copy was named drc-extra, so the row of the sign-off configuration did not apply to it and the verdict was FAIL rather than OPEN. ``make density`` replaces that target from release 1.4 (above).
 
 The same target on the GDS file of release 1.2 (SHA-1 034e2928, the same layout, in that release's build; run drc-extra-1.2, 35 minutes) again found TM2.c alone, at the same place, and so did the GDS file of release 1.3 (SHA-1 ad3d6535, run drc-extra-1.3, 38 minutes).
 

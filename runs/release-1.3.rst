@@ -21,7 +21,7 @@ Release 1.3 has the layout of releases 1.1 and 1.2 and corrects the hand-off not
     corner order: 24 of 24 delay arcs grow from fast_1p32V_m40C to slow_1p08V_125C
     views: pass
 
-The final database has SHA-1 e53c5dcc2fbd4bfe941592c12f503b05718a868e, the file of releases 1.1 and 1.2, and the final GDS with its fill ad3d6535. The placed, tree, routed, ECO and decap databases match release 1.2 as well. The global-route database matches the rebuild in /work/main (f5f9e4f2) and not release 1.2 (9059a729), so that 212-byte difference in stored order does not follow the checkout path. It still leaves the routed database unchanged (runs/place-repeat.rst). ``runs/signoff.csv`` as ``--record`` wrote it is the same file as the committed one.
+The final database has SHA-1 e53c5dcc2fbd4bfe941592c12f503b05718a868e, the file of releases 1.1 and 1.2, and the final GDS with its fill ad3d6535. The placed, tree, routed, ECO and decap databases match release 1.2 as well. The global-route database matches the working checkout's rebuild (f5f9e4f2) and not release 1.2 (9059a729), so that 212-byte difference in stored order does not follow the checkout path. It still leaves the routed database unchanged (runs/place-repeat.rst). ``runs/signoff.csv`` as ``--record`` wrote it is the same file as the committed one.
 
 Every layout figure is that of release 1.1: setup +0.257 ns, hold +0.066 / +0.139 / +0.244 ns at fast, typical and slow, 47,339 placed cells, skew 0.512 / 0.180 ns, utilization 47.12%, 72.79 mW, static drop 0.47% / 0.39%, current density 43.19% of the limit, and the grounded-fill bound +0.173 / +0.061 ns. Coverage is 99.38% of lines and 99.01% of branches, and the mutants 27 of 30 and 19 of 20, with survivors 5, 18, 22 and 98. test=stepdown held the queue to 141, 397 and 892 symbols against the notes' 146, 402 and 910.
 

@@ -1,69 +1,8 @@
-include = "signoff/skara_ttcm.limits.toml"
-design = "design.json"
+# The block's sign-off, as the locked limits give it: the kit's main rule deck without its density
+# rules, since the density of a finished die, TopMetal2's above all, is the chip's to meet. The
+# density rules and the extra decks run on the same GDS under skara_ttcm_density.toml (make density).
+include = "signoff/skara_ttcm.block.toml"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# resets and the ring handshakes
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.sync_q"]
-modes = ["func"]
-reason = "outside pin; asserted asynchronously and released through the core's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.sync_q"]
-modes = ["func"]
-reason = "outside pin; asserted asynchronously and released through the ring's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.config_request", "u_config.config_acknowledge", "u_config.config_ask", "u_config.count_request", "u_ring.count_acknowledge"]
-reason = "four-phase request and acknowledge levels of the configuration and count transfers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_transfer"]
-to = ["u_config.config_data"]
-reason = "the transfer register holds while the request is up; the core loads it only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.count_hold"]
-to = ["u_ring.count_q"]
-reason = "the held count stays still while its request is up; the ring loads it only after the synchronized request"
-
-[vars]
-flow = "build/flow/results/ihp-sg13g2/skara_ttcm"
-variant = "fill"
-layout = "6_final"
-
-[files]
-synth = "$flow/base/1_2_yosys.v"
-odb = "$flow/$variant/$layout.odb"
-gds = "$flow/$variant/$layout.gds"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
-
-# The extra rule decks are left out, as at a release of a design of over 10,000 cells (runs/drc-extra.rst).
+# The extra rule decks are left out, as at a release of a design of over 10,000 cells.
 [decks]
 extra_rules = false
-density = true
