@@ -8,11 +8,11 @@ The routed block of releases 1.1 to 1.3 without its metal fill, Metal2 to TopMet
 
 ## Status
 
-The current release is 1.3, commit 85f8c8f (run release-1.3, runs/release-1.3.rst): every check passed but TopMetal2 density, which its sign-off configuration wrongly held the block to, so it ended in SIGNOFF OPEN. From this commit on the block's sign-off (`signoff/skara_ttcm.toml`) holds the block to its locked limits, which leave density to the chip, and the kit's density rules and extra decks run on the same GDS under `signoff/skara_ttcm_density.toml` (`make density`), where TM2.c stays open as the chip's. The history of releases 1.0 to 1.3 is in runs/releases.rst.
+The current release is 1.4, commit 706f7b4, signed off: `make signoff SIGNOFF_ARGS=--release` on a clean clone beside the locked files ended in SIGNOFF PASS with nothing open, every own check passed and the views were written and checked (run release-1.4, runs/release-1.4.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, ran on its GDS with every rule clean but TopMetal2 density (TM2.c), which the chip's TopMetal2 must meet. The history of releases 1.0 to 1.3 is in runs/releases.rst.
 
 ## Targets
 
-Figures are from run release-1.3 on commit 85f8c8f unless the row names another run. RTL frozen at 3719c0f.
+Figures are from run release-1.4 on commit 706f7b4 unless the row names another run. RTL frozen at 3719c0f.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -41,6 +41,7 @@ Figures are from run release-1.3 on commit 85f8c8f unless the row names another 
 | 1.1 | 25a57d9 | release-1.1 (runs/release-1.1.rst), final database SHA-1 e53c5dcc, GDS SHA-1 2beedc0e; fill kept clear of the near-critical nets | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.2 | d8d5211 | release-1.2 (runs/release-1.2.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 034e2928; repeatable placement, wider bench, corner-order check of the views | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.3 | 85f8c8f | release-1.3 (runs/release-1.3.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 ad3d6535; step downs to 512 and 64 symbols in the bench, corrected symbols to hold | SIGNOFF OPEN, one tool row (TM2.c) |
+| 1.4 | 706f7b4 | release-1.4 (runs/release-1.4.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 8d6d62ad, written without time stamps; density left to the chip, the kit's density rules and extra decks run beside it | SIGNOFF PASS under `--release` |
 
 Releases 1.1 to 1.3 have one final database; their GDS files differ only by the write time that the stream carried, which flow/fill.py now leaves out. The integration notes of releases 1.0 to 1.2 give too few symbols to hold after a step down to short frames (runs/releases.rst).
 
@@ -56,7 +57,7 @@ The full sign-off, from the committed files to GDS, the sign-off run in both mod
 
     make signoff SIGNOFF_ARGS=--record
 
-It takes about 45 minutes on 15 cores (43 minutes in run release-1.1, 59 in runs release-1.2 and release-1.3 beside another job). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the mirroring after setup repair and the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Runs from four different checkouts built the same final database file (runs/place-repeat.rst). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
+It takes about 45 minutes on 15 cores (43 minutes in run release-1.1, 55 to 59 in runs release-1.2 to release-1.4 beside another job). A release is built with `SIGNOFF_ARGS=--release`, under which nothing may be open. `make density` then runs the kit's density rules and extra rule decks on the final GDS (about 35 minutes). Every stage runs on a pinned thread count: the flow's stages, the ECO and the fill on 8, the mirroring after setup repair and the decap stage on 1, the critical-net listing and the views on 4, and `signoff run` with `-j 8`. Runs from four different checkouts built the same final database file (runs/place-repeat.rst). Stages rerun when the content of their inputs changes. Other targets are listed in the Makefile, flow/flow.mk and scripts/checks.mk. The documents are in doc/ (specification, interface, integration notes, design review, verification) and each deciding run has a record in runs/.
 
 ## Tools
 
