@@ -114,6 +114,11 @@ The copy was named drc-extra, so the row of the sign-off configuration did not a
 
 The same target on the GDS file of release 1.2 (SHA-1 034e2928, the same layout, in that release's build; run drc-extra-1.2, 35 minutes) again found TM2.c alone, at the same place, and so did the GDS file of release 1.3 (SHA-1 ad3d6535, run drc-extra-1.3, 38 minutes).
 
+Release 1.4
+-----------
+
+On the GDS of release 1.4 (SHA-1 8d6d62ad, the layout of releases 1.1 to 1.3), ``make density`` ran the density configuration's 862 rules with the extra decks in the release build (run density-1.4, 34 minutes). TM2.c was the only open rule, listed in signoff/pending as the chip's, and every rule on Activ, GatPoly and Metal1 to TopMetal1 was clean (runs/release-1.4.rst).
+
 Not checked
 -----------
 

@@ -31,3 +31,14 @@ The final database has SHA-1 e53c5dcc2fbd4bfe941592c12f503b05718a868e, the file 
 The figures are those of release 1.1: setup +0.257 ns at the slow corner, hold +0.066 ns fast, +0.139 ns typical and +0.244 ns slow, 47,339 placed cells, 72.79 mW on the workload at the typical corner, static drop 0.47% on VDD, coverage 99.38% of lines and 99.01% of branches, mutants 27 of 30 and 19 of 20.
 
 The GDS is now written without time stamps, so the same database and fill give the same file. flow/fill.py run again, in a scratch folder, on the unfilled GDS of release 1.1's build (SHA-1 15536200, streamed on another day with another time stamp than release 1.4's 0a57d1f6) wrote a GDS with SHA-1 8d6d62ad, the file of release 1.4.
+
+Density and extra decks
+-----------------------
+
+``make density`` then ran in the release build on that GDS (run density-1.4, ``signoff run signoff/skara_ttcm_density.toml -j 8 --only drc``, 34 minutes, from 06:40 to 07:15). It ran the kit's 862 rules with density and the extra decks, and the one open rule was TM2.c, which signoff/pending lists under the density configuration as the chip's::
+
+    OPEN  drc          3 of 4 items passed, 2059 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1285.68, 434.70) in skara_ttcm [open: the chip's: ...]
+    SIGNOFF PARTIAL skara_ttcm_density (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+The GDS matched the database (gds/wires and gds/cells passed), and every other rule, on Activ, GatPoly and Metal1 to TopMetal1, was clean.

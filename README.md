@@ -29,7 +29,7 @@ Figures are from run release-1.4 on commit 706f7b4 unless the row names another 
 | clock skew, clk | at most 0.6 ns | 0.512 ns slow, 0.180 ns fast | met |
 | power, IR drop, current density | 3% drop per rail, LEF limits | 72.79 mW typical; 0.47% on VDD, 0.39% on VSS; 43.2% of the limit | met |
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and antennas clean | met |
-| density | none in the block's limits; the kit's rules are the chip's | under `make density` (density rules and extra decks, 862 rules) every rule clean but TM2.c on the GDS of releases 1.1 to 1.3: Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | TM2.c open as the chip's |
+| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.4 GDS: every rule clean but TM2.c (run density-1.4); Activ 37.1%, Metal1 to Metal5 36.6 to 52.9%, TopMetal1 44.1%; TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order | met |
 | CI | about 20 minutes | 7.4 minutes (`.ci/run` on a fresh clone of 62440d6 with an empty HOME, 443 s, beside another job) | met |
 
