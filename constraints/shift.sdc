@@ -10,9 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# scan_en is high while the chains shift
+# scan_en is high while the chains shift, and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# test_mode is high in scan test, so clock gates are open and resets come from the ports
+# test_mode is high in scan test, so resets come from the ports
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, and a reading of the change to one engine against the two-engine specification added R20 to R23. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,54 @@ The plan was reviewed against the requirements before design work, by working co
      - The margin is stated as 1 + L cycles less the copy's start offset, and checked in the RTL.
      - The memory unit's assertion that no port-B write reaches a word the copy has not yet read, active in every bench run.
      - passed on one engine (assertion active in all twelve bench runs at d33e445; seen to fire with the copy started 40 cycles late)
+   * - R24
+     - S
+     - The trial script that resized the clock tree after the tree builder swapped every inner buffer of clk and ring_clk to sg13g2_buf_8, not only the leaves. The builder had balanced the SRAM tree against the register tree with its own buffers, so the bank clock pins could move against the capture registers.
+     - The trial resize was dropped. The tree builder itself now builds with sg13g2_buf_16 at the root, sg13g2_buf_8 inside and sg13g2_buf_4 at the leaves (CTS_ARGS in flow/config.mk), so it balances with the buffers that stay.
+     - The tree stage report (bank pins from the mean, skew at slow and fast), the sign-off setup and hold on the bank paths, and the own skew check.
+     - see runs/power-recovery.rst
+   * - R25
+     - M
+     - The trial script stopped reading a clock net's loads at the first one that was not a clock pin, so whether the net drove an SRAM depended on the order of its pins.
+     - Dropped with the trial script (R24).
+     - none needed
+     - no longer applies
+   * - R26
+     - M
+     - The port budgets' reference register is chosen at the tree's mean arrival when the constraints are read, and a resize after that moves the mean.
+     - No resize follows the tree builder (R24). The fanout split, which adds one stage to a few ring_clk branches, is as before.
+     - Port budgets in the sign-off timing.
+     - no longer applies
+   * - R27
+     - M
+     - A load condition written both on the gate and in the register's block lets a mutant that widens the block's copy hide behind the gate.
+     - Each group's load condition is one named wire that drives both the gate and the block.
+     - The sign-off mutation run on the gated RTL.
+     - see runs/power-recovery.rst
+   * - R28
+     - M
+     - Gating the two halves of the engine's last-window register array from two clocks writes one array from two always blocks.
+     - Two registers, last0_q and last1_q, each in its own block.
+     - Verilator lint, the synthesis register count.
+     - done (no new lint warning; 60 gates and no memory inferred at synthesis)
+   * - R29
+     - M
+     - The collected metrics load on every own-parity forward step, about half the workload's cycles, so their gate saves less than a rare-load group.
+     - The estimate was corrected. The gate stays, since it still halves that group's clock.
+     - The power by unit before and after.
+     - see runs/power-recovery.rst
+   * - R30
+     - M
+     - The permutation's setup enable starts at the input unit's slot flags and the control unit's window compare, not one register away as the plan said. Its arrival was estimated at 5.5 to 6 ns against about 10 ns required at a gate's clock pin.
+     - The plan's wording was corrected.
+     - The sign-off setup slack at every new gate's GATE pin.
+     - see runs/power-recovery.rst
+   * - R31
+     - M
+     - The shift constraints said that test_mode opens the clock gates, but scan_en drives their test input.
+     - The comment in constraints/shift.sdc now says that scan_en opens them.
+     - none needed
+     - done
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 

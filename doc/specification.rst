@@ -446,6 +446,53 @@ Each domain has an active-low asynchronous reset with synchronous release, rst_n
 
 The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz, every clock gate is open, and the flops' asynchronous resets come from the reset ports directly. There are eight scan chains on clk and one on ring_clk. Clock gates are RTL instances of sg13g2_slgcp_1 behind a wrapper, with scan_en on the test input.
 
+Clock gating
+~~~~~~~~~~~~
+
+The window rows, the stack entries and the extrinsic address queue sit behind clock gates, one for each row or entry. The register groups below, which load on a rare condition, have their own gates as well. Each gate's enable is the group's load condition, and the condition also stays on the registers, so a group loads exactly as it would without its gate and an open gate changes nothing. None of these groups takes part in a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - load condition
+   * - engine
+     - forward metric at the start of the last window, one register for each decoder
+     - 2 x 88
+     - ascending pass, forward step 0 of the last window, that decoder
+   * - engine
+     - metric for the spare bits of the window
+     - 88
+     - backward step 0 of each window
+   * - engine
+     - stored metrics collected from the spare bits
+     - 88
+     - each own-parity spare word
+   * - input unit
+     - configuration taken at in_start, and the record of each slot
+     - 27 and 2 x 27
+     - in_start transferred; the frame's first symbol leaving the buffer for that slot
+   * - input unit
+     - symbol buffer
+     - 56
+     - a symbol transferred
+   * - permutation
+     - modulus, coefficients and increments
+     - 65
+     - the 14 setup steps of a frame
+   * - permutation
+     - previous and last window indices and deltas
+     - 10 and 30
+     - their capture steps in the ascending pass
+   * - output unit
+     - byte buffer
+     - 32
+     - a byte packed
+
+The gates were added after the RTL freeze to bring the workload's power under 65 mW, with the clock tree's smaller buffers (runs/power-recovery.rst).
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 

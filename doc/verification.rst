@@ -366,14 +366,57 @@ The survivors below are those of the one-engine draw (the default seed). The fir
      - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same value, about two ring_clk cycles earlier. The hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear, so the bench cannot catch it
      - caught by a proof: property on ttcm_ring that count_q changes only at a ring_clk edge at which the synchronized count request is high and not yet acknowledged, and then to the held count (the count handshake of the specification's Configuration ring section), unbounded (abc pdr), passed on the RTL and failed on the mutant one cycle after reset
 
-The proofs are in formal/ and run with ``make proofs``, which CI runs: 13 SymbiYosys tasks in under a minute, each held to its expected result (a time-out, an error or a missing status fails). formal/generate.py writes the instrumented and mutated copies of the RTL into the build folder as exact text edits, and fails if an edit does not match once. The mutants are built as the mutation run builds them, with the asynchronous reset pin of the register held inactive. The core properties use a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion at every read of the register. Breaking a flag (never cleared, or never set) made the core properties fail at steps 17 and 30. The assumptions are these:
+The proofs are in formal/ and run with ``make proofs``, which CI runs: 27 SymbiYosys tasks in about four minutes, each held to its expected result (a time-out, an error or a missing status fails). formal/generate.py writes the instrumented and mutated copies of the RTL into the build folder as exact text edits, and fails if an edit does not match once. The mutants are built as the mutation run builds them, with the asynchronous reset pin of the register held inactive. The core properties use a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion at every read of the register. Breaking a flag (never cleared, or never set) made the core properties fail at steps 17 and 30. The assumptions are these:
 
 * every proof starts with its reset asserted, and asynchronous resets are seen at clock edges, which the reset synchronizers guarantee with test_mode at 0
-* the clock gates are modelled as open, because the registers behind them (window and stack contents) are outside the assertions' cone
+* the clock gates are modelled as open. The window and stack contents behind the gates of ttcm_window and ttcm_stack are outside the assertions' cone, and the other gates change no register (Clock gates)
 * the inputs of ttcm_core are free, which admits more than the input and output units can produce
 * the core side of the ring's count transfer is a four-phase handshake whose held count changes only where the request rises, so a core reset during a count transfer is left out (with it, the ring's own held-count assertion fails, and no bench run resets the core during a count transfer)
 
 The mutation run of the sign-off still lists mutant 22 as a survivor, since it judges the bench alone.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gated register group of ttcm_permute, ttcm_input, ttcm_output and ttcm_engine keeps its load condition in its always block, and the GATE input of its sg13g2_slgcp_1 is the same wire, so the gate must change no register. A miter proves this for each module against a copy of itself with real gates. formal/clock_gate_latch.v holds the enable, ORed with scan_en, in a latch that is transparent while clk is low, and ANDs it with clk. formal/generate.py writes the gated copy with the module and gate cells renamed. The proofs run with multiclock on, so clk, rst_n, scan_en and every other input are free at every solver step, and rst_n is asserted until the first clk edge. Every output and every module-level register (listed by formal/generate.py from the RTL) must be equal in both copies at every step. A cover with scan_en low reaches a load of each gated group and a clk high time with a gate closed. A narrow variant cuts one enable below its load condition and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - gates
+     - proof
+     - narrow enable
+     - narrow result
+   * - ttcm_permute
+     - setup, previous, last
+     - abc pdr, passed in 11 s
+     - previous_load & index_q[0]
+     - previous_index_q differs at step 9
+   * - ttcm_input
+     - start_config, buffer, record0, record1
+     - abc pdr, passed in 156 s
+     - record0_load & start_config_q[0]
+     - slot_record0 differs at step 9
+   * - ttcm_output
+     - fifo
+     - abc pdr, passed in 5 s
+     - push & fifo_write_q[0]
+     - a fifo_q entry differs at step 19
+   * - ttcm_engine gated groups
+     - collect, last0, last1, stored
+     - abc pdr, passed in 34 s
+     - stored_load & ascending_q
+     - stored_q differs at step 3
+   * - ttcm_engine
+     - collect, last0, last1, stored
+     - abc pdr, undecided after 660 s, not proven
+     - stored_load & ascending_q
+     - stored_q differs at step 11 (abc bmc3)
+
+The whole-engine miter does not finish, because the prover must also find the equality of every register of the window, stack, metric and a-posteriori units in the two copies. Runs with ABC's scorr ahead of pdr were stopped undecided after 6 and 9 minutes. The engine is therefore proven through a reduced miter of its four gated groups (formal/engine_groups.v), which generate.py fills with the groups and their load logic cut from the RTL. Its other inputs (ascending_q, decoder_q, step7_q, step8_q, spare6_q, spare7_q, backward_load and the metrics) are free, which admits more than the datapath can produce. The rest of the engine is the same in both copies, so equal groups give equal outputs. The whole-engine miter is run for its cover and its narrow variant only. Out-of-range reads in ttcm_symbol_metric give x, which is set to 0 in both copies, because a free value for each copy would split them.
+
+The gates of ttcm_window and ttcm_stack are open in both copies. Their registers load at every edge of the gated clock, and the gate alone selects the entry, so an open gate is not equivalent there. record1_q is not reached by the input cover, because it loads only after a whole frame of 64 symbols.
 
 Netlist and layout checks
 -------------------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -44,6 +45,30 @@ RING_MUTANT = [
      "        if (~count_capture) begin\n            count_q <= count_hold;\n"),
 ]
 
+# each gated module, its clock gates under test and, for the narrow variant, one enable cut
+# below the load condition that its register group still holds in the always block
+GATED = {
+    "ttcm_permute": (["u_setup_gate", "u_previous_gate", "u_last_gate"],
+                     (".enable(previous_load),", ".enable(previous_load & index_q[0]),")),
+    "ttcm_input": (["u_start_config_gate", "u_buffer_gate", "u_record0_gate", "u_record1_gate"],
+                   (".enable(record0_load),", ".enable(record0_load & start_config_q[0]),")),
+    "ttcm_output": (["u_fifo_gate"],
+                    (".enable(push),", ".enable(push & fifo_write_q[0]),")),
+    "ttcm_engine": (["u_collect_gate", "u_last0_gate", "u_last1_gate", "u_stored_gate"],
+                    (".enable(stored_load),", ".enable(stored_load & ascending_q),")),
+}
+
+
+def gated_edits(module, narrow, name=None):
+    gates, enable_cut = GATED[module]
+    name = name or module
+    edits = [(f"module {name} (", f"module {name}_gated (")]
+    edits += [(f"    ttcm_clock_gate {gate} (", f"    ttcm_clock_gate_latch {gate} (") for gate in gates]
+    if narrow:
+        edits.append(enable_cut)
+    return edits
+
+
 VARIANTS = {
     "copy_mutant": [("ttcm_copy.v", "ttcm_copy_mutant.v", RENAME_COPY + COPY_MUTANT, None)],
     "copy_hold": [("ttcm_copy.v", "ttcm_copy_mutant.v", RENAME_COPY + COPY_HOLD, None)],
@@ -56,7 +81,41 @@ VARIANTS = {
     "backward_mutant": [("ttcm_backward.v", "ttcm_backward_mutant.v", BACKWARD_MUTANT, None)],
     "ring": [("ttcm_ring.v", "ttcm_ring.v", [], "ring_crossing.sv")],
     "ring_mutant": [("ttcm_ring.v", "ttcm_ring.v", RING_MUTANT, "ring_crossing.sv")],
+    "gate": [(f"{module}.v", f"{module}_gated.v", gated_edits(module, False), None) for module in GATED],
+    "gate_narrow": [(f"{module}.v", f"{module}_gated.v", gated_edits(module, True), None) for module in GATED],
 }
+
+# the gated groups of ttcm_engine with their load logic, cut out between these lines
+ENGINE_GROUPS = [
+    ("    localparam BACKWARD = 4;\n", "\n\n"),
+    ("    wire        collect_load;\n", "\n\n"),
+    ("    assign collect_load =", "    // initial forward metric\n"),
+    ("    assign last_load =", "    // metric for the spare bits"),
+    ("    assign stored_load =", "    assign spare_state ="),
+]
+
+
+def cut(text, start, end, where):
+    if text.count(start) != 1:
+        sys.exit(f"generate: {where}: expected text found {text.count(start)} times:\n{start}")
+    first = text.index(start)
+    return text[first:text.index(end, first + len(start))].rstrip("\n") + "\n"
+
+
+def engine_groups(narrow):
+    engine = (RTL / "ttcm_engine.v").read_text()
+    pieces = [cut(engine, start, end, "rtl/ttcm_engine.v") for start, end in ENGINE_GROUPS]
+    text = replace_once((FORMAL / "engine_groups.v").read_text(), "    // groups of ttcm_engine\n",
+                        "\n".join(pieces), "formal/engine_groups.v")
+    if narrow is None:
+        return text
+    for old, new in gated_edits("ttcm_engine", narrow, "ttcm_engine_groups"):
+        text = replace_once(text, old, new, "formal/engine_groups.v")
+    return text
+
+
+# module-level registers, one per line, with an optional unpacked range
+REGISTER = re.compile(r"^    reg\s+(?:\[[^\]]*\]\s*)?(\w+)\s*(?:\[(\d+):(\d+)\])?;", re.MULTILINE)
 
 
 def replace_once(text, old, new, where):
@@ -76,7 +135,38 @@ def build(source, edits, snippet):
     return text
 
 
+def register_checks(module):
+    lines = []
+    for name, first, last in REGISTER.findall((RTL / f"{module}.v").read_text()):
+        if first:
+            low, high = sorted((int(first), int(last)))
+            names = [f"{name}[{index}]" for index in range(low, high + 1)]
+        else:
+            names = [name]
+        lines += [f"        assert (u_gated.{entry} == u_open.{entry});" for entry in names]
+    return "    always @* begin\n" + "\n".join(lines) + "\n    end\n"
+
+
 def main():
+    # a gate left off the list would stay open in the gated copy
+    for module, (gates, _) in GATED.items():
+        found = re.findall(r"ttcm_clock_gate (u_\w+) \(", (RTL / f"{module}.v").read_text())
+        if sorted(found) != sorted(gates):
+            sys.exit(f"generate: rtl/{module}.v: clock gates {found}, listed {gates}")
+
+    for module in GATED:
+        target = OUT / "gate" / f"{module}_registers.svh"
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(register_checks(module))
+        print(f"generate: {target.relative_to(ROOT)}")
+
+    groups = [("gate", "ttcm_engine_groups.v", None), ("gate", "ttcm_engine_groups_gated.v", False),
+              ("gate_narrow", "ttcm_engine_groups_gated.v", True)]
+    for variant, target, narrow in groups:
+        (OUT / variant).mkdir(parents=True, exist_ok=True)
+        (OUT / variant / target).write_text(engine_groups(narrow))
+        print(f"generate: {(OUT / variant / target).relative_to(ROOT)}")
+
     for variant, files in VARIANTS.items():
         folder = OUT / variant
         folder.mkdir(parents=True, exist_ok=True)

@@ -27,6 +27,20 @@ TASKS = [
     ("ring.sby", "original", "PASS"),
     ("ring.sby", "mutant", "FAIL"),
     ("ring.sby", "cover", "PASS"),
+    ("gate_permute.sby", "prove", "PASS"),
+    ("gate_permute.sby", "cover", "PASS"),
+    ("gate_permute.sby", "narrow", "FAIL"),
+    ("gate_input.sby", "prove", "PASS"),
+    ("gate_input.sby", "cover", "PASS"),
+    ("gate_input.sby", "narrow", "FAIL"),
+    ("gate_output.sby", "prove", "PASS"),
+    ("gate_output.sby", "cover", "PASS"),
+    ("gate_output.sby", "narrow", "FAIL"),
+    ("gate_groups.sby", "prove", "PASS"),
+    ("gate_groups.sby", "cover", "PASS"),
+    ("gate_groups.sby", "narrow", "FAIL"),
+    ("gate_engine.sby", "cover", "PASS"),
+    ("gate_engine.sby", "narrow", "FAIL"),
 ]
 
 

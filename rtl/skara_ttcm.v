@@ -136,6 +136,7 @@ module skara_ttcm (
     ttcm_input u_input (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .in_valid(in_valid),
         .in_ready(in_ready),
         .in_i(in_i),
@@ -202,6 +203,7 @@ module skara_ttcm (
     ttcm_output u_output (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .copy_done(copy_done),
         .copy_done_slot(copy_done_slot),
         .slot_format0(slot_record0[5:0]),

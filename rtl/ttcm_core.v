@@ -147,6 +147,7 @@ module ttcm_core (
     ttcm_permute u_permute (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .setup(permute_setup),
         .windows(permute_windows),
         .f1(permute_f1),

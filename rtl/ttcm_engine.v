@@ -67,7 +67,8 @@ module ttcm_engine (
     reg  [11:0] spare7_q;
     reg  [87:0] collect_q;
     reg  [87:0] stored_q;
-    reg  [87:0] last_q [0:1];
+    reg  [87:0] last0_q;
+    reg  [87:0] last1_q;
     reg  [87:0] forward_initial;
     reg  [87:0] backward_initial;
     reg         forward_load;
@@ -94,6 +95,15 @@ module ttcm_engine (
     reg  [87:0] beta_copy_q;
     wire [2:0]  spare_state;
     wire [12:0] result_tag;
+    wire        collect_load;
+    wire        collect_clk;
+    wire        last_load;
+    wire        last0_load;
+    wire        last1_load;
+    wire        last0_clk;
+    wire        last1_clk;
+    wire        stored_load;
+    wire        stored_clk;
 
     // half-iteration settings, kept in step with the control unit's decoder and iteration count
     // so that their wide fanout stays within the engine
@@ -215,10 +225,19 @@ module ttcm_engine (
     // stored metrics from the spare bits of own-parity words. The shift trails the read by two
     // cycles when descending and by three when ascending, so that a window's metrics stay in place
     // until the initial-metric load that uses them.
-    always @(posedge clk or negedge rst_n) begin
+    assign collect_load = ascending_q ? spare7_q[11] : spare6_q[11];
+
+    ttcm_clock_gate u_collect_gate (
+        .clk(clk),
+        .enable(collect_load),
+        .scan_en(scan_en),
+        .gated_clk(collect_clk)
+    );
+
+    always @(posedge collect_clk or negedge rst_n) begin
         if (!rst_n) begin
             collect_q <= 88'd0;
-        end else if (ascending_q ? spare7_q[11] : spare6_q[11]) begin
+        end else if (collect_load) begin
             collect_q <= {ascending_q ? spare7_q[10:0] : spare6_q[10:0], collect_q[87:11]};
         end
     end
@@ -230,7 +249,7 @@ module ttcm_engine (
             forward_initial = FRAME_START;
         end else begin
             forward_load = forward_load & ~ascending_q;
-            forward_initial = step6_q[FORWARD_LAST] ? last_q[decoder_q] : collect_q;
+            forward_initial = step6_q[FORWARD_LAST] ? (decoder_q ? last1_q : last0_q) : collect_q;
         end
     end
 
@@ -298,21 +317,55 @@ module ttcm_engine (
     end
 
     // forward metric at the start of the last window, one register for each decoder
-    always @(posedge clk or negedge rst_n) begin
+    assign last_load = ascending_q & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST];
+    assign last0_load = last_load & ~decoder_q;
+    assign last1_load = last_load & decoder_q;
+
+    ttcm_clock_gate u_last0_gate (
+        .clk(clk),
+        .enable(last0_load),
+        .scan_en(scan_en),
+        .gated_clk(last0_clk)
+    );
+
+    ttcm_clock_gate u_last1_gate (
+        .clk(clk),
+        .enable(last1_load),
+        .scan_en(scan_en),
+        .gated_clk(last1_clk)
+    );
+
+    always @(posedge last0_clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_q[0] <= 88'd0;
-            last_q[1] <= 88'd0;
-        end else if (ascending_q & step7_q[FORWARD] & (step7_q[3:0] == 4'd0) & step7_q[FORWARD_LAST]) begin
-            last_q[decoder_q] <= alpha;
+            last0_q <= 88'd0;
+        end else if (last0_load) begin
+            last0_q <= alpha;
+        end
+    end
+
+    always @(posedge last1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last1_q <= 88'd0;
+        end else if (last1_load) begin
+            last1_q <= alpha;
         end
     end
 
     // metric for the spare bits of this window, the start of the previous window when ascending
     // and the end of this window when descending
-    always @(posedge clk or negedge rst_n) begin
+    assign stored_load = step7_q[BACKWARD] & (step7_q[3:0] == 4'd0);
+
+    ttcm_clock_gate u_stored_gate (
+        .clk(clk),
+        .enable(stored_load),
+        .scan_en(scan_en),
+        .gated_clk(stored_clk)
+    );
+
+    always @(posedge stored_clk or negedge rst_n) begin
         if (!rst_n) begin
             stored_q <= 88'd0;
-        end else if (step7_q[BACKWARD] & (step7_q[3:0] == 4'd0)) begin
+        end else if (stored_load) begin
             if (ascending_q) begin
                 stored_q <= alpha_stored;
             end else begin

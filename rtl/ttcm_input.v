@@ -1,6 +1,7 @@
 module ttcm_input (
     input             clk,
     input             rst_n,
+    input             scan_en,
 
     input             in_valid,
     output            in_ready,
@@ -73,10 +74,20 @@ module ttcm_input (
     // a frame takes the configuration in force when its in_start is transferred, and the
     // symbol can wait in the buffer long after that. one copy is enough, because a frame whose
     // in_start is still buffered when the next in_start arrives is shorter than n and is dropped.
-    always @(posedge clk or negedge rst_n) begin
+    wire start_config_load = port_valid_q & port_symbol_q[12];
+    wire start_config_clk;
+
+    ttcm_clock_gate u_start_config_gate (
+        .clk(clk),
+        .enable(start_config_load),
+        .scan_en(scan_en),
+        .gated_clk(start_config_clk)
+    );
+
+    always @(posedge start_config_clk or negedge rst_n) begin
         if (!rst_n) begin
             start_config_q <= 27'd0;
-        end else if (port_valid_q & port_symbol_q[12]) begin
+        end else if (start_config_load) begin
             start_config_q <= config_data;
         end
     end
@@ -89,17 +100,32 @@ module ttcm_input (
     wire        head_end = head[13];
     wire        pop;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire buffer_clk;
+
+    ttcm_clock_gate u_buffer_gate (
+        .clk(clk),
+        .enable(port_valid_q),
+        .scan_en(scan_en),
+        .gated_clk(buffer_clk)
+    );
+
+    always @(posedge buffer_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_q[0] <= 14'd0;
             buffer_q[1] <= 14'd0;
             buffer_q[2] <= 14'd0;
             buffer_q[3] <= 14'd0;
+        end else if (port_valid_q) begin
+            buffer_q[buffer_write_q[1:0]] <= port_symbol_q;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             buffer_write_q <= 3'd0;
             buffer_read_q <= 3'd0;
         end else begin
             if (port_valid_q) begin
-                buffer_q[buffer_write_q[1:0]] <= port_symbol_q;
                 buffer_write_q <= buffer_write_q + 3'd1;
             end
             if (pop) begin
@@ -165,6 +191,42 @@ module ttcm_input (
     // effective length field, 0 reads as 1
     wire [4:0] start_length = (start_config_q[5:1] == 5'd0) ? 5'd1 : start_config_q[5:1];
 
+    // frame records, loaded as each frame's first symbol leaves the buffer
+    wire record0_load = pop & head_start & ~start_slot;
+    wire record1_load = pop & head_start & start_slot;
+    wire record0_clk;
+    wire record1_clk;
+
+    ttcm_clock_gate u_record0_gate (
+        .clk(clk),
+        .enable(record0_load),
+        .scan_en(scan_en),
+        .gated_clk(record0_clk)
+    );
+
+    ttcm_clock_gate u_record1_gate (
+        .clk(clk),
+        .enable(record1_load),
+        .scan_en(scan_en),
+        .gated_clk(record1_clk)
+    );
+
+    always @(posedge record0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record0_q <= 27'd0;
+        end else if (record0_load) begin
+            record0_q <= start_config_q;
+        end
+    end
+
+    always @(posedge record1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record1_q <= 27'd0;
+        end else if (record1_load) begin
+            record1_q <= start_config_q;
+        end
+    end
+
     // framing
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -177,8 +239,6 @@ module ttcm_input (
             complete_q <= 2'b00;
             decoding_q <= 2'b00;
             unread_q <= 2'b00;
-            record0_q <= 27'd0;
-            record1_q <= 27'd0;
             drop_increment_q <= 2'd0;
             write <= 1'b0;
             write_slot <= 1'b0;
@@ -201,11 +261,6 @@ module ttcm_input (
 
             if (pop) begin
                 if (head_start) begin
-                    if (start_slot) begin
-                        record1_q <= start_config_q;
-                    end else begin
-                        record0_q <= start_config_q;
-                    end
                     open_slot_q <= start_slot;
                     frame_bank_q <= 1'b0;
                     frame_address_q <= 9'd1;

@@ -1,6 +1,7 @@
 module ttcm_output (
     input            clk,
     input            rst_n,
+    input            scan_en,
 
     input            copy_done,
     input            copy_done_slot,
@@ -145,12 +146,28 @@ module ttcm_output (
     wire [1:0] fifo_head = fifo_read_q[1:0] + {1'b0, load_q};
     wire       load = ~out_valid_q | out_ready;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire fifo_clk;
+
+    ttcm_clock_gate u_fifo_gate (
+        .clk(clk),
+        .enable(push),
+        .scan_en(scan_en),
+        .gated_clk(fifo_clk)
+    );
+
+    always @(posedge fifo_clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_q[0] <= 8'd0;
             fifo_q[1] <= 8'd0;
             fifo_q[2] <= 8'd0;
             fifo_q[3] <= 8'd0;
+        end else if (push) begin
+            fifo_q[fifo_write_q[1:0]] <= packed_bits[7:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             fifo_write_q <= 3'd0;
             fifo_read_q <= 3'd0;
             load_q <= 1'b0;
@@ -158,7 +175,6 @@ module ttcm_output (
             out_data_q <= 8'd0;
         end else begin
             if (push) begin
-                fifo_q[fifo_write_q[1:0]] <= packed_bits[7:0];
                 fifo_write_q <= fifo_write_q + 3'd1;
             end
             fifo_read_q <= fifo_read_q + {2'd0, load_q};

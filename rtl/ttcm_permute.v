@@ -1,6 +1,7 @@
 module ttcm_permute (
     input        clk,
     input        rst_n,
+    input        scan_en,
 
     // frame coefficients, reduced modulo N after setup
     input        setup,
@@ -77,7 +78,18 @@ module ttcm_permute (
     assign doubled = add_modulo(double_q, double_q, modulus_q);
     assign first_sum = add_modulo(first_delta_q, double_q, modulus_q);
 
-    always @(posedge clk or negedge rst_n) begin
+    // setup registers, clocked only through the setup steps
+    wire setup_load = setup | (setup_count_q != 4'd0);
+    wire setup_clk;
+
+    ttcm_clock_gate u_setup_gate (
+        .clk(clk),
+        .enable(setup_load),
+        .scan_en(scan_en),
+        .gated_clk(setup_clk)
+    );
+
+    always @(posedge setup_clk or negedge rst_n) begin
         if (!rst_n) begin
             modulus_q <= 11'd64;
             setup_count_q <= 4'd0;
@@ -86,35 +98,37 @@ module ttcm_permute (
             step_increment_q <= 10'd0;
             window_increment_q <= 10'd0;
             span_increment_q <= 10'd0;
-        end else if (setup) begin
-            modulus_q <= {{1'b0, windows} + 6'd1, 5'd0};
-            setup_count_q <= 4'd1;
-            first_delta_q <= f1;
-            double_q <= f2;
-        end else if (setup_count_q != 4'd0) begin
-            setup_count_q <= setup_count_q + 4'd1;
-            if (setup_count_q <= 4'd4) begin
-                if ({4'd0, first_delta_q} >= multiple) begin
-                    first_delta_q <= first_delta_q - multiple[9:0];
-                end
-                if ({4'd0, double_q} >= multiple) begin
-                    double_q <= double_q - multiple[9:0];
-                end
-            end else if (setup_count_q == 4'd5) begin
-                first_delta_q <= first_sum;
-                double_q <= doubled;
+        end else if (setup_load) begin
+            if (setup) begin
+                modulus_q <= {{1'b0, windows} + 6'd1, 5'd0};
+                setup_count_q <= 4'd1;
+                first_delta_q <= f1;
+                double_q <= f2;
             end else begin
-                double_q <= doubled;
-            end
-            if (setup_count_q == 4'd5) begin
-                step_increment_q <= doubled;
-            end
-            if (setup_count_q == 4'd9) begin
-                window_increment_q <= doubled;
-            end
-            if (setup_count_q == 4'd13) begin
-                span_increment_q <= doubled;
-                setup_count_q <= 4'd0;
+                setup_count_q <= setup_count_q + 4'd1;
+                if (setup_count_q <= 4'd4) begin
+                    if ({4'd0, first_delta_q} >= multiple) begin
+                        first_delta_q <= first_delta_q - multiple[9:0];
+                    end
+                    if ({4'd0, double_q} >= multiple) begin
+                        double_q <= double_q - multiple[9:0];
+                    end
+                end else if (setup_count_q == 4'd5) begin
+                    first_delta_q <= first_sum;
+                    double_q <= doubled;
+                end else begin
+                    double_q <= doubled;
+                end
+                if (setup_count_q == 4'd5) begin
+                    step_increment_q <= doubled;
+                end
+                if (setup_count_q == 4'd9) begin
+                    window_increment_q <= doubled;
+                end
+                if (setup_count_q == 4'd13) begin
+                    span_increment_q <= doubled;
+                    setup_count_q <= 4'd0;
+                end
             end
         end
     end
@@ -156,21 +170,42 @@ module ttcm_permute (
 
     // start of the last window and the span before it. A descending pass starts from the values
     // that the ascending pass of the same frame captured, and decoder 2 always runs ascending first.
-    always @(posedge clk or negedge rst_n) begin
+    wire previous_load = advance & ascending & capture_previous;
+    wire last_load = advance & ascending & capture_last;
+    wire previous_clk;
+    wire last_clk;
+
+    ttcm_clock_gate u_previous_gate (
+        .clk(clk),
+        .enable(previous_load),
+        .scan_en(scan_en),
+        .gated_clk(previous_clk)
+    );
+
+    ttcm_clock_gate u_last_gate (
+        .clk(clk),
+        .enable(last_load),
+        .scan_en(scan_en),
+        .gated_clk(last_clk)
+    );
+
+    always @(posedge previous_clk or negedge rst_n) begin
         if (!rst_n) begin
             previous_index_q <= 10'd0;
+        end else if (previous_load) begin
+            previous_index_q <= index_q;
+        end
+    end
+
+    always @(posedge last_clk or negedge rst_n) begin
+        if (!rst_n) begin
             last_index_q <= 10'd0;
             last_delta_q <= 10'd0;
             last_span_q <= 10'd0;
-        end else if (advance & ascending) begin
-            if (capture_previous) begin
-                previous_index_q <= index_q;
-            end
-            if (capture_last) begin
-                last_index_q <= index_q;
-                last_delta_q <= delta_q;
-                last_span_q <= last_span;
-            end
+        end else if (last_load) begin
+            last_index_q <= index_q;
+            last_delta_q <= delta_q;
+            last_span_q <= last_span;
         end
     end
 
