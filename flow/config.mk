@@ -72,6 +72,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree builder's own choice is sg13g2_buf_16 at every level. Its leaves drive at most eight
+# clock pins, and that buffer made the tree a third of the workload's power, so the inner levels
+# take sg13g2_buf_8 and the leaves sg13g2_buf_4 (runs/power-recovery.rst). CTS_ARGS replaces the
+# stock arguments, so the cluster size and buffer distance are given again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+	-root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 

@@ -44,12 +44,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# 3:1 core at 52% starting utilization. The height is a whole number of 3.78 um rows and
-# the width a whole number of 0.48 um sites, taken from the area so that the utilization holds.
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 3.0) / 3.78) * 3.78}]
-set core_width [expr {round($core_area / $core_height / 0.48) * 0.48}]
+# The outline was fixed at the RTL freeze (3719c0f), where a 3:1 core at 52% starting
+# utilization of that netlist gave 2,556.00 x 854.28 um. Later netlists keep it, so the
+# utilization below follows their area.
+set core_width 2556.00
+set core_height 854.28
 
 # The margins keep the core origin on the 0.48 um and 0.42 um track grids.
 set margin_x 7.68
