@@ -6,3 +6,8 @@ include = "signoff/skara_ttcm.block.toml"
 # The extra rule decks are left out, as at a release of a design of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# workload power at the typical corner, after the clock-tree and clock-gating work
+[[goal]]
+figure = "power_mw"
+max = 65.0
