@@ -7,6 +7,10 @@ source $::env(FLOW_SDC)
 source $::env(PROJECT_FLOW)/clock_fanout.tcl
 utl::info FLW 952 "clock buffers split: [split_clock_fanout 8]"
 
+# bank clocks that the tree's latency balancing has made late (flow/clock_balance.tcl)
+source $::env(PROJECT_FLOW)/clock_balance.tcl
+utl::info FLW 965 "bank clock delay buffers removed: [balance_bank_clocks]"
+
 # open the bank pin bands
 # The input hold delay cells of each bank belong next to its pins, so the blockages that
 # kept placement out of the band are removed before hold repair. The capture flops stay FIRM.

@@ -19,7 +19,7 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,place_repair.tcl mirror.sh
 
 # The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
 FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl clock_fanout.tcl banks.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl clock_fanout.tcl clock_balance.tcl banks.tcl)
 FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_PROJECT)/flow/route.mk
 
