@@ -156,7 +156,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The trial script that resized the clock tree after the tree builder swapped every inner buffer of clk and ring_clk to sg13g2_buf_8, not only the leaves. The builder had balanced the SRAM tree against the register tree with its own buffers, so the bank clock pins could move against the capture registers.
      - The trial resize was dropped. The tree builder itself now builds with sg13g2_buf_16 at the root, sg13g2_buf_8 inside and sg13g2_buf_4 at the leaves (CTS_ARGS in flow/config.mk), so it balances with the buffers that stay.
      - The tree stage report (bank pins from the mean, skew at slow and fast), the sign-off setup and hold on the bank paths, and the own skew check.
-     - see runs/power-recovery.rst
+     - passed (run release-1.5: bank clocks inside the registers' spread after flow/clock_balance.tcl, skew 0.459 ns slow and 0.187 ns fast, setup +0.184 ns, hold +0.055 ns)
    * - R25
      - M
      - The trial script stopped reading a clock net's loads at the first one that was not a clock pin, so whether the net drove an SRAM depended on the order of its pins.
@@ -174,7 +174,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A load condition written both on the gate and in the register's block lets a mutant that widens the block's copy hide behind the gate.
      - Each group's load condition is one named wire that drives both the gate and the block.
      - The sign-off mutation run on the gated RTL.
-     - see runs/power-recovery.rst
+     - passed (run release-1.5: mutants 27 of 30 and 19 of 20 on the gated RTL)
    * - R28
      - M
      - Gating the two halves of the engine's last-window register array from two clocks writes one array from two always blocks.
@@ -186,13 +186,13 @@ The plan was reviewed against the requirements before design work, by working co
      - The collected metrics load on every own-parity forward step, about half the workload's cycles, so their gate saves less than a rare-load group.
      - The estimate was corrected. The gate stays, since it still halves that group's clock.
      - The power by unit before and after.
-     - see runs/power-recovery.rst
+     - done (run release-1.5: the engine's own registers from 6.81 to 5.62 mW, runs/power-recovery.rst)
    * - R30
      - M
      - The permutation's setup enable starts at the input unit's slot flags and the control unit's window compare, not one register away as the plan said. Its arrival was estimated at 5.5 to 6 ns against about 10 ns required at a gate's clock pin.
      - The plan's wording was corrected.
      - The sign-off setup slack at every new gate's GATE pin.
-     - see runs/power-recovery.rst
+     - passed (run release-1.5: every setup endpoint, the gates' enable pins among them, at +0.184 ns or more at the slow corner)
    * - R31
      - M
      - The shift constraints said that test_mode opens the clock gates, but scan_en drives their test input.

@@ -82,6 +82,8 @@ Timing at the ports
 
 The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
 
+The tables of port timing, density and pin antenna areas below are of release 1.1's layout and were not written again from release 1.5: its views were written and checked by the release run (views: pass), but their figures have not been read into these tables. The clock gates and the new tree change the insertion delay and so the port timing.
+
 The figures below, in ns, are of release 1.1 (run release-1.1), and release 1.2 (run release-1.2) gave the same from the same final database file. They come from ``make views`` as scripts/views_check.py prints them: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
 .. list-table::
@@ -136,7 +138,7 @@ Supplies
 
 VDD and VSS are TopMetal1 straps running the full height of the block from north to south, and are the block's supply pins. The chip's TopMetal2 lands on them. Nothing of the block uses TopMetal2, so chip-level TopMetal2 may cross the whole block. The strap width and pitch of the one-engine layout follow from the specification's Power grid section, which sizes a strap for a feed from one end only. A grid fed from fewer points than every strap's full length drops more than the sign-off figures show.
 
-On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um. The sign-off run of release 1.1 (release-1.1) gave 72.79 mW from the workload at the typical corner, a static drop of 0.47% on VDD and 0.39% on VSS with every strap fed over its full length, and 43.2% of the technology LEF's DC current limit at the densest supply segment, a Metal1 rail of VDD. The two-engine layout drew 132 mW.
+On the one-engine layout the straps are 2.2 um wide at a pitch of 113.4 um. The sign-off run of release 1.5 (release-1.5) gave 58.37 mW from the workload at the typical corner, a static drop of 0.39% on VDD and 0.13% on VSS with every strap fed over its full length, and 25.4% of the technology LEF's DC current limit at the densest supply segment, a Metal1 rail of VDD. Release 1.1 drew 72.79 mW before the clock gates and the smaller clock tree (runs/power-recovery.rst). The two-engine layout drew 132 mW.
 
 Fill and density
 ----------------
@@ -177,7 +179,7 @@ The block meets the kit's density rules by itself on every layer it owns, Activ 
      - 0.00
      - 25 to 70, the chip's
 
-The block's sign-off (signoff/skara_ttcm.toml) holds it to its locked limits, which set no density bar, since the kit's density rules are those of a finished die. The kit's density rules and its extra rule decks run on the block's final GDS under a second configuration that shares the block's settings (signoff/skara_ttcm_density.toml, ``make density``). Every rule there is clean on Activ, GatPoly and Metal1 to TopMetal1, and TM2.c, TopMetal2's global minimum, stays open as the chip's. TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2 (own check topmetal2). The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.257 to +0.173 ns and the worst hold slack from +0.066 to +0.061 ns in release 1.1 (runs/release-1.1.rst), so the block's margins cover it. Floating fill couples less.
+The block's sign-off (signoff/skara_ttcm.toml) holds it to its locked limits, which set no density bar, since the kit's density rules are those of a finished die. The kit's density rules and its extra rule decks run on the block's final GDS under a second configuration that shares the block's settings (signoff/skara_ttcm_density.toml, ``make density``). Every rule there is clean on Activ, GatPoly and Metal1 to TopMetal1, and TM2.c, TopMetal2's global minimum, stays open as the chip's. TopMetal2 belongs to the chip, and the block draws nothing on TopVia2 or TopMetal2 (own check topmetal2). The chip's own TopMetal2 straps, wiring and fill over the block must bring that layer to the kit's global density of 25 to 70%. The fill is not in the SPEF or the timing models. With every fill shape taken as ground, the worst setup slack inside the block falls from +0.184 to +0.181 ns and the worst hold slack from +0.055 to +0.048 ns in release 1.5 (runs/release-1.5.rst), so the block's margins cover it. Floating fill couples less.
 
 Antennas
 --------

@@ -574,7 +574,7 @@ The rules that do not depend on the arrangement stay. Neighbouring macros are 9.
 Power grid
 ----------
 
-Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from a budget of 100 mW (83 mA at 1.2 V), above the 70 mW that the two-engine workload power of 132 mW gives when scaled by the cell count. A strap fed from one end drops I P R H / (2 W w), with the sheet resistance R of 0.021 ohm, the core height H of 854 um and width W of 2,556 um. Holding that drop to 1.25% (15 mV), well inside the specification's 3%, allows a pitch of 113 um at a width w of 2.2 um. The straps are 2.2 um wide at a pitch of 113.4 um, so each serves 3.7 mA, a ninth of its DC current limit, and two straps of each net cross every I/Q bank. A Metal1 rail between two straps drops about 0.15 mV. On the routed block (runs signoff-one-engine and signoff-metal5 alike) the workload draws 72.76 mW at the typical corner, inside the budget, and the static drop is 0.21% on VDD and 0.39% on VSS with every strap fed over its full length; the densest supply segment, a Metal1 rail, carries 33.4% of its DC current limit. With the decap cells of release 1.1 the drop on VDD is 0.47% and the densest segment carries 43.2% of its limit.
+Metal1 followpins carry the cells' supply and join TopMetal1 straps by via stacks at every crossing. The straps run north to south and are the block's supply pins, for the chip's TopMetal2 to land on. Nothing of the block uses TopMetal2. The strap size follows from a budget of 100 mW (83 mA at 1.2 V), above the 70 mW that the two-engine workload power of 132 mW gives when scaled by the cell count. A strap fed from one end drops I P R H / (2 W w), with the sheet resistance R of 0.021 ohm, the core height H of 854 um and width W of 2,556 um. Holding that drop to 1.25% (15 mV), well inside the specification's 3%, allows a pitch of 113 um at a width w of 2.2 um. The straps are 2.2 um wide at a pitch of 113.4 um, so each serves 3.7 mA, a ninth of its DC current limit, and two straps of each net cross every I/Q bank. A Metal1 rail between two straps drops about 0.15 mV. On the routed block (runs signoff-one-engine and signoff-metal5 alike) the workload draws 72.76 mW at the typical corner, inside the budget, and the static drop is 0.21% on VDD and 0.39% on VSS with every strap fed over its full length; the densest supply segment, a Metal1 rail, carries 33.4% of its DC current limit. With the decap cells of release 1.1 the drop on VDD is 0.47% and the densest segment carries 43.2% of its limit. After the power recovery the workload draws 58.37 mW, the drop is 0.39% on VDD and 0.13% on VSS, and the densest segment carries 25.4% of its limit (run release-1.5).
 
 Metal1 and Metal5 both run east to west, so Metal5 is used only in a macro grid over each SRAM: stripes 1.8 um wide at a pitch of 9 um cross the macro's Metal4 VDD!, VDDARRAY! and VSS! pins in the band along its pin edge, where those pins lie, and join TopMetal1 above. The rest of each macro keeps Metal5 for signals.
 
@@ -630,7 +630,7 @@ The one-engine netlist (RTL of commit 3719c0f) has 39,976 standard cells at synt
    * - total
      - 39,976
 
-Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
+Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. With the clock gates of the power recovery the block has 47,917 placed cells and 40,113 at synthesis (run release-1.5), 1.01 times the planned size. The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
 
 Departures from the plan
 ------------------------
