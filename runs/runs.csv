@@ -54,3 +54,14 @@ release-1.2,d8d5211,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF
 drc-extra-1.2,d8d5211,probe,,,,,1,,,make drc-extra on the release-1.2 GDS (034e2928) in the release build: 862 rules with density; only TM2.c (35 min)
 release-1.3,85f8c8f,sign-off,0.257,0,0.066,0,1,801440,47339,make signoff SIGNOFF_ARGS=--record from a clean clone beside the lock in 59 min with signoff 1.6d: SIGNOFF OPEN 28 passed; open drc (TM2.c tool row); own checks 5 passed; views pass; final database e53c5dcc the same file as releases 1.1 and 1.2; GDS ad3d6535; stepdown queue 141 397 892 against 146 402 910
 drc-extra-1.3,85f8c8f,probe,,,,,1,,,make drc-extra on the release-1.3 GDS (ad3d6535) in the release build: 862 rules with density; only TM2.c (38 min)
+release-1.4,706f7b4,sign-off,0.257,0,0.066,0,0,801440,47339,make signoff SIGNOFF_ARGS=--release from a clean clone beside the lock in 55 min with signoff 1.6d: SIGNOFF PASS 30 passed; own checks 5 passed; views pass; final database e53c5dcc; GDS 8d6d62ad; 72.79 mW
+density-1.4,706f7b4,probe,,,,,1,,,make density on the release-1.4 GDS (8d6d62ad): 862 rules with density and extra decks; only TM2.c open as the chip's (34 min)
+power-cts-base,b1a539c,cts,,,,,,,,release placement with the stock tree and the workload's activity at placement parasitics: 73.8 mW
+power-cts-e1,b1a539c,cts,,,,,,,,leaf clock buffers resized to sg13g2_buf_4 after the tree builder: 67.8 mW; skew 0.370 ns
+power-cts-e2,b1a539c,cts,,,,,,,,every inner clock buffer swapped to sg13g2_buf_8 after the tree builder: 60.7 mW; skew 0.433 ns; rejected (bank clocks moved against the registers)
+power-cts-e3,b1a539c,cts,,,,,,,,tree builder's own buffers chosen by CTS_ARGS (buf_16 root; buf_8 inside; buf_4 leaves): 63.0 mW; skew 0.320 ns; taken
+power-gates-1,47221e8,sign-off,0.236,0,0.060,0,0,,47899,first full run with the 60 clock gates and the E3 tree: 58.49 mW; skew 0.493 ns; die grown by the area-derived outline; goal die_area failed
+power-gates-2,47221e8,sign-off,0.169,0,0.050,0,0,779890,47934,fixed outline: SIGNOFF PASS 29 passed at 58.40 mW; own check final-checks failed core_skew_slow 0.619 ns (iq_ram3 behind the tree builder's delay buffer)
+record-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--record in a working checkout in 41 min: SIGNOFF PASS 29 passed; 58.37 mW; own checks 5 passed; skew 0.459 ns slow; fill-bound setup +0.181 hold +0.048
+release-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--release from a clean clone beside the lock in 49 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.37 mW); own checks 5 passed; views pass; final database 820c4fdb; GDS 22f8a3c5
+density-1.5,d23c1dc,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.5 GDS (22f8a3c5): 862 rules with density and extra decks; only TM2.c open as the chip's (31 min)
