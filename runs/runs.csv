@@ -60,7 +60,7 @@ power-cts-base,b1a539c,cts,,,,,,,,release placement with the stock tree and the 
 power-cts-e1,b1a539c,cts,,,,,,,,leaf clock buffers resized to sg13g2_buf_4 after the tree builder: 67.8 mW; skew 0.370 ns
 power-cts-e2,b1a539c,cts,,,,,,,,every inner clock buffer swapped to sg13g2_buf_8 after the tree builder: 60.7 mW; skew 0.433 ns; rejected (bank clocks moved against the registers)
 power-cts-e3,b1a539c,cts,,,,,,,,tree builder's own buffers chosen by CTS_ARGS (buf_16 root; buf_8 inside; buf_4 leaves): 63.0 mW; skew 0.320 ns; taken
-power-gates-1,47221e8,sign-off,0.236,0,0.060,0,0,,47899,first full run with the 60 clock gates and the E3 tree: 58.49 mW; skew 0.493 ns; die grown by the area-derived outline; goal die_area failed
+power-gates-1,,sign-off,0.236,0,0.060,0,0,,47899,first full run with the 60 clock gates and the E3 tree (a working tree: the RTL of 3fdb58f with the area-derived outline): 58.49 mW; skew 0.493 ns; die grown by the area-derived outline; goal die_area failed
 power-gates-2,47221e8,sign-off,0.169,0,0.050,0,0,779890,47934,fixed outline: SIGNOFF PASS 29 passed at 58.40 mW; own check final-checks failed core_skew_slow 0.619 ns (iq_ram3 behind the tree builder's delay buffer)
 record-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--record in a working checkout in 41 min: SIGNOFF PASS 29 passed; 58.37 mW; own checks 5 passed; skew 0.459 ns slow; fill-bound setup +0.181 hold +0.048
 release-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--release from a clean clone beside the lock in 49 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.37 mW); own checks 5 passed; views pass; final database 820c4fdb; GDS 22f8a3c5
