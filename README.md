@@ -32,7 +32,7 @@ Figures are from run release-1.5 on commit d23c1dc unless the row names another 
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and antennas clean | met |
 | density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.5 GDS: every rule clean but TM2.c (run density-1.5); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order | met |
-| CI | about 20 minutes | 6.5 minutes (`.ci/run` on a fresh clone of b1a539c with an empty HOME, 393 s, ci: 5 passed, beside another job) | met |
+| CI | about 20 minutes | 7.6 minutes (`.ci/run` on a fresh clone of 163272e with an empty HOME, 453 s, ci: 5 passed) | met |
 
 ## Releases
 
