@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +197,72 @@ The plan was reviewed against the requirements before design work, by working co
      - M
      - The shift constraints said that test_mode opens the clock gates, but scan_en drives their test input.
      - The comment in constraints/shift.sdc now says that scan_en opens them.
+     - none needed
+     - done
+   * - R32
+     - S
+     - The 70 spare flops hold their clock pin tied, and check_setup in flow/check_constraints.tcl reports them as unclocked registers, so the CI placement gate fails on every layout with spare cells.
+     - check_setup runs without its unclocked-register test, and the script lists register clock pins without a clock itself, excusing only cells named spare_.
+     - make flow-check on the layout with spare cells (70 spare flops without a clock); the check on a copy of that database with one functional flop's clock pin disconnected fails on it.
+     - passed (flow-check, run record-1.6); failure seen on the bad copy
+   * - R33
+     - S
+     - The nearest net with fewer than eight loads to a new flop can be a clock gate's leaf (clknet_3_0__leaf_u_input/buffer_clk, 60 um from group 17) or an inner net of the tree 0.25 ns early. On the gated leaf the drill's flop would keep its value after a frame's last symbol and in_ready would stay low.
+     - flow/eco_metal.tcl takes the clock and reset nets among the siblings of the reference register's own net, reached through the tree's buffers alone, and only nets that drive no buffer.
+     - The drill's log names the chosen leaf; slack and fanout at the drill's sign-off.
+     - see runs/eco-drill.rst
+   * - R34
+     - M
+     - Clearing a spare cell's dont_touch is not enough to rewire it, because its tie net is dont_touch too (ODB-0372 on disconnect).
+     - The ECO clears dont_touch on each net it edits and sets it again on the spare tie nets afterwards. The spare-cell check accepts a tie net that the ECO has left with fewer loads.
+     - The drill.
+     - see runs/eco-drill.rst
+   * - R35
+     - M
+     - Half of the RESET_B nets and nearly all scan-enable nets already drive eight pins, in_ready's own reset net among them, so a new flop's reset cannot simply join the net of its neighbour.
+     - The reset net is chosen by the same rule as the clock leaf. A new flop's SCE stays tied, so scan_en gains no load.
+     - Sign-off fanout check on the drill.
+     - see runs/eco-drill.rst
+   * - R36
+     - M
+     - A spare clock gate driving eight flops adds about 0.3 ns at the slow corner and 0.14 ns at the fast corner to their clock, against a hold margin of 0.03 ns.
+     - The specification (Metal-only ECO) has a new clock gate take its clock from the level above the leaves.
+     - Not drilled; a change that uses a spare clock gate must show its hold and skew at sign-off.
+     - rule written, not exercised
+   * - R37
+     - M
+     - The engine's worst setup paths keep under 0.1 ns, and a spare 2-input gate with its detour costs about 0.25 ns there, so no change can go into those paths.
+     - The specification (Metal-only ECO) says such a change is made a cycle earlier through a spare flop. The spare-cell check gives the longest distance to each kind.
+     - Distance figures of the spare-cell check.
+     - open as a limit of the method
+   * - R38
+     - M
+     - Fill after an ECO kept its critical-net keep-outs from the base layout's extraction, which lacks the rerouted and new nets.
+     - flow/eco_metal.mk extracts the changed layout first and draws the fill from that extraction's critical nets.
+     - The drill's fill log.
+     - see runs/eco-drill.rst
+   * - R39
+     - M
+     - The stock antenna repair inserts diodes, which a metal-only change cannot add.
+     - The ECO repairs antennas with jumpers only and fails if any violation remains.
+     - The drill's log and the sign-off antenna check.
+     - see runs/eco-drill.rst
+   * - R40
+     - M
+     - A GDS comparison of the base layers repeats the sign-off's frozen check.
+     - The sign-off's frozen check compares the databases, not the streams. The project's XOR (scripts/gds_xor.py) compares the GDS files on every layer below Metal1, which the sign-off does not, and both run. The frozen check's clock_tree item excepts spare flops, which an ECO adds to the tree.
+     - The drill's sign-off and make eco-xor.
+     - see runs/eco-drill.rst
+   * - R41
+     - M
+     - If in_ready is gated after its register while the buffer count uses the registered value, a symbol offered in the held cycle might be counted and not taken.
+     - No change: the drill's RTL gates the edge register's load condition with the same gated ready as the port, so no symbol is taken in a held cycle, and the count only reserves one place more than needed in that cycle.
+     - The bench on the drill's RTL, and the equivalence of the drill's netlist to that RTL.
+     - see runs/eco-drill.rst
+   * - R42
+     - M
+     - The first figures of the plan were wrong: 1,015 spare cells instead of 1,085, 0.1 mW for the spare flops on the tree instead of about 0.3 mW, and a header in flow/spares.tcl that said global connection supplies the spare cells, which it skips as dont_touch.
+     - Corrected in the specification and the script.
      - none needed
      - done
 

@@ -583,6 +583,72 @@ Fill and density
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block, so the block meets the kit's density rules on those layers and on Activ by itself. The kit asks for a global density of 35% on Activ and Metal1 to Metal5 and 25% on TopMetal1. The routed block reaches 32.4% Activ, 27.7% Metal1, 8.5 to 19.2% on Metal2 to Metal5 and 3.9% on TopMetal1, because plain fill cells take 52.9% of the rows. Decap cells therefore replace the plain fill cells wherever a gap in a row lies 1.92 um from every other cell and 2 um from the straps, which brings Activ to 37.1% and Metal1 to 35.4%, and metal fill boxes of 1 to 5 um (5 to 8 um on TopMetal1) in the final GDS bring Metal2 to TopMetal1 to 37 to 53%. Fill keeps 0.6 um from the wires on Metal2 and Metal3, which carry most of the routing, and 1 um on Metal4 and Metal5, the least that reaches 35% on every layer. Fill near the worst paths slows them, so fill also keeps 2 um from the wires of nets within 0.4 ns of the worst setup slack, and 1 um on the layers above and below them. Grounding every fill shape in an extraction then costs the worst setup path 0.085 ns instead of 0.228 ns, and floating fill couples less, so the fill is left out of the sign-off extraction. TopMetal2 is the chip's, and the chip's own wiring and fill over the block bring it to density.
 
+Spare cells
+-----------
+
+The layout carries groups of unused cells, so that a fault found after the base layers are committed can be fixed by a change of metal and vias alone. The kinds follow the cell mix of the synthesized netlist, in which 2-input NAND and NOR gates, inverters, AOI and OAI gates make up about 70% of the cells, flops 14% and XOR and XNOR gates 7%. A typical fix in this RTL changes a load condition or a select (a few 2-input gates, an AOI or OAI gate and an inverter), adds a state bit (a flop), a data select (a multiplexer) or a compare bit (an XOR gate), needs a repeater or a hold delay on a longer wire (a buffer), or gives a register group its own clock enable (a clock gate).
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - area, um2
+   * - flop
+     - sg13g2_sdfrbpq_1, the scan flop with asynchronous reset that every register of the design uses
+     - 1
+     - 63.50
+   * - clock gate
+     - sg13g2_slgcp_1, as in ttcm_clock_gate
+     - 1 in every other group
+     - 30.84
+   * - multiplexer
+     - sg13g2_mux2_1
+     - 1
+     - 18.14
+   * - XOR
+     - sg13g2_xor2_1
+     - 1
+     - 14.52
+   * - NAND, NOR
+     - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 of each
+     - 43.55
+   * - inverter
+     - sg13g2_inv_2
+     - 1
+     - 7.26
+   * - AOI, OAI
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 of each
+     - 18.14
+   * - buffer
+     - sg13g2_buf_4
+     - 1
+     - 14.52
+   * - tie
+     - sg13g2_tielo
+     - 4
+     - 29.03
+
+The gates and the inverter have twice the minimum drive, and the buffer four times, because a spare cell is on average some 50 um from the logic that it joins. A group without its clock gate takes 208.65 um2 and one with it 239.50 um2.
+
+The routed block of release 1.5 has 779,540 um2 of standard cells (run release-1.5). At about 2% of that, 15,600 um2, and 224 um2 for the average group, the layout needs 70 groups. flow/spares.tcl places them at the end of the floorplan, before global placement. It lays a staggered lattice over the core less 20 um at each edge, with the pitch shrunk from the square root of the area per group until at least the asked 66 groups fit, and moves each lattice point to the nearest place within half a pitch where the group's three rows of abutting cells lie on free sites. Free means inside a row (rows are cut under the banks and their keep-outs), clear of the placement blockages of the bank pin bands and of fixed cells, and outside the pin openings between the banks of a row. The lattice pitch comes out at 146.9 um, which gives 70 groups, 35 of them with a clock gate: 1,085 cells and 15,685 um2, 2.01% of release 1.5's cell area.
+
+Every input of a spare cell is tied low by a tie cell of its group, which drives at most eight pins, the Liberty fanout limit. The flop has a tie cell of its own for D, SCD, SCE, CLK and RESET_B, so it is held in reset with its clock stopped. It then loads no clock net, draws no clock power and needs no place in the tree, and its output stays at 0. Putting the 70 flops on the tree instead would cost about 0.3 mW of clock power (about 4 uW a flop for its 2.9 fF clock pin, some 7 fF of wire and its internal energy), and 70 leaf loads that would stretch the tree into the empty lattice points. Every output is left open. No spare flop is on a scan chain, since its SCD and SCE are tied and scan stitching passes over every cell named spare_. The spare cells are LOCKED, and every spare cell but the flop and its tie cell is dont_touch, as are the tie nets of those cells, so that repair, resizing and buffer removal leave them as they are. The tree builder stops on a dont_touch flop on this kit, so the flop is held by its status and checked at the end. Global connection passes over dont_touch cells, so flow/spares.tcl joins the spare cells to VDD and VSS itself.
+
+The placed cell count (scripts/final_checks.tcl) leaves the spare cells out and reports them on a line of their own, and the own check scripts/spare_check.py lists them by kind and group on the final database. It fails when one is missing, moved, resized or no longer locked, when an unused spare cell has an input off its tie net or an output on a net, or when a spare flop is on a scan chain, and it gives for each kind the longest distance from any functional cell to the nearest spare cell of that kind.
+
+Metal-only ECO
+--------------
+
+A fix after the base layers are committed is made by flow/eco_metal.tcl on a copy of the released final database, in a flow variant of its own. A change list names the cells to disconnect or rewire and the new logic as spare kinds with their connections. The stage maps each new cell onto the nearest unused spare cell of its kind, clears its dont_touch, takes its inputs off the tie nets and wires it as the list says, locks every instance's master, origin and orientation, and reroutes the touched nets incrementally, then runs detailed routing and antenna repair with diodes excluded, since a diode is a new cell. It fails when any instance's master, origin or orientation differs from the base database. The GDS is written again, and the metal fill is drawn again by flow/fill.py on the new wiring, with the critical-net keep-outs taken from the new extraction. The base layers, every layer below Metal1 including Cont, must equal those of the released GDS.
+
+A new flop's clock pin joins the nearest leaf net of the clock tree that drives fewer than eight pins, the Liberty fanout limit, and its reset pin the nearest reset net that does. Both are taken among the nets beside the reference register's own, reached through the tree's buffers alone, so the clock leaf is never a clock gate's and arrives with its neighbours, and the tree is not rebuilt. About half of the reset nets and nearly all leaf nets already drive eight pins, so the choice is checked by the sign-off's fanout limit. The new flop's SCD and SCE stay tied, so a flop added by an ECO is not scanned. A new clock gate takes scan_en on its SCE pin, as every clock gate of the design does, and its clock from the level above the leaves, because the gate adds about 0.3 ns at the slow corner ahead of its registers.
+
+The spare groups are 29 to 67 um from the registers of the engine's worst setup paths, which keep less than 0.1 ns of slack, and a 2-input spare gate with its detour costs about 0.25 ns there. A change on such a path is therefore made a cycle earlier through a spare flop, and not in the path itself. The in_ready output and the north I/Q banks' read capture have 2 to 3.5 ns of slack, which covers the 208 um from the north pin opening to the nearest group.
+
 Size
 ----
 

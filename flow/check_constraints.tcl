@@ -56,9 +56,26 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 }
 
 # no unconstrained endpoint, missing delay, unclocked register or loop
-if {![check_setup -verbose]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks]} {
     fail "check_setup reports problems with $::env(CHECK_SDC)"
 }
+
+# Spare flops hold their clock pin tied low, so they are the only registers allowed without a clock.
+set unclocked {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    set name [get_full_name $pin]
+    if {[string match spare_* $name]} {
+        incr spare_flops
+    } else {
+        lappend unclocked $name
+    }
+}
+if {[llength $unclocked]} {
+    fail "[llength $unclocked] register clock pins without a clock with $::env(CHECK_SDC), first [lindex $unclocked 0]"
+}
+puts "check_constraints: $spare_flops spare flops without a clock"
 
 if {!$physical} {
     if {[llength $failures]} {

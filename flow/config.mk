@@ -49,6 +49,11 @@ export BANK_BAND_ROWS = 4
 # and the rails of its cells, 0.22 um into the bank's own Metal1.
 export BANK_CLEARANCE = 0.50
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+# spare cells for metal-only ECOs (flow/spares.tcl, specification, Spare cells): the least number
+# of groups, and their distance from the core's edges in um, which keeps them out of the pin strips
+export SPARE_GROUPS = 66
+export SPARE_EDGE_KEEPOUT = 20.0
+
 
 # The flow's parasitic estimates use the platform's layer values with Metal5 taken from the
 # sign-off extraction (flow/layer_rc.tcl). The stock detail placement step reads the platform's

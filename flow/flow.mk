@@ -13,7 +13,7 @@ ORFS = cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Ma
 
 # A change of flow/config.mk reruns the flow from the floorplan, one of flow/synth.mk from synthesis.
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/flow/synth.mk
-FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk layer_rc.tcl outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl pdn.tcl)
+FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk layer_rc.tcl outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl spares.tcl pdn.tcl)
 FLOW_GLOBAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_connect.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,place_repair.tcl mirror.sh mirror.tcl)
 
@@ -252,3 +252,6 @@ views: $(FLOW_WORK)/final.odb
 	cp $(FLOW_FILL_RESULTS)/6_final.v $(VIEWS_DIR)/skara_ttcm.v
 	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/skara_ttcm_$$corner.spef; done
 	python3 $(FLOW_PROJECT)/scripts/views_check.py $(VIEWS_DIR) $(VIEWS_CORNERS)
+
+# metal-only ECO on a copy of the final layout
+include $(FLOW_PROJECT)/flow/eco_metal.mk

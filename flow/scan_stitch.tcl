@@ -40,6 +40,8 @@ set names [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    # spare flops stay out of the chains, their scan pins tied (flow/spares.tcl)
+    if {[string match spare_* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} {
         utl::error FLW 951 "no clock port found for [$inst getName]"

@@ -1,7 +1,7 @@
 # The block's settings, shared by the block's sign-off (skara_ttcm.toml) and by the run of the kit's
 # density rules and extra rule decks on the same GDS (skara_ttcm_density.toml). Deck settings are in those files.
 include = "signoff/skara_ttcm.limits.toml"
-design = "design.json"
+design = "$design"
 
 [[mode]]
 name = "func"
@@ -50,6 +50,7 @@ to = ["u_ring.count_q"]
 reason = "the held count stays still while its request is up; the ring loads it only after the synchronized request"
 
 [vars]
+design = "design.json"
 flow = "build/flow/results/ihp-sg13g2/skara_ttcm"
 variant = "fill"
 layout = "6_final"
