@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 # every stage runs on a pinned thread count, so that a run repeats exactly
 SIGNOFF_CORES := 8
 
-.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run density own-checks clean
+.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run density own-checks notes notes-check notes-stale clean
 
 all: bench
 
@@ -53,7 +53,7 @@ function-ci:
 # then the project's own checks on the final database and the run's extraction, and the hand-off views
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
-OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check
+OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check spare-check
 OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final FINAL_DB=$(CURDIR)/build/flow/final.odb
 
 signoff: final
@@ -61,10 +61,38 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory notes-check || status=1; \
 	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# The integration notes' port timing, density and antenna tables, written from the views and the sign-off
+# run that made them. NOTES_RUN is the run that their captions name. A release sets it to its own run name
+# here, runs make notes on its record build and commits the notes, so that the release run's check passes.
+NOTES_RUN ?= record-1.6
+NOTES_VIEWS ?= $(VIEWS_DIR)
+NOTES_DB ?= $(FLOW_WORK)/final.odb
+NOTES_WORK ?= build/checks/notes
+NOTES = $(PYTHON) scripts/integration_tables.py --run $(NOTES_RUN) --views $(NOTES_VIEWS) \
+	--report $(SIGNOFF_OUT)/report.json --database $(NOTES_DB)
+
+notes:
+	$(NOTES) --write doc/integration.rst
+
+notes-check:
+	$(NOTES) --check doc/integration.rst
+
+# the check must fail on a copy of the notes with one density figure changed
+notes-stale:
+	mkdir -p $(NOTES_WORK)
+	awk '/table density:/ { inside = 1 } /end of generated table density/ { inside = 0 } \
+		inside && !done && /^     - [0-9]+\.[0-9]+$$/ { sub(/[0-9.]+$$/, "99.99"); done = 1 } { print }' \
+		doc/integration.rst > $(NOTES_WORK)/integration.rst
+	@if cmp -s doc/integration.rst $(NOTES_WORK)/integration.rst; then echo "FAIL notes-stale: no density figure to change"; exit 1; fi
+	@diff doc/integration.rst $(NOTES_WORK)/integration.rst || true
+	@if $(NOTES) --check $(NOTES_WORK)/integration.rst; then echo "FAIL notes-stale: the check passed a stale table"; exit 1; fi
+	@echo "notes-stale: the check failed on the changed figure, as it must"
 
 # the kit's density rules and extra DRC decks on the final GDS, under the configuration that shares the
 # block's settings and adds only those decks' (about half an hour); TM2.c, TopMetal2 density, stays

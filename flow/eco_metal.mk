@@ -9,13 +9,15 @@
 # signoff/skara_ttcm_eco.toml with its own output folder.
 
 ECO_CHANGE ?= eco/drill
+# threads of the sign-off run; the change itself and its routing run on 8
+ECO_CORES ?= 8
 ECO_WORK ?= $(FLOW_PROJECT)/build/eco-$(notdir $(ECO_CHANGE))
 ECO_FLOW = $(ECO_WORK)/flow
 ECO_BASE = $(ECO_WORK)/base
 ECO_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/skara_ttcm/eco
 ECO_RTL = $(addprefix $(FLOW_PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_PROJECT)/$(ECO_CHANGE)/design.json"))["files"]))' 2>/dev/null))
 ECO_ORFS = $(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(ECO_FLOW),$(FLOW_ROUTE))
-ECO_SIGNOFF = signoff run $(FLOW_PROJECT)/signoff/skara_ttcm_eco.toml -j 8 -D flow=$(ECO_FLOW)/results/ihp-sg13g2/skara_ttcm \
+ECO_SIGNOFF = signoff run $(FLOW_PROJECT)/signoff/skara_ttcm_eco.toml -j $(ECO_CORES) -D flow=$(ECO_FLOW)/results/ihp-sg13g2/skara_ttcm \
 	-D variant=eco -D layout=6_final -D base=$(ECO_BASE) -D design=$(ECO_CHANGE)/design.json
 
 .PHONY: eco-base eco-synth eco-metal eco-signoff eco-xor

@@ -21,7 +21,7 @@ set edge [expr {round($::env(SPARE_EDGE_KEEPOUT) * $dbu)}]
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { utl::error FLW 960 "spare cell master $name not found" }
+    if {$master eq "NULL"} { utl::error FLW 980 "spare cell master $name not found" }
     return $master
 }
 
@@ -70,7 +70,7 @@ foreach left $banks {
     }
     if {$gap ne "" && $gap - [$left xMax] > round(2 * $::env(BANK_CHANNEL) * $dbu)} {
         lappend obstacles [list [$left xMax] [$left yMin] $gap [$left yMax]]
-        utl::info FLW 965 "pin opening kept free of spare cells: [expr {[$left xMax] / double($dbu)}] to [expr {$gap / double($dbu)}] um"
+        utl::info FLW 985 "pin opening kept free of spare cells: [expr {[$left xMax] / double($dbu)}] to [expr {$gap / double($dbu)}] um"
     }
 }
 
@@ -179,7 +179,7 @@ while {1} {
     if {[llength $sites] >= $target} break
     set pitch [expr {$pitch * 0.98}]
 }
-utl::info FLW 961 "spare groups: [llength $sites] at a lattice pitch of [format %.1f [expr {$pitch / $dbu}]] um"
+utl::info FLW 981 "spare groups: [llength $sites] at a lattice pitch of [format %.1f [expr {$pitch / $dbu}]] um"
 
 # Global connection skips dont_touch cells, so the spare cells are joined to the supply here.
 proc supply_net {name type} {
@@ -218,7 +218,7 @@ foreach site [lsort -index 0 -integer [lsort -index 1 -integer $sites]] {
             dict set count $kind [expr {$n + 1}]
             set name "${tag}_${kind}$n"
             set inst [odb::dbInst_create $block $master $name]
-            if {$inst eq "NULL"} { utl::error FLW 966 "cannot create $name: the database already holds it" }
+            if {$inst eq "NULL"} { utl::error FLW 986 "cannot create $name: the database already holds it" }
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus LOCKED
@@ -238,7 +238,7 @@ foreach site [lsort -index 0 -integer [lsort -index 1 -integer $sites]] {
     # tie cell 0 serves the flop, the others one input list each
     foreach index {0 1 2 3} tie $ties {
         if {$index eq "" || $tie eq ""} {
-            utl::error FLW 962 "$tag: tie cells and input lists do not pair up"
+            utl::error FLW 982 "$tag: tie cells and input lists do not pair up"
         }
         # A tie net named like its tie cell breaks the SPEF name map, so the nets end in _low.
         set net [odb::dbNet_create $block "${tag}_low$index"]
@@ -253,7 +253,7 @@ foreach site [lsort -index 0 -integer [lsort -index 1 -integer $sites]] {
             }
         }
         if {$pins == 0 || $pins > 8} {
-            utl::error FLW 963 "$tag: tie $index drives $pins pins"
+            utl::error FLW 983 "$tag: tie $index drives $pins pins"
         }
         if {$index != 0} {
             $net setDoNotTouch 1
@@ -271,4 +271,4 @@ foreach site [lsort -index 0 -integer [lsort -index 1 -integer $sites]] {
     incr group
 }
 close $list_file
-utl::info FLW 964 "spare cells placed in $group groups, list in $::env(RESULTS_DIR)/spares.txt"
+utl::info FLW 984 "spare cells placed in $group groups, list in $::env(RESULTS_DIR)/spares.txt"

@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -35,3 +35,32 @@ FINAL_GDS ?= $(CHECKS_PROJECT)/build/flow/results/ihp-sg13g2/skara_ttcm/fill/6_f
 
 topmetal2-check:
 	$(or $(PYTHON_EXE),python3) $(CHECKS_PROJECT)/scripts/topmetal2_check.py $(abspath $(FINAL_GDS))
+
+# spare cells against the list that flow/spares.tcl wrote; SPARE_USED names the cells taken by an ECO,
+# comma-separated or in a file of one name a line (the .used file of flow/eco_metal.tcl)
+SPARE_LIST ?= $(CHECKS_PROJECT)/build/flow/results/ihp-sg13g2/skara_ttcm/base/spares.txt
+SPARE_USED ?=
+SPARE_USED_ARGUMENT = $(if $(wildcard $(SPARE_USED)),$(abspath $(SPARE_USED)),$(SPARE_USED))
+SPARE_CHECK = python3 $(CHECKS_PROJECT)/scripts/spare_check.py --list $(abspath $(SPARE_LIST)) \
+	$(if $(SPARE_USED),$(if $(wildcard $(SPARE_USED)),--used-file,--used) $(SPARE_USED_ARGUMENT))
+
+spare-check:
+	$(SPARE_CHECK) $(abspath $(FINAL_DB)) --work $(CHECKS_WORK)/spare_check
+
+# the check on FINAL_DB as it is, which must pass, and on two bad copies, which must fail
+spare-check-faults:
+	@work=$(CHECKS_WORK)/spare_faults; rm -rf $$work; mkdir -p $$work; \
+	if ! SPARE_DB=$(abspath $(FINAL_DB)) SPARE_WORK=$$work SPARE_USED=$(SPARE_USED_ARGUMENT) openroad -no_init -no_splash -exit -threads 4 \
+		$(CHECKS_PROJECT)/scripts/spare_faults.tcl > $$work/faults.log 2>&1 || [ ! -f $$work/missing.odb ]; then \
+		echo "spare faults: no bad copies written (see $$work/faults.log)"; exit 1; fi; \
+	status=0; \
+	for case in unchanged missing rewired; do \
+		database=$$work/$$case.odb; expect=fails; \
+		if [ $$case = unchanged ]; then database=$(abspath $(FINAL_DB)); expect=passes; fi; \
+		if $(SPARE_CHECK) $$database --work $$work/$$case > $$work/$$case.log 2>&1; then result=passes; else result=fails; fi; \
+		items=$$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $$work/$$case.log | sort -u | paste -sd, -); \
+		change=$$(sed -n "s/^$$case: //p" $$work/faults.log); \
+		if [ $$result = $$expect ]; then verdict="as expected"; else verdict=WRONG; status=1; fi; \
+		echo "spare fault $$case: $${change:-database as built}, check $$result$${items:+ ($$items)}, $$verdict"; \
+	done; \
+	exit $$status

@@ -183,10 +183,12 @@ if {[catch {
     set core [$block getCoreArea]
 
     # instances by kind
-    # Decap cells are CORE SPACER in the kit's LEF, so they count as filler here.
+    # Decap cells are CORE SPACER in the kit's LEF, so they count as filler here. Spare cells
+    # (flow/spares.tcl) are a kind of their own, left out of the count but not of the cell area.
     set cell_area 0.0
     set macro_area 0.0
-    set kinds [dict create logic 0 buffer 0 inverter 0 delay 0 clock 0 antenna 0 filler 0 tap 0 macro 0]
+    set spare_area 0.0
+    set kinds [dict create logic 0 buffer 0 inverter 0 delay 0 clock 0 antenna 0 filler 0 tap 0 macro 0 spare 0]
     set unplaced 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -207,7 +209,10 @@ if {[catch {
         }
         if {![$inst isPlaced]} { incr unplaced }
         set cell_area [expr {$cell_area + $size}]
-        if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            dict incr kinds spare
+            set spare_area [expr {$spare_area + $size}]
+        } elseif {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
             dict incr kinds clock
         } elseif {[string match sg13g2_buf_* $cell]} {
             dict incr kinds buffer
@@ -235,6 +240,8 @@ if {[catch {
         lappend geometry [list NOTE [format "%.2f%% of the core less the banks, %.2f%% of the core with the banks" $bare $whole]]
         lappend geometry [list NOTE [format "cells %.0f um2, banks %.0f um2, core %.0f um2" \
             [um2 $cell_area $dbu] [um2 $macro_area $dbu] [um2 $core_area $dbu]]]
+        lappend geometry [list NOTE [format "spare cells %.0f um2 of the cell area, %.2f points of the utilization" \
+            [um2 $spare_area $dbu] [expr {100.0 * $spare_area / ($core_area - $macro_area)}]]]
     }
 
     # pin sides
@@ -271,7 +278,8 @@ if {[catch {
 
     # cell count, against the planned size (specification, Size) with 5% allowed above it
     set planned 47400
-    set cells [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds filler] - [dict get $kinds tap] - [dict get $kinds macro]}]
+    set cells [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds filler] - [dict get $kinds tap] \
+        - [dict get $kinds macro] - [dict get $kinds spare]}]
     set ratio [expr {$cells / double($planned)}]
     if {$cells == 0} {
         lappend geometry [list FAIL cell_count 0 "the database has no standard cells"]
@@ -281,8 +289,10 @@ if {[catch {
     } else {
         lappend geometry [list FAIL cell_count $cells [format "%.2f times the planned %d placed cells, more than 5%% over" $ratio $planned]]
     }
-    lappend geometry [list NOTE [format "counted: every instance but filler and decap (%d), taps (%d) and banks (%d)" \
-        [dict get $kinds filler] [dict get $kinds tap] [dict get $kinds macro]]]
+    lappend geometry [list NOTE [format "counted: every instance but filler and decap (%d), taps (%d), banks (%d) and spare cells (%d)" \
+        [dict get $kinds filler] [dict get $kinds tap] [dict get $kinds macro] [dict get $kinds spare]]]
+    lappend geometry [list NOTE [format "spare cells: %d, %.0f um2, %.2f%% of the placed standard-cell area" \
+        [dict get $kinds spare] [um2 $spare_area $dbu] [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]]]
     lappend geometry [list NOTE [format "logic %d, buffers %d, inverters %d, delay %d, clock tree %d, antenna %d" \
         [dict get $kinds logic] [dict get $kinds buffer] [dict get $kinds inverter] [dict get $kinds delay] \
         [dict get $kinds clock] [dict get $kinds antenna]]]

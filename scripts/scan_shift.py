@@ -133,8 +133,12 @@ def scan_ends(net, instances, loads):
 
 
 def trace_chains(instances, loads):
-    """Each chain as (flops, inverted) from scan_in[k] to scan_out[k]."""
+    """Each chain as (flops, inverted) from scan_in[k] to scan_out[k], and the scan flops off the chains.
+
+    Spare flops (spare_ names) are meant to be off the chains and are returned apart from the stray ones.
+    """
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    spares = {name for name in scan_flops if name.startswith("spare_")}
     on_chain = set()
     chains = []
     for index in range(CHAINS):
@@ -157,6 +161,8 @@ def trace_chains(instances, loads):
                 break
             if target in on_chain:
                 raise CheckError(f"chain {index}: {target} is reached twice")
+            if target in spares:
+                raise CheckError(f"chain {index} reaches spare flop {target}")
             on_chain.add(target)
             flops.append(target)
             pins = instances[target][1]
@@ -168,8 +174,8 @@ def trace_chains(instances, loads):
             else:
                 raise CheckError(f"chain {index}: {target} has no output connected")
         chains.append((flops, parity))
-    stray = sorted(scan_flops - on_chain)
-    return chains, stray
+    stray = sorted(scan_flops - on_chain - spares)
+    return chains, stray, spares
 
 
 def simulate(netlist, chains, work, seed):
@@ -209,7 +215,7 @@ def main():
     try:
         netlist = netlist_from(options.design, work)
         instances, loads = parse_netlist(netlist)
-        chains, stray = trace_chains(instances, loads)
+        chains, stray, spares = trace_chains(instances, loads)
         rows = simulate(netlist, chains, work, options.seed)
     except (CheckError, subprocess.TimeoutExpired, OSError, ValueError) as error:
         print(f"scan shift: {error}")
@@ -228,6 +234,7 @@ def main():
         print(f"{index:>5} {clock:>8} {length:>7} {checked:>8} {errors:>7}  {'pass' if good else 'FAIL'}{inverted}{note}")
     if stray:
         print(f"scan shift: {len(stray)} scan flops lie on no chain, first {stray[0]}")
+    print(f"scan shift: {len(spares)} spare flops left off the chains")
     print(f"scan shift: {sum(len(flops) for flops, _ in chains)} flops traced, {time.time() - start:.0f} s")
     print(f"scan shift: {passed} of {CHAINS} chains pass")
     return 0 if passed == CHAINS and not stray else 1
