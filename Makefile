@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/skara_ttcm.toml
 # every stage runs on a pinned thread count, so that a run repeats exactly
 SIGNOFF_CORES := 8
 
-.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run density own-checks notes notes-check notes-stale clean
+.PHONY: all ci function-ci model vectors vectors-check test-model bench mutants function signoff signoff-run density own-checks notes notes-check notes-stale worst-paths clean
 
 all: bench
 
@@ -62,6 +62,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory notes-check || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
 signoff-run:
@@ -70,7 +71,7 @@ signoff-run:
 # The integration notes' port timing, density and antenna tables, written from the views and the sign-off
 # run that made them. NOTES_RUN is the run that their captions name. A release sets it to its own run name
 # here, runs make notes on its record build and commits the notes, so that the release run's check passes.
-NOTES_RUN ?= record-1.6
+NOTES_RUN ?= release-1.6
 NOTES_VIEWS ?= $(VIEWS_DIR)
 NOTES_DB ?= $(FLOW_WORK)/final.odb
 NOTES_WORK ?= build/checks/notes
@@ -82,6 +83,10 @@ notes:
 
 notes-check:
 	$(NOTES) --check doc/integration.rst
+
+# the three worst setup paths at the slow corner and the worst hold path of the sign-off run, for its record
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT)
 
 # the check must fail on a copy of the notes with one density figure changed
 notes-stale:

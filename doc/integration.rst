@@ -80,67 +80,70 @@ flow/views.tcl writes each timing model in an OpenROAD session of its own, from 
 Generated tables
 ----------------
 
-The tables of port timing, density and pin antenna areas in these notes are written by scripts/integration_tables.py from the views in ``build/views/`` and the report of the sign-off run whose extraction they carry (``build/signoff/skara_ttcm/report.json``), between comments that name the command. The arcs come from the timing models, the mean clock arrival L from the run's clock figures, and the period and port delays of the budgets from ``skara_ttcm_func.sdc``. The density is taken from the views' GDS as the kit's density deck joins each layer, over the die, and the antenna areas from the abstract. Each caption names the run, and the antenna table's caption the SHA-1 of the final database. The script fails if the views' extraction is not that of the run, or if the run read another final database.
+The tables of port timing, density and pin antenna areas in these notes are written by scripts/integration_tables.py from the views in ``build/views/`` and the report of the sign-off run whose extraction they carry (``build/signoff/skara_ttcm/report.json``), between comments that name the command. The arcs come from the timing models, and the least slack of each port check, with the reference register of the port delays, from the run's own timing tables of the functional mode (``timing/func/CORNER/sta.tsv`` in the run's folder); the port delays named in the captions come from ``skara_ttcm_func.sdc``. The density is taken from the views' GDS as the kit's density deck joins each layer, over the die, and the antenna areas from the abstract. Each caption names the run, and the antenna table's caption the SHA-1 of the final database. The script fails if the views' extraction is not that of the run, or if the run read another final database.
 
 ``make notes`` writes the tables for the run named in NOTES_RUN, and ``make notes-check`` fails with the first row that differs in each stale table. ``make signoff`` runs the check after the views. ``make notes-stale`` changes one density figure in a copy of the notes under ``build/checks/notes/`` and must see the check fail. A release sets NOTES_RUN in the Makefile to the name of its run, runs ``make notes`` on its record build and commits the notes before the release run, which builds the same final database. Figures that the prose quotes from the tables are not checked and are updated by hand.
 
 Timing at the ports
 -------------------
 
-The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns and outputs required up to 3.4 ns after the mean clock arrival at its registers, with 255 ps of setup uncertainty and 5% on-chip variation.
+The models are of the functional mode: scan_en and test_mode are held at 0, so they carry no arcs, and the asynchronous resets carry a recovery arc only. Shift mode at the top is timed with the netlist, the extraction and ``skara_ttcm_shift.sdc``, which times the block at 25 MHz. The block's constraints have inputs arriving up to 3.8 ns after, and outputs required 3.4 ns before, the clock edge at one reference register, with 255 ps of setup uncertainty and 5% on-chip variation. The reference register is the one whose clock arrival lies nearest the mean arrival over the block's registers, chosen by the sign-off's ``at_mean_arrival`` in each corner's run, so it can differ between corners.
 
 The tables of port timing here, and those of density and pin antenna areas below, are generated from the views and the sign-off run named in their captions (Generated tables). The first gives, in ns, the figures that scripts/views_check.py prints for the models: for each kind of arc, the least and the greatest first table entry over the block's ports (no load for delays, the scalar entry for constraints).
 
-The budgets count from the mean clock arrival at the block's registers, L, which the sign-off gives as 2.645 ns at the slow corner and 1.118 ns at the fast corner. Seen from the clk pin, an input may then arrive up to L + 3.8 ns after the edge and must hold until L, and an output is needed by 8.51 + L - 3.4 ns and must hold until L. The second table sets the models against each budget at both corners.
+The sign-off times every clk port against these budgets with the driving cell (sg13g2_buf_2) on each input, the clk pin included, and 20 fF on each output. The second table gives, for each check, the least slack over the clk ports in that run and the port that has it, at the slow and the fast corner. The models leave the driving cell out, so their arcs start later by the delay of that cell on the clk pin, about 0.47 to 0.49 ns at the slow corner in run release-1.6 (read from a report of the path to scan_out[0] on the record build), and are not compared with the budgets directly.
 
-.. generated by scripts/integration_tables.py, table port-timing: make notes NOTES_RUN=release-1.1
+.. generated by scripts/integration_tables.py, table port-timing: make notes NOTES_RUN=release-1.6
 
-.. list-table::
+.. list-table:: Arcs of the timing models, ns, run release-1.6
    :header-rows: 1
 
    * - arc
      - slow
      - fast
    * - clk clock-tree path, min_clock_tree_path to max_clock_tree_path
-     - 1.758 to 2.355
-     - 0.844 to 1.066
+     - 1.869 to 2.418
+     - 0.843 to 1.073
    * - ring_clk clock-tree path, min to max
-     - 0.481 to 0.517
-     - 0.216 to 0.242
+     - 0.448 to 0.470
+     - 0.197 to 0.213
    * - setup of inputs on clk, relative to clk at the port
-     - -1.484 to 0.880
-     - -0.720 to 0.129
+     - -1.641 to 0.604
+     - -0.745 to 0.113
    * - hold of inputs on clk
-     - 0.153 to 1.593
-     - 0.227 to 0.757
+     - 0.510 to 1.748
+     - 0.315 to 0.781
    * - clock to output on clk (scan_out included)
-     - 2.708 to 4.042
-     - 1.208 to 1.728
+     - 2.578 to 4.858
+     - 1.135 to 1.944
 
-.. list-table:: Port timing against the budgets, clk ports, ns at the clk pin
+.. list-table:: Least slack of the clk ports against the budgets in the sign-off, ns (port), run release-1.6
    :header-rows: 1
 
    * - check
-     - slow: model / budget
-     - fast: model / budget
-   * - input setup, the greatest setup requirement against 8.51 - L - 3.8
-     - 0.880 / 2.065
-     - 0.129 / 3.592
-   * - input hold, the greatest hold requirement against L
-     - 1.593 / 2.645
-     - 0.757 / 1.118
-   * - output valid, the latest clock to output against 8.51 + L - 3.4
-     - 4.042 / 7.755
-     - 1.728 / 6.228
-   * - output hold, the earliest clock to output against L
-     - 2.708 / 2.645
-     - 1.208 / 1.118
+     - slow
+     - fast
+   * - reference register of the port delays
+     - u_output/read_address[1]$_DFFE_PN0P_
+     - u_core/u_permute/first_delta_q[7]$_DFFE_PN0P_
+   * - input setup, inputs by 3.8 ns after the reference
+     - +0.789 (out_ready)
+     - +3.071 (out_ready)
+   * - input hold, inputs held 0 ns after the reference
+     - +0.356 (in_end)
+     - +0.101 (in_end)
+   * - output setup, outputs valid 3.4 ns before the next reference edge
+     - +2.049 (scan_out[4])
+     - +3.833 (scan_out[4])
+   * - output hold, outputs held 0 ns after the reference
+     - +0.410 (scan_out[0])
+     - +0.142 (scan_out[0])
 
 .. end of generated table port-timing
 
-The output hold margin is small (0.063 ns slow, 0.090 ns fast) because the budget lets the chip capture with no hold time of its own at the block's mean clock arrival. A chip-level register that needs hold time must take it from its own clock skew.
+The output hold budget lets the chip capture with no hold time of its own at the reference register's clock arrival, and the least margin against it is at the fast corner (second table). A chip-level register that needs more hold time must take it from its own clock skew.
 
-The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.003 ns at the fast corner (in the views' own session of run release-1.1), against +0.066 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
+The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.014 ns at the fast corner (in the views' own session of the record build of release 1.6), against +0.049 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
 
 Supplies
 --------
@@ -154,37 +157,37 @@ Fill and density
 
 The block meets the kit's density rules by itself on every layer it owns, Activ to TopMetal1, and the chip must not fill inside its outline: the abstract obstructs Metal1 to TopMetal1 over the whole block, and the block carries its own fill. Decap cells (sg13g2_decap_8 and sg13g2_decap_4) take the wide gaps in the rows and bring Activ to 37.1% and Metal1 to 35.4%. They are in the database and the GDS, joined to VDD and VSS, and are left out of the netlist like the other physical cells. Metal fill is drawn in the GDS alone, in the top cell on the filler datatype (22) of Metal1 to TopMetal1, as boxes of 1 to 5 um (5 to 8 um on TopMetal1) at least 0.5 um (Metal1), 0.6 um (Metal2 and Metal3), 1 um (Metal4 and Metal5) or 3 um (TopMetal1) from any other metal of the same layer, and at least 1 um (3 um on TopMetal1) inside the die edge. Around the wires of the nets within 0.4 ns of the worst setup slack it keeps 2 um away on their own layer and 1 um on the layers above and below. None of it is joined to a net.
 
-.. generated by scripts/integration_tables.py, table density: make notes NOTES_RUN=release-1.1
+.. generated by scripts/integration_tables.py, table density: make notes NOTES_RUN=release-1.6
 
-.. list-table:: Global density of the final GDS, percent of the die, run release-1.1
+.. list-table:: Global density of the final GDS, percent of the die, run release-1.6 (GDS SHA-1 81e2bbb6)
    :header-rows: 1
 
    * - layer
      - density
      - kit's range
    * - Activ
-     - 37.12
+     - 36.88
      - 35 to 55
    * - GatPoly
-     - 22.82
+     - 22.76
      - at least 15
    * - Metal1
-     - 36.76
+     - 36.65
      - 35 to 60
    * - Metal2
-     - 36.56
+     - 35.89
      - 35 to 60
    * - Metal3
-     - 37.26
+     - 36.72
      - 35 to 60
    * - Metal4
-     - 49.43
+     - 48.22
      - 35 to 60
    * - Metal5
-     - 52.89
+     - 52.44
      - 35 to 60
    * - TopMetal1
-     - 44.10
+     - 43.94
      - 25 to 70
    * - TopMetal2
      - 0.00
@@ -201,9 +204,9 @@ write_abstract_lef gives the abstract's pins no antenna values. scripts/lef_ante
 
 The metal and cut areas come from the final database (``make final``), in the session of flow/views.tcl that writes the abstract. flow/port_metal.tcl merges the port's pin shapes with the net's wire segments, vias and router patches layer by layer, and writes the area of each layer beside the port-pin list. Each figure is the whole of that layer on the net, whichever layer joins it to the pin or to the cells, so a check on these figures is conservative. The Metal1 figure is the pads under the Via1 cuts, because the Metal1 of the cell pins belongs to the cells. No side area is given, because the technology LEF sets area ratios only (ANTENNACUMAREARATIO 200 on Metal1 to TopMetal2, ANTENNAAREARATIO 20 on Via1 to TopVia2) with no ANTENNASIDEAREARATIO, and the kit's antenna deck checks the metal and via area on a net against its gate area (rules Ant.b and Ant.e for metal, Ant.d and Ant.f for vias), so the cut areas are given as well.
 
-.. generated by scripts/integration_tables.py, table antennas: make notes NOTES_RUN=release-1.1
+.. generated by scripts/integration_tables.py, table antennas: make notes NOTES_RUN=release-1.6
 
-.. list-table:: Largest area on each layer over the 54 signal pins, final database of run release-1.1 (SHA-1 e53c5dcc)
+.. list-table:: Largest area on each layer over the 54 signal pins, final database of run release-1.6 (SHA-1 2128b3f0)
    :header-rows: 1
 
    * - layer
@@ -211,31 +214,31 @@ The metal and cut areas come from the final database (``make final``), in the se
      - pin
    * - Metal1
      - 0.1218
-     - clk, scan_in[4]
+     - clk and 4 others
    * - Via1
      - 0.0722
-     - clk, scan_in[4]
+     - clk and 4 others
    * - Metal2
-     - 49.6971
-     - clk
+     - 41.3174
+     - in_q[1]
    * - Via2
-     - 0.3249
+     - 0.3971
      - clk
    * - Metal3
-     - 243.9210
+     - 241.4066
      - clk
    * - Via3
-     - 0.1444
-     - in_q[3] and others
+     - 0.1805
+     - out_ready
    * - Metal4
-     - 66.4818
-     - out_data[7]
+     - 63.5652
+     - out_data[4]
    * - Via4
-     - 0.1444
-     - out_data[3] and others
+     - 0.2888
+     - out_data[4]
    * - Metal5
-     - 79.3540
-     - scan_out[1]
+     - 103.4380
+     - in_i[1]
 
 .. end of generated table antennas
 

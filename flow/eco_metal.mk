@@ -47,6 +47,7 @@ eco-metal:
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 		openroad -no_splash -exit flow/eco_metal.tcl 2>&1 | tee $(ECO_WORK)/eco_metal.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(ECO_BASE)/final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	mv $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_unfilled.gds
 	$(ECO_SIGNOFF) --only parasitics --out $(ECO_WORK)/parasitics

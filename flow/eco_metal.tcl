@@ -12,6 +12,13 @@ foreach name {ECO_BASE ECO_CHANGES ECO_SPARES} {
 }
 
 set_thread_count 8
+# the slow corner's Liberty gives the units that the layer RC settings need
+set stdcell $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty ${stdcell}_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $sram/${macro}_slow_1p08V_125C.lib
+}
 read_db $::env(ECO_BASE)
 source $::env(PROJECT_FLOW)/layer_rc.tcl
 source $::env(PROJECT_FLOW)/routing_layers.tcl
