@@ -294,7 +294,13 @@ proc clock_port {inst} {
     return ""
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+    # spare flops (flow/spares.tcl) stay off the chains by design
+    if {[string match spare_* [$inst getName]]} {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr spare_flops }
+        continue
+    }
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
 }
 set on_chains 0
@@ -321,6 +327,10 @@ for {set index 0} {$index < 9} {incr index} {
             set end $object
             break
         }
+        if {[string match spare_* [$object getName]]} {
+            fail "chain $index reaches spare flop [$object getName]"
+            break
+        }
         incr length
         set last $object
         lappend clocks [clock_port $object]
@@ -342,7 +352,7 @@ for {set index 0} {$index < 9} {incr index} {
 }
 set core_chains [dict get $lengths clk]
 set ring_chains [dict get $lengths ring_clk]
-note "scan: $scan_flops flops, $on_chains on chains, clk chains $core_chains, ring_clk chains $ring_chains"
+note "scan: $scan_flops flops ($spare_flops spare flops apart), $on_chains on chains, clk chains $core_chains, ring_clk chains $ring_chains"
 if {[llength $core_chains] != 8 || [llength $ring_chains] != 1} {
     fail "found [llength $core_chains] chains on clk and [llength $ring_chains] on ring_clk, expected 8 and 1"
 } elseif {[tcl::mathfunc::max {*}$core_chains] - [tcl::mathfunc::min {*}$core_chains] > 2} {
@@ -355,6 +365,7 @@ if {$on_chains != $scan_flops} {
 # clock gates as instantiated, with the scan enable on their test input
 set gates 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match */u_cell [string map {\\ ""} [$inst getName]]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         incr gates
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {

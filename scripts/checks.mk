@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -64,3 +64,15 @@ spare-check-faults:
 		echo "spare fault $$case: $${change:-database as built}, check $$result$${items:+ ($$items)}, $$verdict"; \
 	done; \
 	exit $$status
+
+# scripts/check_floorplan.tcl on a copy of the global placement with a spare flop put into scan chain 0: must fail
+spare-chain-fault:
+	@work=$(CHECKS_WORK)/chain_fault; rm -rf $$work; mkdir -p $$work; \
+	CHAIN_FAULT_DB=$(CHECKS_PROJECT)/build/flow/global.odb CHAIN_FAULT_OUT=$$work/global.odb \
+		openroad -no_splash -exit $(CHECKS_PROJECT)/scripts/spare_chain_fault.tcl > $$work/fault.log 2>&1 && test -s $$work/global.odb || \
+		{ echo "spare chain fault: no bad copy written (see $$work/fault.log)"; exit 1; }; \
+	if FLOORPLAN_DB=$(CHECKS_PROJECT)/build/flow/floorplan.odb PLACED_DB=$$work/global.odb PLACED_STAGE=global \
+		openroad -no_splash -exit $(CHECKS_PROJECT)/scripts/check_floorplan.tcl > $$work/check.log 2>&1; then \
+		echo "spare chain fault: check_floorplan passed a chain through a spare flop"; exit 1; fi; \
+	grep -q "^FAIL chain 0 reaches spare flop" $$work/check.log || { echo "spare chain fault: failed for another reason (see $$work/check.log)"; exit 1; }; \
+	grep "^FAIL chain 0 reaches" $$work/check.log; echo "spare chain fault: the check failed, as it must"

@@ -10,11 +10,20 @@ set end_flop {u_input/port_symbol_q\[13\]$_DFF_PN0_}
 set ready_net [pin_net [port_driver in_ready] A]
 set ready_loads [net_loads $ready_net]
 
+# port_valid_q already drives eight pins, the Liberty fanout limit. A spare buffer takes over its
+# scan load, in_ready's SCD, and feeds the new gate, so the flop keeps eight loads.
+set valid_net [pin_net $valid_flop Q]
+set split_buffer [spare_cell buf near $valid_flop]
+set valid_copy [new_net eco_port_valid_copy]
+connect $split_buffer A $valid_net
+connect $split_buffer X $valid_copy
+rewire {u_input/in_ready$_DFF_PN0_} SCD $valid_copy
+
 # end_clear_q <= ~last_taken
 set last_nand [spare_cell nand near $valid_flop]
 set clear_flop [spare_cell flop near $valid_flop]
 set not_last [new_net eco_not_last_taken]
-connect $last_nand A [pin_net $valid_flop Q]
+connect $last_nand A $valid_copy
 connect $last_nand B [pin_net $end_flop Q]
 connect $last_nand Y $not_last
 connect $clear_flop D $not_last
