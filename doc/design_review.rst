@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. The drill and the record run of release 1.6 added R43 and R44. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The 70 spare flops hold their clock pin tied, and check_setup in flow/check_constraints.tcl reports them as unclocked registers, so the CI placement gate fails on every layout with spare cells.
      - check_setup runs without its unclocked-register test, and the script lists register clock pins without a clock itself, excusing only cells named spare_.
      - make flow-check on the layout with spare cells (70 spare flops without a clock); the check on a copy of that database with one functional flop's clock pin disconnected fails on it.
-     - passed (flow-check, run record-1.6); failure seen on the bad copy
+     - passed: make flow-check on the spare-cell layout, once scripts/check_floorplan.tcl also counted the spare flops apart (R44); failure seen on the bad copy
    * - R33
      - S
      - The nearest net with fewer than eight loads to a new flop can be a clock gate's leaf (clknet_3_0__leaf_u_input/buffer_clk, 60 um from group 17) or an inner net of the tree 0.25 ns early. On the gated leaf the drill's flop would keep its value after a frame's last symbol and in_ready would stay low.
@@ -265,6 +265,18 @@ The plan was reviewed against the requirements before design work, by working co
      - Corrected in the specification and the script.
      - none needed
      - done
+   * - R43
+     - M
+     - The drill's first change list gave the new NAND gate port_valid_q, which already drove eight pins, and the sign-off's fanout check failed with nine on every corner and mode. The change list reached for a functional net without looking at its load.
+     - A spare buffer joins the net, takes over its scan load (in_ready's SCD) and feeds the new gate, so the net keeps eight pins. The specification (Metal-only ECO) states the rule for data nets as for clock and reset nets.
+     - The drill's second sign-off.
+     - see runs/eco-drill.rst
+   * - R44
+     - S
+     - scripts/check_floorplan.tcl, in the CI placement gate, counted the 70 spare flops as scan flops and failed with '70 scan flops are on no chain'; the spare clock gates also swelled its count of clock gates from 60 to 95.
+     - The check counts spare cells apart, and fails on a chain through a spare flop.
+     - make flow-check on the spare-cell layout; make spare-chain-fault puts spare_g00_flop0 at the head of chain 0 and must see the check fail.
+     - passed; failure seen on the bad copy
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 

@@ -645,7 +645,7 @@ Metal-only ECO
 
 A fix after the base layers are committed is made by flow/eco_metal.tcl on a copy of the released final database, in a flow variant of its own. A change list names the cells to disconnect or rewire and the new logic as spare kinds with their connections. The stage maps each new cell onto the nearest unused spare cell of its kind, clears its dont_touch, takes its inputs off the tie nets and wires it as the list says, locks every instance's master, origin and orientation, and reroutes the touched nets incrementally, then runs detailed routing and antenna repair with diodes excluded, since a diode is a new cell. It fails when any instance's master, origin or orientation differs from the base database. The GDS is written again, and the metal fill is drawn again by flow/fill.py on the new wiring, with the critical-net keep-outs taken from the new extraction. The base layers, every layer below Metal1 including Cont, must equal those of the released GDS.
 
-A new flop's clock pin joins the nearest leaf net of the clock tree that drives fewer than eight pins, the Liberty fanout limit, and its reset pin the nearest reset net that does. Both are taken among the nets beside the reference register's own, reached through the tree's buffers alone, so the clock leaf is never a clock gate's and arrives with its neighbours, and the tree is not rebuilt. About half of the reset nets and nearly all leaf nets already drive eight pins, so the choice is checked by the sign-off's fanout limit. The new flop's SCD and SCE stay tied, so a flop added by an ECO is not scanned. A new clock gate takes scan_en on its SCE pin, as every clock gate of the design does, and its clock from the level above the leaves, because the gate adds about 0.3 ns at the slow corner ahead of its registers.
+A new flop's clock pin joins the nearest leaf net of the clock tree that drives fewer than eight pins, the Liberty fanout limit, and its reset pin the nearest reset net that does. Both are taken among the nets beside the reference register's own, reached through the tree's buffers alone, so the clock leaf is never a clock gate's and arrives with its neighbours, and the tree is not rebuilt. About half of the reset nets and nearly all leaf nets already drive eight pins, so the choice is checked by the sign-off's fanout limit. A data net that already drives eight pins cannot take a new load either: a spare buffer then joins it and takes over one of its loads, a scan input where there is one, and the new logic joins the buffer's output. The drill's first change list loaded port_valid_q with a ninth pin and failed the sign-off's fanout check, and its second split that net so (runs/eco-drill.rst). The new flop's SCD and SCE stay tied, so a flop added by an ECO is not scanned. A new clock gate takes scan_en on its SCE pin, as every clock gate of the design does, and its clock from the level above the leaves, because the gate adds about 0.3 ns at the slow corner ahead of its registers.
 
 The spare groups are 29 to 67 um from the registers of the engine's worst setup paths, which keep less than 0.1 ns of slack, and a 2-input spare gate with its detour costs about 0.25 ns there. A change on such a path is therefore made a cycle earlier through a spare flop, and not in the path itself. The in_ready output and the north I/Q banks' read capture have 2 to 3.5 ns of slack, which covers the 208 um from the north pin opening to the nearest group.
 
@@ -696,7 +696,7 @@ The one-engine netlist (RTL of commit 3719c0f) has 39,976 standard cells at synt
    * - total
      - 39,976
 
-Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. With the clock gates of the power recovery the block has 47,917 placed cells and 40,113 at synthesis (run release-1.5), 1.01 times the planned size. The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
+Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. With the clock gates of the power recovery the block has 47,917 placed cells and 40,113 at synthesis (run release-1.5), 1.01 times the planned size. With the spare cells of release 1.6 it has 47,728 placed cells besides the 1,085 spare cells, and 40,113 at synthesis (run record-1.6), 1.007 times the planned size; the spare cells are counted apart (Spare cells). The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
 
 Departures from the plan
 ------------------------
