@@ -210,19 +210,19 @@ The plan was reviewed against the requirements before design work, by working co
      - The nearest net with fewer than eight loads to a new flop can be a clock gate's leaf (clknet_3_0__leaf_u_input/buffer_clk, 60 um from group 17) or an inner net of the tree 0.25 ns early. On the gated leaf the drill's flop would keep its value after a frame's last symbol and in_ready would stay low.
      - flow/eco_metal.tcl takes the clock and reset nets among the siblings of the reference register's own net, reached through the tree's buffers alone, and only nets that drive no buffer.
      - The drill's log names the chosen leaf; slack and fanout at the drill's sign-off.
-     - see runs/eco-drill.rst
+     - passed in the drill: the flop joined clknet_leaf_162_clk_regs, a leaf beside port_valid_q's; clocks and slack pass (runs/eco-drill.rst)
    * - R34
      - M
      - Clearing a spare cell's dont_touch is not enough to rewire it, because its tie net is dont_touch too (ODB-0372 on disconnect).
      - The ECO clears dont_touch on each net it edits and sets it again on the spare tie nets afterwards. The spare-cell check accepts a tie net that the ECO has left with fewer loads.
      - The drill.
-     - see runs/eco-drill.rst
+     - passed in the drill; the spare-cell check passed after it (runs/eco-drill.rst)
    * - R35
      - M
      - Half of the RESET_B nets and nearly all scan-enable nets already drive eight pins, in_ready's own reset net among them, so a new flop's reset cannot simply join the net of its neighbour.
      - The reset net is chosen by the same rule as the clock leaf. A new flop's SCE stays tied, so scan_en gains no load.
      - Sign-off fanout check on the drill.
-     - see runs/eco-drill.rst
+     - passed in the drill's second sign-off: reset net u_memory/net1990, fanout within eight everywhere (runs/eco-drill.rst)
    * - R36
      - M
      - A spare clock gate driving eight flops adds about 0.3 ns at the slow corner and 0.14 ns at the fast corner to their clock, against a hold margin of 0.03 ns.
@@ -240,25 +240,25 @@ The plan was reviewed against the requirements before design work, by working co
      - Fill after an ECO kept its critical-net keep-outs from the base layout's extraction, which lacks the rerouted and new nets.
      - flow/eco_metal.mk extracts the changed layout first and draws the fill from that extraction's critical nets.
      - The drill's fill log.
-     - see runs/eco-drill.rst
+     - passed in the drill: fill from the drill's own extraction, 8,166 critical segments (runs/eco-drill.rst)
    * - R39
      - M
      - The stock antenna repair inserts diodes, which a metal-only change cannot add.
      - The ECO repairs antennas with jumpers only and fails if any violation remains.
      - The drill's log and the sign-off antenna check.
-     - see runs/eco-drill.rst
+     - passed in the drill: no antenna violation after routing, sign-off antenna passes (runs/eco-drill.rst)
    * - R40
      - M
      - A GDS comparison of the base layers repeats the sign-off's frozen check.
      - The sign-off's frozen check compares the databases, not the streams. The project's XOR (scripts/gds_xor.py) compares the GDS files on every layer below Metal1, which the sign-off does not, and both run. The frozen check's clock_tree item excepts spare flops, which an ECO adds to the tree.
      - The drill's sign-off and make eco-xor.
-     - see runs/eco-drill.rst
+     - passed in the drill: frozen 8 of 8 and XOR empty on 10 layers below Metal1 (runs/eco-drill.rst)
    * - R41
      - M
      - If in_ready is gated after its register while the buffer count uses the registered value, a symbol offered in the held cycle might be counted and not taken.
      - No change: the drill's RTL gates the edge register's load condition with the same gated ready as the port, so no symbol is taken in a held cycle, and the count only reserves one place more than needed in that cycle.
      - The bench on the drill's RTL, and the equivalence of the drill's netlist to that RTL.
-     - see runs/eco-drill.rst
+     - equivalence of the drill's netlist to its RTL passes; the bench on that RTL passes 15 of 16, its sustained run failing on the two held cycles the change adds (runs/eco-drill.rst)
    * - R42
      - M
      - The first figures of the plan were wrong: 1,015 spare cells instead of 1,085, 0.1 mW for the spare flops on the tree instead of about 0.3 mW, and a header in flow/spares.tcl that said global connection supplies the spare cells, which it skips as dont_touch.

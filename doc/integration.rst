@@ -145,6 +145,11 @@ The output hold budget lets the chip capture with no hold time of its own at the
 
 The hold requirements at the clk inputs follow from the insertion delay of the block's tree: a chip-level tree that treats the block's clk pin as a sink with the model's clock-tree path, as the models declare it, arrives at the chip's launching registers that much later and absorbs them. A chip-level tree that does not must add delay on these inputs. With the driving cell left out, as in the models, the least hold slack inside the block is +0.014 ns at the fast corner (in the views' own session of the record build of release 1.6), against +0.049 ns in sign-off with the driving cell; the models' hold arcs carry that requirement to the chip.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 1,085 spare cells in 70 groups over the standard-cell area (specification, Spare cells), with every input tied low by a tie cell of its group and every output open. They are in the database, the GDS and the netlist of the views, which the sign-off's LVS compares, and the models carry no arc through them. The spare flops have their clock and reset pins tied, so they load no clock net, and they are on no scan chain. A fault found after the base layers are committed can be fixed by a change of metal and vias alone on a copy of the final database (specification, Metal-only ECO; ``make eco-signoff``), which keeps every cell, the pins and the outline, and so the abstract and the chip's floorplan; the views are written again from the changed block. The stage was drilled once (runs/eco-drill.rst).
+
 Supplies
 --------
 

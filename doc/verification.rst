@@ -450,6 +450,15 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
    * - ``scripts/topmetal2_check.py``
      - no shape of the final GDS, macros included, on TopVia2 or TopMetal2, which belong to the chip; stands in for the kit's TopMetal2 density rule, which the sign-off applies to the block (runs/fill.rst)
      - the final GDS with one TopMetal2 box added
+   * - ``scripts/spare_check.py``
+     - the spare cells of the final database against the list that flow/spares.tcl wrote: each present with its master, origin, orientation and LOCKED status; every input of an unused spare cell on its group's tie net and every output open; at most eight pins on a tie net; no spare flop on a scan chain; with the cells that an ECO used named, those may be wired. Reports each kind's count, groups and use and the longest distance from a functional cell to the nearest spare of each kind
+     - the routed database with spare_g00_mux0 removed (spare_present) and with spare_g00_gate0/GATE moved from its tie net to a functional net (spare_inputs), ``make spare-check-faults``
+   * - ``scripts/check_floorplan.tcl`` (CI placement gate)
+     - the floorplan and global placement: bank positions and bands, keep-outs, pin sides, the nine scan chains traced from each scan_in to its scan_out, with the spare flops counted apart and none on a chain, the clock gates, the routing layers
+     - a copy of the global placement with spare_g00_flop0 put at the head of chain 0, ``make spare-chain-fault``
+   * - ``scripts/integration_tables.py``
+     - writes (``make notes``) or checks (``make notes-check``, in ``make signoff``) the integration notes' port timing, density and pin antenna tables against the views and the sign-off run that made them; fails if the views' extraction is not the run's, or the run read another final database
+     - the notes with one density figure changed, ``make notes-stale``; the record run of release 1.6, whose notes still held release 1.1's tables
 
 An own check that cannot run fails. ``make signoff`` counts an own check as open only where ``signoff/pending`` lists its item.
 

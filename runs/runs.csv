@@ -65,3 +65,8 @@ power-gates-2,47221e8,sign-off,0.169,0,0.050,0,0,779890,47934,fixed outline: SIG
 record-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--record in a working checkout in 41 min: SIGNOFF PASS 29 passed; 58.37 mW; own checks 5 passed; skew 0.459 ns slow; fill-bound setup +0.181 hold +0.048
 release-1.5,d23c1dc,sign-off,0.184,0,0.055,0,0,779542,47917,make signoff SIGNOFF_ARGS=--release from a clean clone beside the lock in 49 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.37 mW); own checks 5 passed; views pass; final database 820c4fdb; GDS 22f8a3c5
 density-1.5,d23c1dc,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.5 GDS (22f8a3c5): 862 rules with density and extra decks; only TM2.c open as the chip's (31 min)
+record-1.6,5b63604,sign-off,0.236,0,0.049,0,0,789894,47728,make signoff SIGNOFF_ARGS=--record in a working checkout after make final (21:07 to 22:00): SIGNOFF PASS 29 passed; 58.04 mW; own checks 6 passed with spare-check; notes-check failed on the tables of release 1.1 as it must; fill-bound setup +0.140 hold +0.054; 1085 spare cells apart
+eco-drill-1,3156220,eco,0.236,0,0.050,0,0,789894,47728,make eco-signoff ECO_CORES=4 on a copy of the record build: SIGNOFF FAIL 12 passed; electrical failed on port_valid_q driving 9 pins (limit 8); XOR of the layers below Metal1 empty; spare-check passed with 5 used
+eco-drill-2,aee8a61,eco,0.236,0,0.050,0,0,789894,47728,make eco-signoff ECO_CORES=4 with the net split by a spare buffer: 13 checks passed under --only with the frozen start; XOR empty on 10 layers; spare-check passed with 6 used; 3.06 mm of wire added; in_ready output slack 3.773 to 1.715 ns slow
+release-1.6,aee8a61,sign-off,0.236,0,0.049,0,0,789894,47728,make signoff SIGNOFF_ARGS=--release from a fresh clone beside the lock in 52 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.04 mW); own checks 6 passed; views pass; notes-check pass; final database 2128b3f0; GDS 81e2bbb6
+ci-1.6,aee8a61,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME beside the release run: ci: 5 passed in 558 s
