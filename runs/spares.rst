@@ -51,4 +51,7 @@ The check seen to fail
     FAIL chain 0 reaches spare flop spare_g00_flop0
     spare chain fault: the check failed, as it must
 
-Before that fix the gate failed on every layout with spare cells ('70 scan flops are on no chain'; design review, R44). scripts/scan_shift.py fails on a chain through a spare flop too; that branch was not run on a bad copy.
+Before that fix the gate failed on every layout with spare cells ('70 scan flops are on no chain'; design review, R44). The own check scan-shift fails on the same bad copy (``make scan-shift CHECKS_DESIGN=build/checks/chain_fault/global.odb``)::
+
+    scan shift: chain 0 reaches spare flop spare_g00_flop0
+    scan shift: 0 of 9 chains pass
