@@ -8,7 +8,7 @@ The routed block of release 1.6 without its metal fill, Metal2 to TopMetal1 (`ma
 
 ## Status
 
-The current release is 1.6, commit aee8a61, signed off: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). Release 1.6 adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on the release layout with its base layers unchanged (runs/eco-drill.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, are run on its GDS by `make density` (runs/release-1.6.rst, Density and extra decks). Open: the formal miter of the whole engine's clock gates is undecided (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst and runs/release-1.4.rst and runs/release-1.5.rst.
+The current release is 1.6, commit aee8a61, signed off: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). Release 1.6 adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on the release layout with its base layers unchanged (runs/eco-drill.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, are run on its GDS by `make density` (runs/release-1.6.rst, Density and extra decks). Open: the formal miter of the whole engine's clock gates is undecided (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Figures are from run release-1.6 on commit aee8a61 unless the row names another 
 | core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.236 ns; +0.140 ns with every fill shape grounded (`make fill-bound` on the record build) | met |
 | hold, every corner and mode | no miss | +0.049 ns fast, +0.070 typical, +0.066 slow | met |
 | size | about 47,400 placed cells, spare cells apart | 47,728 placed and 1,085 spare cells, 40,113 at synthesis | met |
-| spare cells | about 2% of the placed cell area, spread over the standard-cell area; own check | 1,085 cells in 70 groups, 15,685 um2, 1.99% of the placed cell area; spare-check passes; longest distance from a functional cell to a spare of each kind 326 to 358 um (434 um for the 35 clock gates), at the port buffers in the pin openings between the banks, north and south | met |
+| spare cells | about 2% of the placed cell area, spread over the standard-cell area; own check | 1,085 cells in 70 groups, 15,685 um2, 1.99% of the placed cell area; spare-check passes; longest distance from a functional cell to a spare of each kind 326 to 339 um (434 um for the 35 clock gates), at the port buffers in the pin openings between the banks, north and south | met |
 | metal-only ECO | a scripted stage, drilled with a flop and two gates; base layers unchanged | drill with six spare cells: 13 sign-off checks pass with the frozen start, XOR empty on the 10 layers below Metal1 (runs/eco-drill.rst) | met |
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
 | clock skew, clk | at most 0.6 ns | 0.495 ns slow, 0.206 ns fast | met |
@@ -78,6 +78,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 - The formal miter of the whole engine's clock gates is undecided; the reduced engine miter is proven (doc/verification.rst, Clock gates).
 - The integration notes' figures that the prose quotes from the generated tables are written by hand and not checked; the tables are. The timing models leave out the clk pin's driving cell, which the sign-off's clock arrival includes, so the notes give the sign-off's own port slacks against the budgets, not the models against a mean arrival.
 - The metal-only ECO drill used a flop and five gates near the input unit and the north pin opening. A change beside the engine's worst setup paths, where a spare gate costs about 0.25 ns, and one with a spare clock gate were not drilled; the drill's netlist was not simulated, its scan shift not checked, and its power, IR drop and density decks not run. The bench's sustained run fails on the drill's RTL, as that change makes it (runs/eco-drill.rst; design review, R36 and R37).
-- The nearest spare cells to the port buffers in the pin openings between the banks are 326 to 358 um away, so a fix at a port there adds about 0.8 mm of wire a net; the drill's in_ready lost 2.06 ns of its 3.77 ns output slack (runs/eco-drill.rst).
+- The nearest spare cells to the port buffers in the pin openings between the banks are 326 to 339 um away, so a fix at a port there adds about 0.8 mm of wire a net; the drill's in_ready lost 2.06 ns of its 3.77 ns output slack (runs/eco-drill.rst).
 - Branch coverage fell from 99.0% to 96.2% with the clock gates' load conditions, above the limit of 90%.
 - The global-route database comes in two versions that differ in 212 bytes of stored order, not by checkout path, though the routed databases are identical (runs/place-repeat.rst). It was not traced.
