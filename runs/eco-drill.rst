@@ -178,6 +178,6 @@ Not checked
 -----------
 
 - The bench on the drill's netlists (gatesim), coverage and mutants were not run on the change, nor power, IR drop, the shift-mode timing tables beyond the slack check, or the kit's extra DRC decks and density (``make density``) on the drill's GDS.
-- The equivalence and RTL checks compare with scan_en and test_mode at 0 only; scan shift through the split (in_ready's SCD now behind spare_g21_buf0) was not simulated (own check scan-shift was not run on the drill's database).
+- The equivalence and RTL checks compare with scan_en and test_mode at 0 only. The own checks scan-shift and reset-sim were run afterwards on the drill's final database (``make scan-shift`` and ``make reset-sim`` with CHECKS_DESIGN set to it): 9 of 9 chains pass, in_ready's SCD now behind spare_g21_buf0 included, and the four-state reset simulation passes, so in_ready is not X after reset. The new flop is not scanned, as the specification says.
 - The bench's sustained run fails on the changed RTL by design, as above.
 - A change near the engine's worst setup paths and one with a spare clock gate were not drilled (design review, R36 and R37).
