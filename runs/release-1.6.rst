@@ -108,4 +108,10 @@ The spare cells themselves draw leakage only, since their inputs are tied and th
 Density and extra decks
 -----------------------
 
-See the section below, added when ``make density`` on the release's GDS has run.
+``make density SIGNOFF_CORES=4`` ran in the release build on its GDS, 81e2bbb6 (run density-1.6, ``signoff run signoff/skara_ttcm_density.toml -j 4 --only drc``, 34 minutes, from 23:31 to 00:05, after the release run). It ran the kit's 862 rules with density and the extra decks, and the one open rule was TM2.c, which signoff/pending lists under the density configuration as the chip's::
+
+    OPEN  drc          3 of 4 items passed, 2036 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1285.68, 434.70) in skara_ttcm [open: the chip's: ...]
+    SIGNOFF PARTIAL skara_ttcm_density (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+The GDS matched the database (gds/wires and gds/cells passed), and every other rule, on Activ, GatPoly and Metal1 to TopMetal1, was clean. The global densities of this GDS are in the integration notes' generated density table: Activ 36.88%, GatPoly 22.76%, Metal1 to Metal5 35.89 to 52.44%, TopMetal1 43.94%, TopMetal2 0%.

@@ -70,3 +70,4 @@ eco-drill-1,3156220,eco,0.236,0,0.050,0,0,789894,47728,make eco-signoff ECO_CORE
 eco-drill-2,aee8a61,eco,0.236,0,0.050,0,0,789894,47728,make eco-signoff ECO_CORES=4 with the net split by a spare buffer: 13 checks passed under --only with the frozen start; XOR empty on 10 layers; spare-check passed with 6 used; 3.06 mm of wire added; in_ready output slack 3.773 to 1.715 ns slow
 release-1.6,aee8a61,sign-off,0.236,0,0.049,0,0,789894,47728,make signoff SIGNOFF_ARGS=--release from a fresh clone beside the lock in 52 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.04 mW); own checks 6 passed; views pass; notes-check pass; final database 2128b3f0; GDS 81e2bbb6
 ci-1.6,aee8a61,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME beside the release run: ci: 5 passed in 558 s
+density-1.6,aee8a61,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.6 GDS (81e2bbb6): 862 rules with density and extra decks; only TM2.c open as the chip's (34 min)

@@ -8,7 +8,7 @@ The routed block of release 1.6 without its metal fill, Metal2 to TopMetal1 (`ma
 
 ## Status
 
-The current release is 1.6, commit aee8a61, signed off: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). Release 1.6 adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on the release layout with its base layers unchanged (runs/eco-drill.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, are run on its GDS by `make density` (runs/release-1.6.rst, Density and extra decks). Open: the formal miter of the whole engine's clock gates is undecided (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
+The current release is 1.6, commit aee8a61, signed off: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). Release 1.6 adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on the release layout with its base layers unchanged (runs/eco-drill.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, ran on its GDS with every rule clean but TopMetal2 density (TM2.c), which the chip's TopMetal2 must meet (run density-1.6). Open: the formal miter of the whole engine's clock gates is undecided (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
 
 ## Targets
 
@@ -32,7 +32,7 @@ Figures are from run release-1.6 on commit aee8a61 unless the row names another 
 | power (goal) | at most 65.0 mW on the workload, typical corner | 58.04 mW (58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
 | IR drop, current density | 3% drop per rail, LEF limits | 0.22% on VDD, 0.13% on VSS; 25.0% of the limit | met |
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and antennas clean | met |
-| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.5 GDS: every rule clean but TM2.c (run density-1.5); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
+| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.6 GDS: every rule clean but TM2.c (run density-1.6); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order; the integration notes' tables generated from them and checked (`make notes-check`, seen to fail on a stale table) | met |
 | CI | about 20 minutes | 9.3 minutes (`.ci/run` on a fresh clone of aee8a61 with an empty HOME, beside the release run, 558 s, ci: 5 passed) | met |
 
