@@ -53,7 +53,7 @@ function-ci:
 # then the project's own checks on the final database and the run's extraction, and the hand-off views
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
-OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check spare-check
+OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check spare-check pin-check
 OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final FINAL_DB=$(CURDIR)/build/flow/final.odb
 
 signoff: final

@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. The drill and the record run of release 1.6 added R43 and R44. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. The drill and the record run of release 1.6 added R43 and R44, and a comparison of its pins with release 1.5 R45. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +277,12 @@ The plan was reviewed against the requirements before design work, by working co
      - The check counts spare cells apart, and fails on a chain through a spare flop.
      - make flow-check on the spare-cell layout; make spare-chain-fault puts spare_g00_flop0 at the head of chain 0 and must see the check fail.
      - passed; failure seen on the bad copy
+   * - R45
+     - S
+     - The IO placer places the west pins from the placement, and the spare cells changed the placement: 28 west pins of the layout of aee8a61 (clk, the ring and reset ports, scan_en, test_mode and the scan ports) are up to 90 um from their places in release 1.5, so the abstract no longer fits the chip's floorplan. The north and south pins stayed. No check compared the pins with the previous release.
+     - flow/pins_fixed.tcl puts every signal pin back to its place in release 1.5 after the IO placer, from flow/pins_release.txt, and fails on a port missing from that table; the own check pins compares the final database's pins with the table.
+     - Own check pins on the final database; it fails on the final database of aee8a61 (28 pins differ) and the pin step fails on a table without scan_en.
+     - see runs/release-1.6.rst
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 

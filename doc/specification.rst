@@ -569,7 +569,7 @@ The engine reads all six banks, the I/Q banks of the decoded slot and both extri
 
 The target density of global placement follows the free area's utilization (0.43) with a tenth of the remainder added, 0.497 in all. A fixed density of 0.60 packed the cells into the middle of the core and left the west and east ends empty.
 
-The rules that do not depend on the arrangement stay. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge, the byte pins on the south edge, and clocks, resets, ring and test pins on the west edge.
+The rules that do not depend on the arrangement stay. Neighbouring macros are 9.6 um apart, and a keep-out of 4.8 um lines their sides. No row comes within 0.5 um of a macro's edge, because a row that abuts a macro puts its Metal1 rail, and the rails of its cells, 0.22 um into the macro's own Metal1. Along each macro's pin edge, from the first row boundary past that clearance, a band of four rows holds the read capture flops, each fixed opposite its own data pin, and is otherwise kept free for the hold delay cells of the macro's inputs. The symbol pins sit on the north edge, the byte pins on the south edge, and clocks, resets, ring and test pins on the west edge. The IO placer chooses each pin's place within its edge from the placement, so a change of placement moves pins: the spare cells of release 1.6 moved 28 of the west pins by up to 90 um. From release 1.6 on, flow/pins_fixed.tcl puts every signal pin back after the IO placer to its place in release 1.5, from the table flow/pins_release.txt (written by scripts/pin_table.tcl from that release's layout), and the own check pins fails when a signal pin of the final database is off its place in the table.
 
 Power grid
 ----------

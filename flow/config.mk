@@ -63,6 +63,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# The IO placer follows the placement, so it moved the west pins when the spare cells changed it.
+# Every signal pin then goes back to its place in release 1.5 (flow/pins_fixed.tcl).
+export POST_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_fixed.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/pins_release.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # The target density follows the free area's utilization (0.43 with one engine) with a

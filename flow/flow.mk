@@ -14,7 +14,7 @@ ORFS = cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Ma
 # A change of flow/config.mk reruns the flow from the floorplan, one of flow/synth.mk from synthesis.
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard $(FLOW_PROJECT)/constraints/*.sdc) $(FLOW_PROJECT)/flow/synth.mk
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,config.mk layer_rc.tcl outline.tcl scan_replace.tcl tracks.tcl routing_layers.tcl banks.tcl macros.tcl bands.tcl rows.tcl spares.tcl pdn.tcl)
-FLOW_GLOBAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl place_connect.tcl)
+FLOW_GLOBAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl pins.tcl pins_fixed.tcl pins_release.txt place_connect.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,place_repair.tcl mirror.sh mirror.tcl)
 
 # The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.

@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault pin-table pin-check
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -76,3 +76,24 @@ spare-chain-fault:
 		echo "spare chain fault: check_floorplan passed a chain through a spare flop"; exit 1; fi; \
 	grep -q "^FAIL chain 0 reaches spare flop" $$work/check.log || { echo "spare chain fault: failed for another reason (see $$work/check.log)"; exit 1; }; \
 	grep "^FAIL chain 0 reaches" $$work/check.log; echo "spare chain fault: the check failed, as it must"
+
+# the pin table of flow/pins_fixed.tcl, from a layout: make pin-table PIN_SOURCE_DB=path PIN_SOURCE="what it is"
+PIN_SOURCE_DB ?= $(CHECKS_PROJECT)/build/flow/global.odb
+PIN_SOURCE ?= $(PIN_SOURCE_DB)
+pin-table:
+	PIN_TABLE_DB=$(abspath $(PIN_SOURCE_DB)) PIN_TABLE_OUT=$(CHECKS_PROJECT)/flow/pins_release.txt PIN_TABLE_SOURCE="$(PIN_SOURCE)" \
+		openroad -no_splash -exit $(CHECKS_PROJECT)/scripts/pin_table.tcl
+
+# every signal pin of the final database where flow/pins_release.txt has it (own check pins)
+pin-check:
+	@mkdir -p $(CHECKS_WORK); \
+	PIN_TABLE_DB=$(abspath $(FINAL_DB)) PIN_TABLE_OUT=$(CHECKS_WORK)/pins_final.txt PIN_TABLE_SOURCE="$(abspath $(FINAL_DB))" \
+		openroad -no_splash -exit $(CHECKS_PROJECT)/scripts/pin_table.tcl > $(CHECKS_WORK)/pin_table.log 2>&1 && test -s $(CHECKS_WORK)/pins_final.txt || \
+		{ echo "FAIL pins the pin table of $(FINAL_DB) was not written (see $(CHECKS_WORK)/pin_table.log)"; exit 1; }; \
+	grep -v '^#' $(CHECKS_PROJECT)/flow/pins_release.txt > $(CHECKS_WORK)/pins_expected.txt; \
+	grep -v '^#' $(CHECKS_WORK)/pins_final.txt > $(CHECKS_WORK)/pins_found.txt; \
+	if diff $(CHECKS_WORK)/pins_expected.txt $(CHECKS_WORK)/pins_found.txt > $(CHECKS_WORK)/pins.diff; then \
+		echo "PASS pins $$(wc -l < $(CHECKS_WORK)/pins_expected.txt) signal pins as in flow/pins_release.txt"; \
+	else \
+		echo "FAIL pins $$(grep -c '^>' $(CHECKS_WORK)/pins.diff) signal pins differ from flow/pins_release.txt, first:"; \
+		grep -m 2 '^[<>]' $(CHECKS_WORK)/pins.diff; exit 1; fi
