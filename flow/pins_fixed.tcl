@@ -2,7 +2,9 @@
 # table PIN_TABLE, the pins of release 1.5 (flow/pins_release.txt, written by scripts/pin_table.tcl),
 # so that the block's pins stay where the chip has them whatever the placement does. Fails on a
 # port missing from the table, a name in the table that is no port, or a pin that does not land
-# exactly on its box.
+# exactly on its box. The IO placement step has already written its database when this runs, so
+# the script writes it again. Fixing the pins before the IO placer instead makes
+# place_pins abort when no pin is left for it to place.
 proc fail {message} {
     utl::error FLW 995 $message
 }
@@ -37,3 +39,9 @@ dict for {name entry} $table {
     if {$now ne $entry} { fail "pin $name is at {$now}, not at {$entry} of the pin table" }
 }
 utl::info FLW 996 "[dict size $table] signal pins as in the pin table, $moved moved there from the IO placer's places"
+if {[info exists ::env(RESULTS_DIR)]} {
+    set result $::env(RESULTS_DIR)/3_2_place_iop.odb
+    if {![file exists $result]} { fail "no $result to write the pins into" }
+    write_db $result
+    utl::info FLW 997 "pins written into $result"
+}
