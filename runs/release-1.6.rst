@@ -3,6 +3,14 @@ Release 1.6
 
 Release 1.6 is release 1.5's design with spare cells for metal-only changes (specification, Spare cells): 70 groups of 15 or 16 cells, 1,085 in all, placed by flow/spares.tcl at the tapcell step, every input tied low, kept through placement, repair, the clock tree, routing, the ECO, fill and the views, and checked by the own check spare-check. The metal-only ECO stage (specification, Metal-only ECO) was drilled on this layout (runs/eco-drill.rst). The integration notes' port timing, density and pin antenna tables are now written by scripts/integration_tables.py from the views and the sign-off run, and ``make signoff`` fails when they differ. The RTL is that of release 1.5.
 
+The pins of this release
+------------------------
+
+After the release run below, a comparison of its final database with release 1.5's global placement (commit d23c1dc rebuilt in a clean checkout; the flow repeats its databases exactly, runs/place-repeat.rst) found 28 of the 54 signal pins moved: clk, the ring and reset ports, scan_en, test_mode and the scan ports on the west edge, by up to 90 um along it. The north and south pins and the die were unchanged. The IO placer places pins from the placement, and the spare cells had changed the placement (design review, R45). The release run of aee8a61 therefore signs off a block whose abstract does not fit the chip's floorplan of release 1.5, and it does not meet the requirement that pins stay unchanged. Commits 38bb5d4 and f2f9fd7 put every signal pin back to its release 1.5 place after the IO placer (flow/pins_fixed.tcl, flow/pins_release.txt) and add the own check pins (``make pin-check``), which fails on the final database of aee8a61 with 28 pins different. The record run of that design is below (Record run of the pin-held design); the release run on it, the density run on its GDS and the ECO drill on its layout are open.
+
+The first release run
+---------------------
+
 A record run of the design of commit 5b63604 (``make signoff SIGNOFF_ARGS=--record`` in a working checkout, 21:41 to 22:00 on 2026-12-22, after ``make final`` from 21:07 to 21:40) ended in SIGNOFF PASS with 29 checks and own checks 6 of 6, and wrote runs/signoff.csv (commit 3156220). Its notes check failed, as it must, on the tables of release 1.1 that the notes still held; ``make notes NOTES_RUN=release-1.6`` then wrote them from its views, and ``make notes-stale`` saw the check fail on a copy with one density figure changed::
 
     FAIL integration_notes density table 1 row 1: document 'Activ | 99.99 | 35 to 55'
@@ -115,3 +123,23 @@ Density and extra decks
     SIGNOFF PARTIAL skara_ttcm_density (not signed off): 0 passed; open: drc; not run: lock, design, ...
 
 The GDS matched the database (gds/wires and gds/cells passed), and every other rule, on Activ, GatPoly and Metal1 to TopMetal1, was clean. The global densities of this GDS are in the integration notes' generated density table: Activ 36.88%, GatPoly 22.76%, Metal1 to Metal5 35.89 to 52.44%, TopMetal1 43.94%, TopMetal2 0%.
+
+Record run of the pin-held design
+---------------------------------
+
+The first build with flow/pins_fixed.tcl (commit 38bb5d4) kept the IO placer's pins, because the hook runs after the IO placement step has written its database, and the pin check failed on its global placement; commit f2f9fd7 writes that database again, and its global placement passed the check. ``make final`` then ran from 01:14 to 01:48 on 2026-12-23, and ``make signoff SIGNOFF_ARGS=--record`` on it (run record-1.6b, in the working checkout, 8 threads as above) ended in SIGNOFF PASS with 29 checks and renewed runs/signoff.csv::
+
+    figures: bench_frame_cycles=8416 synth_cells=40113 die_area_um2=2.2355e+06 core_area_um2=2.1835e+06 cell_area_um2=7.8912e+05 wire_length_um=2.6167e+06 power_mw=57.959 period_ns=8.51 setup_slack_ns=0.21236 hold_slack_ns=0.057483 timed_endpoints=34300 exceptions=16 excepted_endpoints=11186 max_delays_ns=8.51
+    SIGNOFF PASS skara_ttcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own check scan-shift: pass
+    own check reset-sim: pass
+    own check final-checks: pass
+    own check em-check: pass
+    own check topmetal2-check: pass
+    own check spare-check: pass
+    own check pin-check: pass
+    own checks: 7 passed, 0 open, 0 failed
+    views: pass
+
+Its notes check failed on the tables of aee8a61's layout, as it must, and ``make notes NOTES_RUN=record-1.6b`` wrote them again from this run's views. Figures: 57.96 mW; setup +0.212 ns at the slow corner; hold +0.057 ns fast, +0.112 ns typical and +0.162 ns slow (the same in shift); 47,706 placed cells besides the 1,085 spare cells; utilization 46.39%; clk skew 0.546 ns slow and 0.201 ns fast; static drop 0.20% on VDD and 0.12% on VSS; the densest supply segment at 25.7% of its limit. The timing ECO started from -0.023 ns of hold and inserted 35 hold buffers. The final database has SHA-1 ad60ef171154f0eaeb7ecff542d456e52e158d99 and the GDS 269773bbe51b67b26ef563d974d7f683a1073860. Not run on this design: the release run under ``--release`` on a fresh clone, ``make density``, ``make fill-bound`` and the ECO drill, which ran on aee8a61's layout (runs/eco-drill.rst).
+

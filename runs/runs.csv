@@ -71,3 +71,5 @@ eco-drill-2,aee8a61,eco,0.236,0,0.050,0,0,789894,47728,make eco-signoff ECO_CORE
 release-1.6,aee8a61,sign-off,0.236,0,0.049,0,0,789894,47728,make signoff SIGNOFF_ARGS=--release from a fresh clone beside the lock in 52 min with signoff 1.6d: SIGNOFF PASS 30 passed with the power goal (58.04 mW); own checks 6 passed; views pass; notes-check pass; final database 2128b3f0; GDS 81e2bbb6
 ci-1.6,aee8a61,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME beside the release run: ci: 5 passed in 558 s
 density-1.6,aee8a61,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.6 GDS (81e2bbb6): 862 rules with density and extra decks; only TM2.c open as the chip's (34 min)
+pins-1,38bb5d4,flow,,,,,,,,make final with flow/pins_fixed.tcl as a POST_IO_PLACEMENT hook: the hook ran after ORFS had written 3_2_place_iop.odb so the pins stayed where the IO placer put them (pin-check failed on global.odb); final database 2128b3f0 as before
+record-1.6b,f2f9fd7,sign-off,0.212,0,0.057,0,0,789120,47706,make final (01:14 to 01:48) and make signoff SIGNOFF_ARGS=--record in a working checkout with every signal pin at its release 1.5 place: SIGNOFF PASS 29 passed; 57.96 mW; own checks 7 passed with pin-check; skew 0.546 ns slow; final database ad60ef17; GDS 269773bb

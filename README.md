@@ -8,11 +8,11 @@ The routed block of release 1.6 without its metal fill, Metal2 to TopMetal1 (`ma
 
 ## Status
 
-The current release is 1.6, commit aee8a61, signed off: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). Release 1.6 adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on the release layout with its base layers unchanged (runs/eco-drill.rst). The kit's density rules and extra decks, which the block's sign-off leaves to the chip, ran on its GDS with every rule clean but TopMetal2 density (TM2.c), which the chip's TopMetal2 must meet (run density-1.6). Open: the formal miter of the whole engine's clock gates is undecided (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
+Release 1.6 ran at commit aee8a61: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). It adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on its layout with the base layers unchanged (runs/eco-drill.rst), and the kit's density rules and extra decks ran on its GDS with every rule clean but TopMetal2 density (TM2.c), the chip's (run density-1.6). That release is not fit to hand off: a comparison made after it found 28 west pins up to 90 um from their places in release 1.5, moved by the IO placer with the new placement (design review, R45). The flow now holds every signal pin at its release 1.5 place (flow/pins_fixed.tcl) and the own check pins compares them; its record run (record-1.6b, `make signoff SIGNOFF_ARGS=--record` on f2f9fd7's design in a working checkout) ended in SIGNOFF PASS with 29 checks and own checks 7 of 7, the pin check among them: setup +0.212 ns, hold +0.057 ns, 57.96 mW, 47,706 placed cells besides the spare cells, clk skew 0.546 ns slow, final database SHA-1 ad60ef17 and GDS 269773bb; the integration notes' generated tables are now of that run. Open on the pin-held design: the release run, the density run on its GDS and the ECO drill on its layout. Also open: the formal miter of the whole engine's clock gates (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
 
 ## Targets
 
-Figures are from run release-1.6 on commit aee8a61 unless the row names another run. RTL frozen at 3719c0f; the clock gates of the power recovery came after the freeze and are listed in the specification (Clock gating).
+Figures are from run release-1.6 on commit aee8a61 unless the row names another run; the pin-held design's record run is in the row pins and in runs/release-1.6.rst. RTL frozen at 3719c0f; the clock gates of the power recovery came after the freeze and are listed in the specification (Clock gating).
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -28,6 +28,7 @@ Figures are from run release-1.6 on commit aee8a61 unless the row names another 
 | spare cells | about 2% of the placed cell area, spread over the standard-cell area; own check | 1,085 cells in 70 groups, 15,685 um2, 1.99% of the placed cell area; spare-check passes; longest distance from a functional cell to a spare of each kind 326 to 339 um (434 um for the 35 clock gates), at the port buffers in the pin openings between the banks, north and south | met |
 | metal-only ECO | a scripted stage, drilled with a flop and two gates; base layers unchanged | drill with six spare cells: 13 sign-off checks pass with the frozen start, XOR empty on the 10 layers below Metal1 (runs/eco-drill.rst) | met |
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
+| pins | unchanged from release 1.5 | release-1.6 (aee8a61): 28 of 54 west pins moved, by up to 90 um (R45); pin-held design (f2f9fd7), run record-1.6b: all 54 as in release 1.5, own check pins passes | met at record-1.6b; release run open |
 | clock skew, clk | at most 0.6 ns | 0.495 ns slow, 0.206 ns fast | met |
 | power (goal) | at most 65.0 mW on the workload, typical corner | 58.04 mW (58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
 | IR drop, current density | 3% drop per rail, LEF limits | 0.22% on VDD, 0.13% on VSS; 25.0% of the limit | met |
@@ -46,7 +47,7 @@ Figures are from run release-1.6 on commit aee8a61 unless the row names another 
 | 1.3 | 85f8c8f | release-1.3 (runs/release-1.3.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 ad3d6535; step downs to 512 and 64 symbols in the bench, corrected symbols to hold | SIGNOFF OPEN, one tool row (TM2.c) |
 | 1.4 | 706f7b4 | release-1.4 (runs/release-1.4.rst), final database SHA-1 e53c5dcc (the layout of 1.1), GDS SHA-1 8d6d62ad, written without time stamps; density left to the chip, the kit's density rules and extra decks run beside it | SIGNOFF PASS under `--release` |
 | 1.5 | d23c1dc | release-1.5 (runs/release-1.5.rst), final database SHA-1 820c4fdb, GDS SHA-1 22f8a3c5; 60 clock gates and a smaller clock tree, 58.37 mW against 72.79; power goal of 65.0 mW | SIGNOFF PASS under `--release` |
-| 1.6 | aee8a61 | release-1.6 (runs/release-1.6.rst), final database SHA-1 2128b3f0, GDS SHA-1 81e2bbb6; 1,085 spare cells, the metal-only ECO stage and its drill (runs/eco-drill.rst), integration notes' tables generated from the views | SIGNOFF PASS under `--release` |
+| 1.6 | aee8a61 | release-1.6 (runs/release-1.6.rst), final database SHA-1 2128b3f0, GDS SHA-1 81e2bbb6; 1,085 spare cells, the metal-only ECO stage and its drill (runs/eco-drill.rst), integration notes' tables generated from the views | SIGNOFF PASS under `--release`; 28 west pins moved from release 1.5 (R45), not for hand-off; the pin-held design's release run is open |
 
 Releases 1.1 to 1.3 have one final database; their GDS files differ only by the write time that the stream carried, which flow/fill.py now leaves out. The integration notes of releases 1.0 to 1.2 give too few symbols to hold after a step down to short frames (runs/releases.rst).
 
@@ -76,6 +77,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 - Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
 - The routed block still needs the ECO to repair hold (15 hold buffers in run release-1.6, from -0.009 ns).
 - The formal miter of the whole engine's clock gates is undecided; the reduced engine miter is proven (doc/verification.rst, Clock gates).
+- Release 1.6 (aee8a61) moved 28 west pins from release 1.5 (design review, R45). The pin-held design at HEAD has a record run only: its release run under `--release`, `make density` on its GDS and the ECO drill on its layout are still to run, and the integration notes' generated tables are of its record run (runs/release-1.6.rst).
 - The integration notes' figures that the prose quotes from the generated tables are written by hand and not checked; the tables are. The timing models leave out the clk pin's driving cell, which the sign-off's clock arrival includes, so the notes give the sign-off's own port slacks against the budgets, not the models against a mean arrival.
 - The metal-only ECO drill used a flop and five gates near the input unit and the north pin opening. A change beside the engine's worst setup paths, where a spare gate costs about 0.25 ns, and one with a spare clock gate were not drilled; the drill's netlist was not simulated with the bench (its scan shift and four-state reset were), and its power, IR drop and density decks were not run. The bench's sustained run fails on the drill's RTL, as that change makes it (runs/eco-drill.rst; design review, R36 and R37).
 - The nearest spare cells to the port buffers in the pin openings between the banks are 326 to 339 um away, so a fix at a port there adds about 0.8 mm of wire a net; the drill's in_ready lost 2.06 ns of its 3.77 ns output slack (runs/eco-drill.rst).
