@@ -141,5 +141,5 @@ The first build with flow/pins_fixed.tcl (commit 38bb5d4) kept the IO placer's p
     own checks: 7 passed, 0 open, 0 failed
     views: pass
 
-Its notes check failed on the tables of aee8a61's layout, as it must, and ``make notes NOTES_RUN=record-1.6b`` wrote them again from this run's views. Figures: 57.96 mW; setup +0.212 ns at the slow corner; hold +0.057 ns fast, +0.112 ns typical and +0.162 ns slow (the same in shift); 47,706 placed cells besides the 1,085 spare cells; utilization 46.39%; clk skew 0.546 ns slow and 0.201 ns fast; static drop 0.20% on VDD and 0.12% on VSS; the densest supply segment at 25.7% of its limit. The timing ECO started from -0.023 ns of hold and inserted 35 hold buffers. The final database has SHA-1 ad60ef171154f0eaeb7ecff542d456e52e158d99 and the GDS 269773bbe51b67b26ef563d974d7f683a1073860. Not run on this design: the release run under ``--release`` on a fresh clone, ``make density``, ``make fill-bound`` and the ECO drill, which ran on aee8a61's layout (runs/eco-drill.rst).
+Its notes check failed on the tables of aee8a61's layout, as it must, and ``make notes NOTES_RUN=record-1.6b`` wrote them again from this run's views. Figures: 57.96 mW; setup +0.212 ns at the slow corner; hold +0.057 ns fast, +0.112 ns typical and +0.162 ns slow (the same in shift); 47,706 placed cells besides the 1,085 spare cells; utilization 46.39%; clk skew 0.546 ns slow and 0.201 ns fast; static drop 0.20% on VDD and 0.12% on VSS; the densest supply segment at 25.7% of its limit. The timing ECO started from -0.023 ns of hold and inserted 35 hold buffers. The final database has SHA-1 ad60ef171154f0eaeb7ecff542d456e52e158d99 and the GDS 269773bbe51b67b26ef563d974d7f683a1073860. With every fill shape grounded (``make fill-bound`` on this build, 02:45) the worst setup slack is +0.064 ns and the worst hold slack +0.049 ns: positive, but the fill costs this layout 0.148 ns of setup against 0.096 ns in aee8a61's, and the margin is thin. Not run on this design: the release run under ``--release`` on a fresh clone, ``make density`` and the ECO drill, which ran on aee8a61's layout (runs/eco-drill.rst).
 

@@ -73,3 +73,4 @@ ci-1.6,aee8a61,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME beside the 
 density-1.6,aee8a61,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.6 GDS (81e2bbb6): 862 rules with density and extra decks; only TM2.c open as the chip's (34 min)
 pins-1,38bb5d4,flow,,,,,,,,make final with flow/pins_fixed.tcl as a POST_IO_PLACEMENT hook: the hook ran after ORFS had written 3_2_place_iop.odb so the pins stayed where the IO placer put them (pin-check failed on global.odb); final database 2128b3f0 as before
 record-1.6b,f2f9fd7,sign-off,0.212,0,0.057,0,0,789120,47706,make final (01:14 to 01:48) and make signoff SIGNOFF_ARGS=--record in a working checkout with every signal pin at its release 1.5 place: SIGNOFF PASS 29 passed; 57.96 mW; own checks 7 passed with pin-check; skew 0.546 ns slow; final database ad60ef17; GDS 269773bb
+fill-bound-1.6b,f2f9fd7,probe,0.064,,0.049,,,,,make fill-bound on the record-1.6b build: every fill shape grounded; setup +0.064 ns hold +0.049 ns

@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Open
 
-- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.6 falls from +0.236 to +0.140 ns, and hold reads +0.054 ns against +0.049 ns; floating fill couples less (runs/fill.rst, runs/release-1.6.rst).
+- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.6 falls from +0.236 to +0.140 ns, and hold reads +0.054 ns against +0.049 ns; on the pin-held design (record-1.6b) setup falls from +0.212 to +0.064 ns, still positive but thin; floating fill couples less (runs/fill.rst, runs/release-1.6.rst).
 - The block's sign-off leaves density to the chip and the extra DRC rule decks out, as at a release of over 10,000 cells. Both run on the final GDS under `signoff/skara_ttcm_density.toml` (`make density`), where TopMetal2 density (TM2.c) stays open as the chip's: the block draws no TopMetal2, which belongs to the chip (runs/fill.rst).
 - Four mutants survive the bench (numbered 6, 19, 22 and 97 in runs release-1.5 and release-1.6, 5, 18, 22 and 98 before the clock gates); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
 - Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
