@@ -13,6 +13,14 @@ module skara_ttcm_tb;
   localparam int CountSettle = 16;
   localparam int RingResetSettle = 10;
   localparam real TransferResetDelays[5] = '{55.0, 65.0, 75.0, 90.0, 115.0};
+  // ring cycles from a ring write inside a core reset to the release
+  localparam int WriteInResetRelease[4] = '{0, 10, 30, 20};
+  // core resets after a dropped frame: the first distance in cycles after its last symbol, the
+  // spread of distances, and the rounds
+  localparam int CountResetFirst = 2;
+  localparam int CountResetSpread = 24;
+  localparam int CountResetRounds = 96;
+  localparam int CountResetCycles = 500;
   localparam int WorkloadLimit = 8600;
   localparam int SustainedFrames = 8;
   localparam int SustainedLength = 1024;
@@ -493,6 +501,7 @@ module skara_ttcm_tb;
     budget *= test_name == "reset" || test_name == "sustained" ? 4 :
               test_name == "stall" || test_name == "ring" ? 3 :
               test_name == "linkrate" || test_name == "longshort" || test_name == "stepdown" ? 2 : 1;
+    if (test_name == "ring") budget += CountResetRounds * CountResetCycles;
     return 2 * budget + 8000;
   endfunction
 
@@ -1798,6 +1807,36 @@ module skara_ttcm_tb;
     end
   endtask
 
+  // A configuration written while the core is held in reset, three times in operation and once
+  // in the bring-up order, with the ring reset and released first. The first frame after the
+  // release, offered from the first cycle that in_ready allows, must use it. Each frame has the
+  // N of the configuration before it in the other mode, or another N after the ring reset.
+  task automatic resets_with_ring_write();
+    for (int k = 0; k < 4; k++) begin
+      int entry = entry_in_force();
+      int job;
+      wait_drained();
+      if (entry < 0) fail("bench: no frame matches the configuration in force");
+      entry = k == 3 ? (entry + 1) % 4 : 3 - entry;
+      job = add_job(entry, 0, 0);
+      fork
+        core_reset(k == 3 ? "with the ring reset and written" : "with a ring write", 4);
+        begin
+          writer_busy = 1;
+          wait (!rst_n);
+          abort_input = 0;
+          if (k == 3) ring_reset(RingPeriod * 0.3);
+          ring_write(frame_config[entry][26:0]);
+          repeat (WriteInResetRelease[k]) @(posedge ring_clk);
+          writer_busy = 0;
+        end
+      join
+      abort_input = 0;
+      run_jobs(job, job);
+      wait_drained();
+    end
+  endtask
+
   task automatic test_reset();
     int job;
     if (frame_count < 4) fail("the reset run needs four frames");
@@ -1878,6 +1917,7 @@ module skara_ttcm_tb;
     reset_round(ResetAnywhere, 0);
     isolated_rounds();
     resets_with_transfer_waiting();
+    resets_with_ring_write();
     $display("reset: in_ready rose at most %0d cycles after a core reset", ready_delay_max);
   endtask
 
@@ -1894,8 +1934,31 @@ module skara_ttcm_tb;
     ring_update = 1'b0;
   endtask
 
+  // Core resets of one to four cycles at many distances after a dropped frame (in_end before the
+  // N-th symbol), so that some fall while its count crosses to the ring domain. A stray symbol is
+  // offered from the first cycle that in_ready allows, and the count read afterwards must be 0.
+  // The RTL asserts that the held count stays still while the ring domain may capture it.
+  task automatic resets_in_count_transfer(logic [26:0] setting);
+    int cut = -1;
+    for (int f = 0; f < frame_count; f++)
+      if (frame_config[f][31] && symbol_count[f] > 1 && symbol_count[f] < frame_length(setting)) cut = f;
+    if (cut < 0) fail("bench: the file has no frame cut short by in_end");
+    for (int round = 0; round < CountResetRounds; round++) begin
+      int job = add_job(cut, 0, 0);
+      run_jobs(job, job);
+      repeat (CountResetFirst + round % CountResetSpread) @(negedge clk);
+      core_reset("after a dropped frame", 1 + round / CountResetSpread % 4);
+      abort_input = 0;
+      in_valid = 1'b1;
+      {in_end, in_start, in_q, in_i} = {2'b00, 12'($urandom)};
+      while (awaiting_ready) @(negedge clk);
+      drive_idle();
+      ring_read_count(setting);
+    end
+  endtask
+
   task automatic test_ring();
-    int first, expected, burst_drops;
+    int first, expected, burst_drops, reset_drops;
     int singles [$];
     logic [26:0] setting;
 
@@ -1940,12 +2003,16 @@ module skara_ttcm_tb;
     burst_drops = dropped_total - burst_drops;
     ring_read_count(setting);
 
+    reset_drops = dropped_total;
+    resets_in_count_transfer(setting);
+    reset_drops = dropped_total - reset_drops;
+
     expected = 0;
     for (int f = 0; f < frame_count; f++) expected += frame_config[f][31];
     $display("ring: %0d frames dropped in all, %0d flagged in the file", dropped_total, expected);
-    if (dropped_total - burst_drops != 2 * expected)
+    if (dropped_total - burst_drops - reset_drops != 2 * expected)
       error($sformatf("bench: the framing rules drop %0d frames in two passes, the file flags %0d in each",
-                      dropped_total - burst_drops, expected));
+                      dropped_total - burst_drops - reset_drops, expected));
   endtask
 
   initial begin
