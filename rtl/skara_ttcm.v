@@ -24,6 +24,8 @@ module skara_ttcm (
 
     wire        core_rst_n;
     wire        ring_domain_rst_n;
+    wire        count_rst_n;
+    wire        config_pending;
 
     wire        config_request;
     wire [26:0] config_transfer;
@@ -100,6 +102,14 @@ module skara_ttcm (
         .rst_n_out(ring_domain_rst_n)
     );
 
+    // the ring's reset released in clk, for the core's half of the count handshake
+    ttcm_reset_sync u_count_reset (
+        .clk(clk),
+        .rst_n(ring_rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(count_rst_n)
+    );
+
     // configuration
     ttcm_ring u_ring (
         .ring_clk(ring_clk),
@@ -110,6 +120,7 @@ module skara_ttcm (
         .ring_out(ring_out),
         .config_request(config_request),
         .config_transfer(config_transfer),
+        .config_pending(config_pending),
         .config_acknowledge(config_acknowledge),
         .config_ask(config_ask),
         .count_request(count_request),
@@ -120,8 +131,10 @@ module skara_ttcm (
     ttcm_config u_config (
         .clk(clk),
         .rst_n(core_rst_n),
+        .count_rst_n(count_rst_n),
         .config_request(config_request),
         .config_transfer(config_transfer),
+        .config_pending(config_pending),
         .config_acknowledge(config_acknowledge),
         .config_ask(config_ask),
         .config_data(config_data),

@@ -1,9 +1,11 @@
 module ttcm_config (
     input             clk,
     input             rst_n,
+    input             count_rst_n,
 
     input             config_request,
     input      [26:0] config_transfer,
+    input             config_pending,
     output            config_acknowledge,
     output            config_ask,
     output     [26:0] config_data,
@@ -23,9 +25,10 @@ module ttcm_config (
     reg        count_sent_q;
     reg [15:0] count_hold_q;
     wire       request_sync;
+    wire       pending_sync;
     wire       count_acknowledge_sync;
 
-    // configuration receive side
+    // configuration receive side, reset with the core
     ttcm_sync u_request_sync (
         .clk(clk),
         .rst_n(rst_n),
@@ -33,8 +36,20 @@ module ttcm_config (
         .q(request_sync)
     );
 
+    // sampled at the same edges as the request, so that at a capture it shows whether an update
+    // taken before that sample waits behind the transfer
+    ttcm_sync u_pending_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(config_pending),
+        .q(pending_sync)
+    );
+
     wire capture = request_sync & ~acknowledge_q;
 
+    // After a core reset the core asks for a transfer and takes the first one behind which no
+    // update waits; a transfer with an update behind it is acknowledged and loaded, and the core
+    // goes on asking, so the ring domain sends again.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ask_q <= 1'b1;
@@ -42,9 +57,11 @@ module ttcm_config (
             valid_q <= 1'b0;
         end else begin
             if (capture) begin
-                ask_q <= 1'b0;
                 acknowledge_q <= 1'b1;
-                valid_q <= 1'b1;
+                if (~pending_sync) begin
+                    ask_q <= 1'b0;
+                    valid_q <= 1'b1;
+                end
             end else if (~request_sync) begin
                 acknowledge_q <= 1'b0;
             end
@@ -82,14 +99,12 @@ module ttcm_config (
     assign config_data = config_q;
     assign config_valid = valid_q;
 
-    // count send side
-    // the acknowledge synchronizer resets to 1, so that after a core reset the held count
-    // changes only once the ring has dropped its acknowledge
-    ttcm_sync #(
-        .RESET_VALUE(1'b1)
-    ) u_count_acknowledge_sync (
+    // count send side, reset with the ring domain's half of the handshake (count_rst_n is
+    // ring_rst_n released in this clock), so that both halves start together and a core reset
+    // alone leaves a count transfer to complete
+    ttcm_sync u_count_acknowledge_sync (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(count_rst_n),
         .d(count_acknowledge),
         .q(count_acknowledge_sync)
     );
@@ -97,8 +112,8 @@ module ttcm_config (
     wire count_idle = ~count_request_q & ~count_acknowledge_sync;
     wire count_send = count_idle & (~count_sent_q | (dropped_count != count_hold_q));
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             count_request_q <= 1'b0;
             count_sent_q <= 1'b0;
         end else begin

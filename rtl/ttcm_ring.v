@@ -8,6 +8,7 @@ module ttcm_ring (
 
     output        config_request,
     output [26:0] config_transfer,
+    output        config_pending,
     input         config_acknowledge,
     input         config_ask,
 
@@ -95,8 +96,11 @@ module ttcm_ring (
 
     assign config_request = request_q;
     assign config_transfer = transfer_q;
+    // an update waits behind the transfer in flight, or for the ring to go idle
+    assign config_pending = pending_q;
 
-    // count receive side
+    // count receive side, reset with the core's half of the handshake (ring_rst_n released in
+    // each clock), so that a reset of the core alone never cuts a count transfer
     ttcm_sync u_count_request_sync (
         .clk(ring_clk),
         .rst_n(ring_rst_n),
@@ -116,7 +120,7 @@ module ttcm_ring (
         end
     end
 
-    // the last received count survives a ring reset, as the core sends only changes
+    // loaded only under the handshake; after a ring reset the core sends its count again
     always @(posedge ring_clk) begin
         if (count_capture) begin
             count_q <= count_hold;
@@ -124,7 +128,8 @@ module ttcm_ring (
     end
 
     // The core must hold its count copy for as long as the ring domain may capture it, also
-    // through a reset of the core domain alone.
+    // through a reset of the core domain alone, which only this check can show in a zero-delay
+    // simulation.
     reg        count_request_seen_q;
     reg [15:0] count_seen_q;
 

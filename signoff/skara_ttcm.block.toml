@@ -28,14 +28,14 @@ reason = "outside pin; asserted asynchronously and released through the core's t
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.sync_q"]
+to = ["u_ring_reset.sync_q", "u_count_reset.sync_q"]
 modes = ["func"]
-reason = "outside pin; asserted asynchronously and released through the ring's two-stage reset synchronizer"
+reason = "outside pin; asserted asynchronously and released through the ring's two-stage reset synchronizer, and through a second one on clk for the core's half of the count handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_request", "u_config.config_acknowledge", "u_config.config_ask", "u_config.count_request", "u_ring.count_acknowledge"]
-reason = "four-phase request and acknowledge levels of the configuration and count transfers"
+from = ["u_ring.config_request", "u_config.config_acknowledge", "u_config.config_ask", "u_ring.config_pending", "u_config.count_request", "u_ring.count_acknowledge"]
+reason = "four-phase request and acknowledge levels of the configuration and count transfers, and the level that shows an update waiting behind a configuration transfer"
 
 [[crossing]]
 scheme = "qualified"
@@ -47,7 +47,7 @@ reason = "the transfer register holds while the request is up; the core loads it
 scheme = "qualified"
 from = ["u_config.count_hold"]
 to = ["u_ring.count_q"]
-reason = "the held count stays still while its request is up; the ring loads it only after the synchronized request"
+reason = "the held count stays still while its request is up, and a core reset alone does not reset the count handshake; the ring loads it only after the synchronized request"
 
 [vars]
 design = "design.json"
