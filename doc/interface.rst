@@ -156,7 +156,7 @@ A frame is the symbols from one with in_start to the N-th after it, which must c
      - frame dropped and counted; following symbols discarded until in_start
    * - N-th symbol without in_end
      - frame dropped and counted; following symbols discarded until in_start
-   * - in_start inside a frame
+   * - in_start inside a frame, the N-th symbol included
      - the open frame is dropped and counted; the symbol starts a new frame
    * - in_start and in_end on one symbol
      - frame dropped and counted (N is at least 64)
@@ -165,7 +165,7 @@ A frame is the symbols from one with in_start to the N-th after it, which must c
 
 A dropped frame is never decoded and produces no output. The dropped-frame count saturates at 65,535 and is cleared only by a core reset.
 
-Accepted symbols pass a buffer of four symbols behind the edge register, where the frame checks are made and each symbol waits for its place in the I/Q memory. in_ready is low while the core is in reset, until the first configuration transfer after a core reset has completed, and while the buffer is full. A symbol has its place when its slot holds no frame waiting for or in decoding, and the output unit has read the word it goes to (by bank and address) or has finished reading that slot. Stray symbols are discarded at the buffer's head even while no slot is free.
+Accepted symbols pass a buffer that holds four symbols, the edge register included, where the frame checks are made and each symbol waits for its place in the I/Q memory. in_ready is low while the core is in reset, after a core reset until a configuration transfer with no update behind it has completed, and while the buffer is full. A symbol has its place when its slot holds no frame waiting for or in decoding, and the output unit has read the word it goes to (by bank and address) or has finished reading that slot. Stray symbols are discarded at the buffer's head even while no slot is free.
 
 Input rate
 ~~~~~~~~~~
@@ -218,7 +218,7 @@ A byte is transferred at a rising edge of clk at which out_valid and out_ready a
 
 The bytes of a frame follow its decoded symbols in order. Bit 0 of the first byte is u0 of symbol 0, followed by u1, and in 16QAM by the uncoded bit c, then the bits of symbol 1. An 8PSK frame gives N/4 bytes and a 16QAM frame 3N/8 bytes, with no padding. Frames leave in the order in which they were accepted, with no marker between them. The deframer knows N from the configuration.
 
-A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is about 2 I (N + 16 + L) + N/2 + d cycles after its last symbol when the engine is free, with the release delay d of the input rate above. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
+A frame's first byte can be offered once the frame has been decoded and its decisions copied, which is 2 I (N + 16 + L) + N/2 + d + 5 or 6 cycles after its last symbol when the engine and the output are free, at every N from 64 to 1,024 and every iteration count from 1 to 4, with the release delay d of the input rate above. Stalling the output never stops decoding. It delays the release of I/Q words, so a stalled output cycle delays a later frame by at most one cycle.
 
 Configuration ring
 ------------------
@@ -261,12 +261,12 @@ The ring is a 43-bit shift chain. At a rising edge of ring_clk with ring_shift h
    * - 42:27
      - dropped
      - read
-     -
+     - undefined until the core's first count after power-up has crossed
      - dropped-frame count
 
 The reset column gives the shadow configuration after ring_rst_n: 8PSK, N = 1,024, four iterations, f1 = 31 and f2 = 64. The decoder runs the smaller of the configured iterations and the clamp for N given in the specification.
 
-A configuration loaded by ring_update reaches the core by a handshake within about four ring_clk cycles and applies from the next in_start. A frame already started, decoding or being output keeps the configuration it was started with. An update while a transfer is in flight is sent by the next transfer. The dropped-frame count reaches the ring domain within about four ring_clk cycles of a change and is refreshed only after its previous transfer was acknowledged.
+A configuration loaded by ring_update reaches the core by a handshake: the core holds it at most one ring_clk cycle and three clk cycles after the update edge with the ring idle, and at most six ring_clk cycles and three clk cycles after it when the update meets a transfer in flight. It applies from the next in_start; an in_start transferred before that bound may take either configuration. A frame already started, decoding or being output keeps the configuration it was started with. An update while a transfer is in flight is sent by the next transfer. The dropped-frame count reaches the ring domain at most three ring_clk cycles and one clk cycle after a change with no count transfer in flight, and at most nine ring_clk cycles after a change that meets one; it is refreshed only after its previous transfer was acknowledged. ring_clk may stop between ring accesses; a transfer in flight completes when it runs again, and after a core reset in_ready waits for it.
 
 Memory ports
 ------------
@@ -330,16 +330,20 @@ Concurrent requests
    * - two ring updates before a transfer completes
      - the core receives the later one
    * - core reset during a configuration transfer
-     - the ring domain's transfer register holds, the core asks for a new transfer after the reset, and in_ready stays low until it completes
+     - the ring domain's transfer register holds, the core asks for a new transfer after the reset, and in_ready stays low until a transfer with no update behind it completes
+   * - ring update while the core is in reset
+     - the first frame after the release uses it: the ring domain shows the core that the update waits behind the transfer in flight, and the core takes the next transfer before in_ready rises
    * - ring reset during a configuration transfer
      - the transfer register holds until the core's capture is done, and the ring domain then offers its reset values by a new transfer
    * - core reset during a count transfer
-     - the held count copy holds, and the ring domain keeps the last count it received until a new transfer
+     - the count handshake resets only with ring_rst_n, so the transfer completes with the held count unchanged, and the core then sends the cleared count
+   * - ring reset during a count transfer
+     - both halves of the count handshake restart together, and the core sends its count again after the release
 
 Resets
 ------
 
-rst_n and ring_rst_n are asynchronous and active low, and each is released through a two-flop reset synchronizer of its own clock. The logic of a domain leaves reset two to three of its clock edges after its reset input rises.
+rst_n and ring_rst_n are asynchronous and active low, and each is released through a two-flop reset synchronizer of its own clock; ring_rst_n is also released through one on clk, for the core's half of the count handshake. The logic of a domain leaves reset two to three of its clock edges after its reset input rises.
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +351,10 @@ rst_n and ring_rst_n are asynchronous and active low, and each is released throu
    * - reset
      - outcome
    * - core reset alone
-     - frames in flight and the output are cleared, out_valid falls, the dropped-frame count is cleared; the ring keeps its configuration, and the core loads it again before in_ready rises
+     - frames in flight and the output are cleared, out_valid falls, the dropped-frame count is cleared and sent to the ring domain once a count transfer in flight has completed; the ring keeps its configuration, and the core loads it again before in_ready rises
    * - ring reset alone
-     - the shadow configuration returns to its reset values and reaches the core by a transfer; it applies from the next in_start, and frames in flight are unaffected
+     - the shadow configuration returns to its reset values and reaches the core by a transfer; it applies from the next in_start, and frames in flight are unaffected. The core sends its dropped-frame count again
    * - both
      - the core starts with the ring's reset configuration
 
-The first symbol can be transferred in the first cycle in which in_ready is high after a reset. After a core reset alone, with the ring domain's transfer register holding and no ring activity, in_ready rises exactly six clk cycles after rst_n rises: two for the reset synchronizer, two for the request synchronizer, one for the capture and one for the in_ready register.
+The first symbol can be transferred in the first cycle in which in_ready is high after a reset. After a core reset alone, in_ready rises exactly six clk cycles after rst_n rises when rst_n was low for at least three ring_clk cycles and no update waits behind the transfer that answers the core's request: two for the reset synchronizer, two for the request synchronizer, one for the capture and one for the in_ready register. After a shorter reset it rises at most three ring_clk cycles and four clk cycles after rst_n rises. Each transfer with an update behind it adds at most six ring_clk cycles and three clk cycles.

@@ -277,7 +277,7 @@ Half-iteration and cycle budget
 
 A half-iteration takes N + 16 + L cycles at every N, where L is the pipeline fill and drain from the first read request to the last write. The design's L is 12: three cycles of read latency, a crossbar register, two symbol-metric stages, the branch-metric register, the a-posteriori pipeline, the exchange and the write crossbar.
 
-A 1,024-symbol frame at four iterations takes 8 x (1,024 + 28) = 8,416 cycles. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames have a period of 8,416 cycles and the few cycles of frame start, against the specification's limit of 8,600.
+A 1,024-symbol frame at four iterations takes 8 x (1,024 + 28) = 8,416 cycles. The decision copy of the previous frame overlaps the first half-iteration, which reads nothing from the extrinsic banks, so back-to-back frames start their decoding 2 I (N + 16 + L) cycles apart, 8,416 at N = 1,024 and four iterations, against the specification's limit of 8,600.
 
 Iteration clamp
 ~~~~~~~~~~~~~~~
@@ -421,7 +421,7 @@ The ring is a 43-bit shift chain on ring_clk. When ring_shift is high at a ring_
      - dropped-frame count, read only
      - not applicable
 
-The configuration crosses into the core by a four-phase request and acknowledge handshake on a transfer register, which the ring domain holds stable until the core's acknowledge has risen and the request has fallen. The ring domain offers a transfer after each ring_update, after its own reset, and when the core asks for one. The core asks after its own reset, and accepts no input frame until a transfer has completed. The dropped-frame count crosses back the same way, and its held copy is loaded only after the previous transfer was acknowledged. The transfer registers and the held count have no reset and are loaded only under their handshakes, so a reset of either domain never changes them while the other side captures.
+The configuration crosses into the core by a four-phase request and acknowledge handshake on a transfer register, which the ring domain holds stable until the core's acknowledge has risen and the request has fallen. The ring domain offers a transfer after each ring_update, after its own reset, and when the core asks for one, and shows the core through a third synchronized level that an update waits behind the transfer in flight. The core asks after its own reset. It acknowledges and loads every transfer, but raises config_valid, and with it in_ready, only on one that no update waits behind, and asks on until then. The dropped-frame count crosses back the same way, and its held copy is loaded only after the previous transfer was acknowledged. Both halves of the count handshake reset with ring_rst_n, the core's half through a reset synchronizer of its own on clk, so a core reset alone leaves a count transfer to complete, and the core then sends the cleared count; after a ring reset it sends its count again. The transfer register and the held count have no reset. The transfer register is loaded only at a send; the held count at a send and, while ring_rst_n holds the count handshake in reset, at every clk edge with its request low. So a reset of either domain never changes them while the other side captures, which the proof of the crossings shows with both resets free.
 
 Clocks, resets and modes
 ------------------------
@@ -442,7 +442,7 @@ Clocks, resets and modes
      - 40 ns
      - configuration ring, asynchronous to clk
 
-Each domain has an active-low asynchronous reset with synchronous release, rst_n for clk and ring_rst_n for ring_clk, each through a reset synchronizer. A core reset alone clears the frames in flight, the output and the dropped-frame count, keeps the ring's configuration, and loads it again before in_ready rises. A ring reset alone returns the shadow configuration to its reset values, which reach the core by a transfer and apply from the next in_start. No port accepts a transfer while the logic behind it is in reset. The handshakes assume that four ring_clk periods exceed three clk periods, which holds with a wide margin in both modes.
+Each domain has an active-low asynchronous reset with synchronous release, rst_n for clk and ring_rst_n for ring_clk, each through a reset synchronizer; ring_rst_n also resets the core's half of the count handshake, through a third synchronizer on clk. A core reset alone clears the frames in flight, the output and the dropped-frame count, keeps the ring's configuration, and loads it again before in_ready rises. A ring reset alone returns the shadow configuration to its reset values, which reach the core by a transfer and apply from the next in_start. No port accepts a transfer while the logic behind it is in reset. The handshakes need a ring_clk period of at least two clk periods: the proof of the crossings holds at that ratio, and fails at one and a half. In func the ratio is 5.9; shift runs no transfer.
 
 The sign-off modes are func and shift. In shift, scan_en and test_mode are 1, both clocks run at 25 MHz, every clock gate is open, and the flops' asynchronous resets come from the reset ports directly. There are eight scan chains on clk and one on ring_clk. Clock gates are RTL instances of sg13g2_slgcp_1 behind a wrapper, with scan_en on the test input.
 
@@ -508,17 +508,17 @@ The constraints hold two kinds of exception in each mode, each a set_max_delay o
    * - from rst_n and ring_rst_n
      - 6
      - 5,492
-     - asynchronous reset ports; in func they reach only the two reset synchronizers, in shift every flop's reset pin through the test-mode bypass
+     - asynchronous reset ports; in func they reach only the three reset synchronizers, in shift every flop's reset pin through the test-mode bypass
    * - clk to ring_clk
      - 19
      - 19
-     - handshake request and acknowledge levels into two-flop synchronizers, and the held dropped-frame count, which is still while its request is up
+     - handshake request and acknowledge levels into two-flop synchronizers, and the held dropped-frame count, which is still while its request is up; a core reset alone does not reset the count handshake
    * - ring_clk to clk
      - 29
      - 29
-     - the configuration transfer register, which is still while its request is up, and the handshake levels into two-flop synchronizers
+     - the configuration transfer register, which is still while its request is up, and the handshake levels and the level of an update waiting into two-flop synchronizers
 
-The two crossings are the handshakes of the configuration ring, which the bench exercises with resets of each domain during a transfer, and the sign-off crossing check judges them as synchronizers and qualified data. The case analysis on scan_en and test_mode in each mode is not an exception of this kind and is listed under the sign-off modes.
+The two crossings are the handshakes of the configuration ring, which the bench exercises with resets of each domain during a transfer, a proof covers in both clocks with both resets free (formal/ring.sby), and the sign-off crossing check judges as synchronizers and qualified data. The case analysis on scan_en and test_mode in each mode is not an exception of this kind and is listed under the sign-off modes.
 
 Floorplan
 ---------

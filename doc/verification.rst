@@ -67,10 +67,10 @@ Bench runs
      - R6 and R17 on the hardware
    * - test=reset
      - frames of 128 and 256 symbols at three iterations
-     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each; R22 at three iterations; the same frame sent alone four times after idle periods of alternating parity with the same latency each time; eight core resets with a transfer waiting at the release, at every position of the input buffer's pointers, with in_ready rising six cycles after each release
+     - R7 and R19: core reset alone after an even number of updates, during a decision copy, with the output held and at random; ring reset alone; ring reset during a transfer; an input transfer in the first cycle after each; R22 at three iterations; the same frame sent alone four times after idle periods of alternating parity with the same latency each time; eight core resets with a transfer waiting at the release, at every position of the input buffer's pointers, with in_ready rising six cycles after each release; a ring write while the core is held in reset, three times in operation and once after a ring reset, with the next frame sent from the first in_ready cycle, which must use it
    * - test=ring
      - malformed frames, then a good frame
-     - R8: shifts from the first ring_clk edge after ring_rst_n rises, read back through ring_out; R9: in_start on consecutive symbols and bursts of short frames, then the dropped-frame count read back
+     - R8: shifts from the first ring_clk edge after ring_rst_n rises, read back through ring_out; R9: in_start on consecutive symbols and bursts of short frames, then the dropped-frame count read back; 96 core resets of one to four cycles at 2 to 25 cycles after a dropped frame, so that some meet its count transfer, each followed by a read of the count, which must be 0
    * - test=invalid
      - N = 96 with f2 = 2, then a valid frame, three iterations run
      - R15: byte count of the invalid frame, no hang, the next frame bit-exact
@@ -99,7 +99,7 @@ The documents give no step-down bound for stalls in the output of a frame ahead 
 
 The short64 run of the two-engine design offered its 64-symbol frames as fast as in_ready allowed and measured the interval between frame ends, which is decode time only. It could not see the slot turnover of R20, and linkrate replaces it. The clean run of two noiseless frames went with its vector file, and the model tests keep noiseless frames.
 
-R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle, and R23 another, that no port-B write reaches an extrinsic word that the decision copy has not yet read. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n. No bench run resets the core during a count transfer, so the second assertion was seen to fire only in a unit-level simulation of ttcm_ring with the held count changed under the request.
+R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle, and R23 another, that no port-B write reaches an extrinsic word that the decision copy has not yet read. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n, and the ring run's core resets after a dropped frame made the second one fire on the design at 694a281, whose count handshake was reset with the core.
 
 Each check that is new in the one-engine bench was seen to fail on a scratch copy of the bench: the workload limit at 8,415 cycles, the stepdown bound one cycle below the measured in_ready-low time, the queue bound and the period margins set just below what was measured, the queue bound again on a source 4% faster than the link (seven symbols queued at N = 160), and both linkrate checks with their own bounds on a source at 14.1 Msym/s, where the engine falls behind at N = 64 and 160.
 
@@ -364,14 +364,14 @@ The survivors below are those of the one-engine draw (the default seed). The fir
      - proof: property on ttcm_core that after a cycle with neither load nor step, no backward step, metric copy or spare-bit capture reads the metric before the next load, unbounded (abc pdr), passed, with a unit miter against the mutant (k-induction), passed. A cover reaches a load after such a cycle 26 cycles from reset, and a descending window start is reached 226 cycles from reset
    * - ttcm_ring: count_q loaded whenever the capture strobe is low
      - the ring domain then follows the held count copy in every cycle, which is stable whenever it can be read, so the count read over the ring is the same value, about two ring_clk cycles earlier. The hazard this opens (a capture while the held copy changes) cannot be seen in zero-delay simulation, and the interface sets no earliest time at which a new count may appear, so the bench cannot catch it
-     - caught by a proof: property on ttcm_ring that count_q changes only at a ring_clk edge at which the synchronized count request is high and not yet acknowledged, and then to the held count (the count handshake of the specification's Configuration ring section), unbounded (abc pdr), passed on the RTL and failed on the mutant one cycle after reset
+     - caught by a proof: property that count_q changes only at a ring_clk edge at which the synchronized count request is high and not yet acknowledged, and then to the held count (the count handshake of the specification's Configuration ring section), on ttcm_ring and ttcm_config together in their two clocks with both resets free, unbounded (abc pdr), passed on the RTL and failed on the mutant
 
-The proofs are in formal/ and run with ``make proofs``, which CI runs: 27 SymbiYosys tasks in about four minutes, each held to its expected result (a time-out, an error or a missing status fails). formal/generate.py writes the instrumented and mutated copies of the RTL into the build folder as exact text edits, and fails if an edit does not match once. The mutants are built as the mutation run builds them, with the asynchronous reset pin of the register held inactive. The core properties use a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion at every read of the register. Breaking a flag (never cleared, or never set) made the core properties fail at steps 17 and 30. The assumptions are these:
+The proofs are in formal/ and run with ``make proofs``, which CI runs: 28 SymbiYosys tasks in about three minutes, each held to its expected result (a time-out, an error or a missing status fails). formal/generate.py writes the instrumented and mutated copies of the RTL into the build folder as exact text edits, and fails if an edit does not match once. The mutants are built as the mutation run builds them, with the asynchronous reset pin of the register held inactive. The core properties use a flag beside each metric register, set where the mutant's register can differ from the original's and cleared by a load, and an assertion at every read of the register. Breaking a flag (never cleared, or never set) made the core properties fail at steps 17 and 30. The assumptions are these:
 
 * every proof starts with its reset asserted, and asynchronous resets are seen at clock edges, which the reset synchronizers guarantee with test_mode at 0
 * the clock gates are modelled as open. The window and stack contents behind the gates of ttcm_window and ttcm_stack are outside the assertions' cone, and the other gates change no register (Clock gates)
 * the inputs of ttcm_core are free, which admits more than the input and output units can produce
-* the core side of the ring's count transfer is a four-phase handshake whose held count changes only where the request rises, so a core reset during a count transfer is left out (with it, the ring's own held-count assertion fails, and no bench run resets the core during a count transfer)
+* the proof of the ring crossings (formal/ring.sby) joins ttcm_ring, ttcm_config and the three reset synchronizers as the top connects them and runs with multiclock on. Each step is half a clk period; ring_clk holds each level for at least two steps, so its period is at least two clk periods, and it may stop; rst_n, ring_rst_n, the ring inputs and the dropped-frame count are free at every step after power-up, when both resets are low. Its assertions are the RTL's own that the transfer register and the held count hold under capture, and that count_q changes only at a capture, to the held count. Synchronizers are modelled without metastability, a sample of a changing level taking its new value. With a ring_clk period of one clk period, or of one and a half (a variant with clk at four steps), the transfer register's assertion fails; with the count handshake reset with the core (task reset_mutant, the design at 694a281) the held-count assertion fails
 
 The mutation run of the sign-off still lists mutant 22 as a survivor, since it judges the bench alone.
 

@@ -39,10 +39,19 @@ BACKWARD_MUTANT = [
     ("module ttcm_backward (", "module ttcm_backward_mutant ("),
 ]
 
-# mutant 22, rtl/ttcm_ring.v:122: count_capture inverted as the condition of the count load
+# mutant 22, rtl/ttcm_ring.v:126: count_capture inverted as the condition of the count load
 RING_MUTANT = [
     ("        if (count_capture) begin\n            count_q <= count_hold;\n",
      "        if (~count_capture) begin\n            count_q <= count_hold;\n"),
+]
+
+# the core's half of the count handshake reset with the core, and its acknowledge synchronizer
+# reset to 1, as before the count handshake was reset with the ring domain's half
+RING_RESET_MUTANT = [
+    ("    ttcm_sync u_count_acknowledge_sync (\n        .clk(clk),\n        .rst_n(count_rst_n),\n",
+     "    ttcm_sync #(\n        .RESET_VALUE(1'b1)\n    ) u_count_acknowledge_sync (\n        .clk(clk),\n        .rst_n(rst_n),\n"),
+    ("    always @(posedge clk or negedge count_rst_n) begin\n        if (!count_rst_n) begin\n            count_request_q <= 1'b0;\n",
+     "    always @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            count_request_q <= 1'b0;\n"),
 ]
 
 # each gated module, its clock gates under test and, for the narrow variant, one enable cut
@@ -81,6 +90,7 @@ VARIANTS = {
     "backward_mutant": [("ttcm_backward.v", "ttcm_backward_mutant.v", BACKWARD_MUTANT, None)],
     "ring": [("ttcm_ring.v", "ttcm_ring.v", [], "ring_crossing.sv")],
     "ring_mutant": [("ttcm_ring.v", "ttcm_ring.v", RING_MUTANT, "ring_crossing.sv")],
+    "ring_reset_mutant": [("ttcm_config.v", "ttcm_config.v", RING_RESET_MUTANT, None)],
     "gate": [(f"{module}.v", f"{module}_gated.v", gated_edits(module, False), None) for module in GATED],
     "gate_narrow": [(f"{module}.v", f"{module}_gated.v", gated_edits(module, True), None) for module in GATED],
 }

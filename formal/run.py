@@ -26,6 +26,7 @@ TASKS = [
     ("core.sby", "descending", "FAIL"),
     ("ring.sby", "original", "PASS"),
     ("ring.sby", "mutant", "FAIL"),
+    ("ring.sby", "reset_mutant", "FAIL"),
     ("ring.sby", "cover", "PASS"),
     ("gate_permute.sby", "prove", "PASS"),
     ("gate_permute.sby", "cover", "PASS"),
