@@ -496,7 +496,7 @@ The gates were added after the RTL freeze to bring the workload's power under 65
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints hold two kinds of exception in each mode, each a set_max_delay of one core period (8.51 ns) with a set_false_path -hold on the same paths. Neither starts and ends on clk, so no path inside clk is excepted in func or in shift. The endpoint counts are those of the sign-off timing audit at the slow corner of run signoff-one-engine, and run signoff-metal5 gave the same, where excepted_endpoints counts each exception once for setup and once for hold: 2 x (54 + 5,540) = 11,188 of 34,277 timed endpoints. The routed block has one shift endpoint more than the globally placed one (5,491), the input of an antenna diode on a reset net.
+The constraints hold two kinds of exception in each mode, each a set_max_delay of one core period (8.51 ns) with a set_false_path -hold on the same paths. Neither starts and ends on clk, so no path inside clk is excepted in func or in shift. The endpoint counts are those of the sign-off timing audit at the slow corner of run signoff-reset-crossings, where excepted_endpoints counts each exception once for setup and once for hold: 2 x (60 + 5,550) = 11,220 of 34,323 timed endpoints. ring_rst_n's paths to the core's half of the count handshake (its reset synchronizer in func, its flops in shift) are counted both under the reset ports and under ring_clk to clk.
 
 .. list-table::
    :header-rows: 1
@@ -506,17 +506,17 @@ The constraints hold two kinds of exception in each mode, each a set_max_delay o
      - shift endpoints
      - reason
    * - from rst_n and ring_rst_n
-     - 6
-     - 5,492
+     - 9
+     - 5,495
      - asynchronous reset ports; in func they reach only the three reset synchronizers, in shift every flop's reset pin through the test-mode bypass
    * - clk to ring_clk
      - 19
      - 19
      - handshake request and acknowledge levels into two-flop synchronizers, and the held dropped-frame count, which is still while its request is up; a core reset alone does not reset the count handshake
    * - ring_clk to clk
-     - 29
-     - 29
-     - the configuration transfer register, which is still while its request is up, and the handshake levels and the level of an update waiting into two-flop synchronizers
+     - 32
+     - 36
+     - the configuration transfer register, which is still while its request is up, the handshake levels and the level of an update waiting into two-flop synchronizers, and ring_rst_n into the core's half of the count handshake
 
 The two crossings are the handshakes of the configuration ring, which the bench exercises with resets of each domain during a transfer, a proof covers in both clocks with both resets free (formal/ring.sby), and the sign-off crossing check judges as synchronizers and qualified data. The case analysis on scan_en and test_mode in each mode is not an exception of this kind and is listed under the sign-off modes.
 

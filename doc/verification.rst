@@ -101,6 +101,8 @@ The short64 run of the two-engine design offered its 64-symbol frames as fast as
 
 R5 is an assertion in the memory interface, active in every run, that no I/Q macro gets more than one access in a cycle, and R23 another, that no port-B write reaches an extrinsic word that the decision copy has not yet read. R19 has two assertions: the core side checks that the transfer register holds while the core's synchronized request is high, and the ring side checks the same of the held dropped-frame count. A zero-delay simulation captures a clean value even from a register that changes under the capture, so these assertions are what shows the fault. The reset run's sweep of ring resets after an update made the first one fire on a copy of the design whose transfer register was reset by ring_rst_n, and the ring run's core resets after a dropped frame made the second one fire on the design at 694a281, whose count handshake was reset with the core.
 
+The interface description's delays of the ring crossings (the reload after a core reset, the count's way to the ring domain) are derived from the handshakes. ``make ring-timing`` runs tb/unit/ring_timing_tb.v, a unit bench of the crossings alone at 8.51 and 50 ns with no fixed phase, and prints the delays it meets; it judges nothing. On the RTL at 67030a9: in_ready six clk cycles after each of the resets of at least three ring_clk cycles, at most 20 clk cycles after shorter ones (bound 21.6), and a count change in the ring domain at most 3.17 ring_clk cycles after it when idle and 8.99 when it meets a transfer (bounds 3.17 and 9).
+
 Each check that is new in the one-engine bench was seen to fail on a scratch copy of the bench: the workload limit at 8,415 cycles, the stepdown bound one cycle below the measured in_ready-low time, the queue bound and the period margins set just below what was measured, the queue bound again on a source 4% faster than the link (seven symbols queued at N = 160), and both linkrate checks with their own bounds on a source at 14.1 Msym/s, where the engine falls behind at N = 64 and 160.
 
 Each check of test=sustained and of the backpressure pass of test=linkrate was seen to fail once on a scratch copy of the bench outside the repository, with the sustained passes still drawn from one random stream, before each pass was given a seed of its own. With each frame's allowance one cycle below the measured end of the frame of least slack, test=sustained failed with "frame 0 ends 12181 cycles into stalled pass 1, allowed 12180", and pass 2 with "frame 0 ends 12153 cycles into stalled pass 2, allowed 12152". With the queue and in_ready bounds of each N one below the least margin measured, test=linkrate failed with "N 64: 6 symbols queued at cycle 25258 with 341 stalled output cycles in the last frame time, bound 5" and five more findings, one for each bound and N. Without the first-byte bursts it failed with "the backpressure never held the source beyond the input buffer's 4 symbols". A copy that takes a byte whenever out_valid is high, ignoring out_ready, failed both runs on mismatches, the first "mismatch frame 8 (file frame 0) byte 6: expected 1e, got d6" in test=sustained. A copy whose second longshort pass leaves the output ready failed with "the third frame finished its input over unread words of the first frame".

@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault pin-table pin-check
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault pin-table pin-check ring-timing
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -97,3 +97,9 @@ pin-check:
 	else \
 		echo "FAIL pins $$(grep -c '^>' $(CHECKS_WORK)/pins.diff) signal pins differ from flow/pins_release.txt, first:"; \
 		grep -m 2 '^[<>]' $(CHECKS_WORK)/pins.diff; exit 1; fi
+
+# measurement of the ring crossings' reset and count delays in a unit bench (judges nothing)
+ring-timing:
+	mkdir -p build/ring_timing
+	iverilog -g2012 -o build/ring_timing/ring_timing tb/unit/ring_timing_tb.v rtl/ttcm_sync.v rtl/ttcm_reset_sync.v rtl/ttcm_ring.v rtl/ttcm_config.v
+	vvp -n build/ring_timing/ring_timing | grep '^ring timing'
