@@ -288,13 +288,13 @@ The plan was reviewed against the requirements before design work, by working co
      - A configuration written while the core is held in reset is not used by the first frame after the release. The core asks for a transfer from its reset on, the ring domain answers at once with the shadow of that moment, and an update made while that transfer waits only marks a pending transfer, so in_ready rises on the older configuration. After a ring reset its offer of the reset values waits in the same way. A frame under the new configuration sent from the first in_ready cycle is decoded under the old one, or dropped and counted under another N.
      - The ring domain shows the core, through a synchronizer sampled at the same edges as the request, that an update waits behind the transfer in flight. The core acknowledges and loads such a transfer but goes on asking, and raises config_valid only on a transfer with no update behind it.
      - Bench run reset (a ring write while the core is held in reset, three times in operation and once after a ring reset, the next frame from the first in_ready cycle); the run's eight resets with a transfer waiting, whose in_ready must still rise six cycles after the release.
-     - passed on the RTL at 67030a9; failed at 694a281 (mismatch frame 35 byte 0, expected 84, got d7). Netlists: see runs/signoff-reset-crossings.rst
+     - passed on the RTL at 67030a9; failed at 694a281 (mismatch frame 35 byte 0, expected 84, got d7). both netlists pass in run signoff-reset-crossings (gatesim 24 of 24)
    * - R47
      - S
      - A core reset that meets a dropped-frame count transfer leaves a wrong count on the ring. The core's half of the count handshake reset with the core: its request fell for as little as one clk cycle, which the ring domain's synchronizer can miss, and the core then loaded the cleared count and raised a new request while the ring domain could still capture on the old one. The ring domain captured the held count while it changed, or took the old count and acknowledged it as the new one. The same happens with any fixed wait in clk cycles, since ring_clk may be slow or stopped.
      - Both halves of the count handshake reset with ring_rst_n, the core's half through a third reset synchronizer on clk (u_count_reset). A core reset alone leaves the transfer to complete, and the core then sends the cleared count; a ring reset restarts both halves together, and the core sends its count again.
      - Bench run ring (96 core resets of one to four cycles after a dropped frame, each followed by a read of the count); the assertion in ttcm_ring that the held count holds under capture; the proof of the ring crossings in both clocks with both resets free (formal/ring.sby), whose task reset_mutant, the count handshake reset with the core, must fail.
-     - passed on the RTL at 67030a9; failed at 694a281 (ttcm_ring.v:139 assertion); reset_mutant fails as it must. Netlists: see runs/signoff-reset-crossings.rst
+     - passed on the RTL at 67030a9; failed at 694a281 (ttcm_ring.v:139 assertion); reset_mutant fails as it must. both netlists pass in run signoff-reset-crossings (gatesim 24 of 24)
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 

@@ -74,3 +74,6 @@ density-1.6,aee8a61,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the release-1.
 pins-1,38bb5d4,flow,,,,,,,,make final with flow/pins_fixed.tcl as a POST_IO_PLACEMENT hook: the hook ran after ORFS had written 3_2_place_iop.odb so the pins stayed where the IO placer put them (pin-check failed on global.odb); final database 2128b3f0 as before
 record-1.6b,f2f9fd7,sign-off,0.212,0,0.057,0,0,789120,47706,make final (01:14 to 01:48) and make signoff SIGNOFF_ARGS=--record in a working checkout with every signal pin at its release 1.5 place: SIGNOFF PASS 29 passed; 57.96 mW; own checks 7 passed with pin-check; skew 0.546 ns slow; final database ad60ef17; GDS 269773bb
 fill-bound-1.6b,f2f9fd7,probe,0.064,,0.049,,,,,make fill-bound on the record-1.6b build: every fill shape grounded; setup +0.064 ns hold +0.049 ns
+bench-locked-27,694a281,bench,,,,,,,,signoff run --only design,bench with the locked testbench on the RTL before the repair: reset run mismatch frame 35 byte 0 (expected 84 got d7); ring run ttcm_ring.v:139 assertion; both listed in signoff/pending
+signoff-reset-crossings,67030a9,sign-off,0.197,0,0.048,0,0,797859,47892,make final (12:01 to 12:48) from an empty build and make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 29 passed; 58.62 mW; own checks 7 passed; skew 0.462 ns slow; 155 hold buffers from -0.086 ns; final database e97fda83; GDS 0a855de7
+fill-bound-reset-crossings,67030a9,probe,0.132,,0.047,,,,,make fill-bound on the signoff-reset-crossings build: every fill shape grounded; setup +0.132 ns hold +0.047 ns

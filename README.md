@@ -4,15 +4,17 @@ skara-ttcm is the symbol-based turbo trellis-coded modulation decoder of a micro
 
 ![routed layout](doc/figures/routed.png)
 
-The routed block of release 1.6 without its metal fill, Metal2 to TopMetal1 (`make layout-picture` on the record build of run release-1.6, whose final database the release run rebuilt): four I/Q banks along the north edge, two extrinsic banks along the south edge, TopMetal1 supply straps running north to south, and the spare-cell groups as small islands where the logic does not reach, in the corners.
+The routed block without its metal fill, Metal2 to TopMetal1 (`make layout-picture` on the build of run signoff-reset-crossings, commit 67030a9's layout): four I/Q banks along the north edge, two extrinsic banks along the south edge, TopMetal1 supply straps running north to south, and the spare-cell groups as small islands where the logic does not reach, in the corners.
 
 ## Status
 
-Release 1.6 ran at commit aee8a61: `make signoff SIGNOFF_ARGS=--release` on a fresh clone beside the locked files ended in SIGNOFF PASS with nothing open, the power goal of at most 65.0 mW met at 58.04 mW, every own check passed (the spare-cell check among them), the views written and checked and the integration notes' generated tables matching them (run release-1.6, runs/release-1.6.rst). It adds 1,085 spare cells in 70 groups and a metal-only ECO stage, drilled once on its layout with the base layers unchanged (runs/eco-drill.rst), and the kit's density rules and extra decks ran on its GDS with every rule clean but TopMetal2 density (TM2.c), the chip's (run density-1.6). That release is not fit to hand off: a comparison made after it found 28 west pins up to 90 um from their places in release 1.5, moved by the IO placer with the new placement (design review, R45). The flow now holds every signal pin at its release 1.5 place (flow/pins_fixed.tcl) and the own check pins compares them; its record run (record-1.6b, `make signoff SIGNOFF_ARGS=--record` on f2f9fd7's design in a working checkout) ended in SIGNOFF PASS with 29 checks and own checks 7 of 7, the pin check among them: setup +0.212 ns, hold +0.057 ns, 57.96 mW, 47,706 placed cells besides the spare cells, clk skew 0.546 ns slow, final database SHA-1 ad60ef17 and GDS 269773bb; the integration notes' generated tables are now of that run. Open on the pin-held design: the release run, the density run on its GDS and the ECO drill on its layout. Also open: the formal miter of the whole engine's clock gates (a reduced engine is proven); see Open. The history of releases 1.0 to 1.5 is in runs/releases.rst, runs/release-1.4.rst and runs/release-1.5.rst.
+The design at HEAD (RTL of 67030a9) is signed off by a record run, not released. Its RTL repairs the ring crossings across a reset of one domain alone: a configuration written while the core is held in reset is now used by the first frame after the release, and a core reset that meets a dropped-frame count transfer no longer leaves a wrong count on the ring (design review, R46 and R47). The locked testbench's reset and ring runs, which failed on the RTL before (commit 694a281), pass on the RTL and on both netlists, and the proof of the crossings now runs in both clocks with both resets free. The layout was built again from the committed files, with every signal pin at its release 1.5 place, and `make signoff SIGNOFF_ARGS=--record` on it (run signoff-reset-crossings, runs/signoff-reset-crossings.rst) ended in SIGNOFF PASS with 29 checks, own checks 7 of 7, the views written and checked and the integration notes' generated tables matching them: setup +0.197 ns, hold +0.048 ns, 58.62 mW, 47,892 placed cells besides the 1,085 spare cells, clk skew 0.462 ns, final database SHA-1 e97fda83 and GDS 0a855de7.
+
+Open: no release run under `--release` has been made of this design, nor of the pin-held design before it; the last release, 1.6 at aee8a61, moved 28 west pins from release 1.5 (R45) and is not fit to hand off. The metal-only ECO drill ran on aee8a61's layout only. Also open: the formal miter of the whole engine's clock gates (a reduced engine is proven); see Open. The history of releases 1.0 to 1.6 is in runs/releases.rst and runs/release-1.4.rst to runs/release-1.6.rst.
 
 ## Targets
 
-Figures are from run release-1.6 on commit aee8a61 unless the row names another run; the pin-held design's record run is in the row pins and in runs/release-1.6.rst. RTL frozen at 3719c0f; the clock gates of the power recovery came after the freeze and are listed in the specification (Clock gating).
+Figures are from run signoff-reset-crossings on the layout of commit 67030a9 (RTL of 67030a9) unless the row names another run. The RTL was frozen at 3719c0f; the clock gates of the power recovery came after the freeze and are listed in the specification (Clock gating), and the ring crossings' repair at 67030a9.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -20,18 +22,18 @@ Figures are from run release-1.6 on commit aee8a61 unless the row names another 
 | sustained run under backpressure and input gaps | bit-exact, each stalled cycle adds at most one cycle | 8 frames of 1,024 symbols, 8PSK and 16QAM, two stalled passes: bit-exact, least slack 34 and 22 cycles at the frames where the check needs both terms | met |
 | link rate, 12 Msym/s, with and without backpressure | source holds at most 4 symbols, plus S x 12/117.5 under S stalled cycles | 0 symbols queued unstalled; under backpressure at least 27 symbols inside the bound at N = 64 to 160, and 144 at N = 1,024 | met |
 | step down from 1,024 to 768, 512 and 64 symbols at 12 Msym/s | in_ready low at most T, plus the stalled cycles S; source queue within the integration notes' symbols to hold | in_ready low 1,381, 3,888 and 8,275 cycles against T = 1,422, 3,929 and 8,316; queue 141, 397 and 892 symbols against 146, 402 and 910; within T + S and its queue bound under backpressure | met |
-| bench, RTL and both netlists | every run passes | 12 of 12; gatesim 24 of 24 | met |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30, 19 of 20 (survivor 22 caught by a proof); 99.4% lines, 96.2% branches | met |
-| core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.236 ns; +0.140 ns with every fill shape grounded (`make fill-bound` on the record build) | met |
-| hold, every corner and mode | no miss | +0.049 ns fast, +0.070 typical, +0.066 slow | met |
-| size | about 47,400 placed cells, spare cells apart | 47,728 placed and 1,085 spare cells, 40,113 at synthesis | met |
-| spare cells | about 2% of the placed cell area, spread over the standard-cell area; own check | 1,085 cells in 70 groups, 15,685 um2, 1.99% of the placed cell area; spare-check passes; longest distance from a functional cell to a spare of each kind 326 to 339 um (434 um for the 35 clock gates), at the port buffers in the pin openings between the banks, north and south | met |
-| metal-only ECO | a scripted stage, drilled with a flop and two gates; base layers unchanged | drill with six spare cells: 13 sign-off checks pass with the frozen start, XOR empty on the 10 layers below Metal1 (runs/eco-drill.rst) | met |
+| bench, RTL and both netlists | every run passes | 12 of 12, the reset run with ring writes while the core is held in reset and the ring run with 96 core resets after a dropped frame among them; gatesim 24 of 24 | met |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30, 19 of 20 (survivor 22 caught by a proof of the ring crossings in both clocks with both resets free); 99.4% lines, 96.2% branches | met |
+| core clock, slow corner, 5% OCV, 255 ps | 8.51 ns | setup slack +0.197 ns; +0.132 ns with every fill shape grounded (`make fill-bound` on the same build) | met |
+| hold, every corner and mode | no miss | +0.048 ns fast, +0.107 typical, +0.148 slow (shift the same) | met |
+| size | about 47,400 placed cells, spare cells apart | 47,892 placed and 1,085 spare cells, 40,131 at synthesis | met |
+| spare cells | about 2% of the placed cell area, spread over the standard-cell area; own check | 1,085 cells in 70 groups, 15,685 um2, 1.97% of the placed cell area; spare-check passes; longest distance from a functional cell to a spare of each kind 324 to 339 um (423 um for the 35 clock gates), at the port buffers in the pin openings between the banks | met |
+| metal-only ECO | a scripted stage, drilled with a flop and two gates; base layers unchanged | drill with six spare cells on aee8a61's layout: 13 sign-off checks pass with the frozen start, XOR empty on the 10 layers below Metal1 (runs/eco-drill.rst); not drilled on the current layout | met at aee8a61 |
 | outline (goal) | die at most 2,235,541 um2 | 2,571.36 x 869.40 um = 2,235,540 um2 | met |
-| pins | unchanged from release 1.5 | release-1.6 (aee8a61): 28 of 54 west pins moved, by up to 90 um (R45); pin-held design (f2f9fd7), run record-1.6b: all 54 as in release 1.5, own check pins passes | met at record-1.6b; release run open |
-| clock skew, clk | at most 0.6 ns | 0.495 ns slow, 0.206 ns fast | met |
-| power (goal) | at most 65.0 mW on the workload, typical corner | 58.04 mW (58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
-| IR drop, current density | 3% drop per rail, LEF limits | 0.22% on VDD, 0.13% on VSS; 25.0% of the limit | met |
+| pins | unchanged from release 1.5 | all 54 signal pins at their release 1.5 places, own check pin-check passes (release 1.6 at aee8a61 had moved 28 west pins, R45) | met |
+| clock skew, clk | at most 0.6 ns | 0.462 ns slow, 0.195 ns fast | met |
+| power (goal) | at most 65.0 mW on the workload, typical corner | 58.62 mW (58.04 mW at release 1.6, 58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
+| IR drop, current density | 3% drop per rail, LEF limits | 0.23% on VDD, 0.15% on VSS; 22.2% of the limit | met |
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and antennas clean | met |
 | density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.6 GDS: every rule clean but TM2.c (run density-1.6); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order; the integration notes' tables generated from them and checked (`make notes-check`, seen to fail on a stale table) | met |
@@ -71,15 +73,16 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Open
 
-- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of release 1.6 falls from +0.236 to +0.140 ns, and hold reads +0.054 ns against +0.049 ns; on the pin-held design (record-1.6b) setup falls from +0.212 to +0.064 ns, still positive but thin; floating fill couples less (runs/fill.rst, runs/release-1.6.rst).
+- The metal fill is in the GDS alone, not in the extraction. With every fill shape grounded the worst setup slack of run signoff-reset-crossings falls from +0.197 to +0.132 ns, and hold reads +0.047 ns against +0.048 ns (+0.140 ns of setup at release 1.6, +0.064 ns in record-1.6b); floating fill couples less (runs/fill.rst, runs/signoff-reset-crossings.rst).
 - The block's sign-off leaves density to the chip and the extra DRC rule decks out, as at a release of over 10,000 cells. Both run on the final GDS under `signoff/skara_ttcm_density.toml` (`make density`), where TopMetal2 density (TM2.c) stays open as the chip's: the block draws no TopMetal2, which belongs to the chip (runs/fill.rst).
-- Four mutants survive the bench (numbered 6, 19, 22 and 97 in runs release-1.5 and release-1.6, 5, 18, 22 and 98 before the clock gates); proofs in formal/ cover them, assuming no core reset during a count transfer (doc/verification.rst).
+- Four mutants survive the bench (numbered 6, 19, 22 and 97 in runs release-1.5 and release-1.6, 5, 18, 22 and 98 before the clock gates); proofs in formal/ cover them (doc/verification.rst, Surviving mutants).
 - Not simulated: step downs from frames shorter than 1,024 symbols or at fewer than four iterations, more than one stalled frame ahead of the long one, scan shift and test mode in the bench. The integration notes' bound for steps to short frames is derived and checked at one step (1,024 to 64 symbols, 18 symbols to spare). A frame whose first byte follows the previous frame's last byte within 64 cycles is not used to judge slot reuse and the next frame's latency. The release delay comes from a probe of the RTL. The link-rate bounds at N = 1,024 and the step-down bound after the first stall are loose by hundreds of cycles, and the sustained frame-end check is tight at one frame of each pass only (doc/verification.rst, Not covered).
-- The routed block still needs the ECO to repair hold (15 hold buffers in run release-1.6, from -0.009 ns).
+- The routed block still needs the ECO to repair hold (155 hold buffers in run signoff-reset-crossings, from -0.086 ns; 35 in record-1.6b, from -0.023 ns).
 - The formal miter of the whole engine's clock gates is undecided; the reduced engine miter is proven (doc/verification.rst, Clock gates).
-- Release 1.6 (aee8a61) moved 28 west pins from release 1.5 (design review, R45). The pin-held design at HEAD has a record run only: its release run under `--release`, `make density` on its GDS and the ECO drill on its layout are still to run, and the integration notes' generated tables are of its record run (runs/release-1.6.rst).
+- Release 1.6 (aee8a61) moved 28 west pins from release 1.5 (design review, R45). The design at HEAD holds them and has a record run only (signoff-reset-crossings): no release run under `--release` on a fresh clone has been made of it, and the ECO drill ran on aee8a61's layout only (its change list names that layout's instances). The integration notes' generated tables are of the record run.
+- The ring crossings' proof models synchronizers without metastability, and needs a ring_clk period of at least two clk periods (it fails at one and a half). A reset is asserted asynchronously: a ring reset that falls on the ring domain's count capture edge could leave a mixed count in the ring domain, and a core reset that clears the dropped-frame count on a clk edge could leave a mixed held count, until the next count transfer corrects either (the core sends again while its held count differs from its count, and after every ring reset); zero-delay simulation and the proof cannot show this. The interface description's delays of the crossings are derived from the handshakes and measured by a unit bench of the crossings alone (`make ring-timing`), not in the full bench.
 - The integration notes' figures that the prose quotes from the generated tables are written by hand and not checked; the tables are. The timing models leave out the clk pin's driving cell, which the sign-off's clock arrival includes, so the notes give the sign-off's own port slacks against the budgets, not the models against a mean arrival.
 - The metal-only ECO drill used a flop and five gates near the input unit and the north pin opening. A change beside the engine's worst setup paths, where a spare gate costs about 0.25 ns, and one with a spare clock gate were not drilled; the drill's netlist was not simulated with the bench (its scan shift and four-state reset were), and its power, IR drop and density decks were not run. The bench's sustained run fails on the drill's RTL, as that change makes it (runs/eco-drill.rst; design review, R36 and R37).
-- The nearest spare cells to the port buffers in the pin openings between the banks are 326 to 339 um away, so a fix at a port there adds about 0.8 mm of wire a net; the drill's in_ready lost 2.06 ns of its 3.77 ns output slack (runs/eco-drill.rst).
+- The nearest spare cells to the port buffers in the pin openings between the banks are 324 to 339 um away, so a fix at a port there adds about 0.8 mm of wire a net; the drill's in_ready lost 2.06 ns of its 3.77 ns output slack (runs/eco-drill.rst).
 - Branch coverage fell from 99.0% to 96.2% with the clock gates' load conditions, above the limit of 90%.
 - The global-route database comes in two versions that differ in 212 bytes of stored order, not by checkout path, though the routed databases are identical (runs/place-repeat.rst). It was not traced.
