@@ -471,4 +471,4 @@ Saturation of the dropped-frame count at 65,535 is tested only in the periphery 
 
 The step-down bounds cannot show the stalled cycles lengthening the short frame's wait for the long frame's slot, because that wait ends before the long frame's first byte. After the first stall they are loose by about T (least margins 1,422, 3,927 and 8,315 cycles), so they show only a fault that holds in_ready low for longer than the stalled cycles plus T. Behind the stalled frame the bounds also count the frame ahead's stalls from the start of the pass, and they are loose by T and the 1,286 stalled cycles before the short frame's first symbol (least margins 2,707 cycles and 278 symbols). At N = 1,024 the link-rate bounds are loose by the turnover's spare cycles (least margins 144 symbols and 1,371 cycles), so they show only faults of that size.
 
-The frame-end check of test=sustained is tight at one frame of each pass, frame 0 (8PSK) of pass 1 and frame 1 (16QAM) of pass 2, where it shows a fault on the stall or gap path of more than 34 or 22 cycles. At the other frames the allowance also counts the stalls and gaps of earlier frames, which do not move their ends, and keeps at least 731 cycles of slack. The stall runs keep their random stimulus, which mutant 9 needs, and their check still passes with the stalled cycles left out (least slack 96 and 177 with the gap cycles alone). The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. No bench run resets the core while the dropped-frame count crosses to the ring domain. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
+The frame-end check of test=sustained is tight at one frame of each pass, frame 0 (8PSK) of pass 1 and frame 1 (16QAM) of pass 2, where it shows a fault on the stall or gap path of more than 34 or 22 cycles. At the other frames the allowance also counts the stalls and gaps of earlier frames, which do not move their ends, and keeps at least 731 cycles of slack. The stall runs keep their random stimulus, which mutant 9 needs, and their check still passes with the stalled cycles left out (least slack 96 and 177 with the gap cycles alone). The release delay cannot be seen at the ports, so the bench takes the specification's value and does not measure it. Scan shift and test mode are not exercised by the bench. The four-state behaviour after reset is left to the four-state simulation of the netlist.
