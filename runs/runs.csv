@@ -77,3 +77,5 @@ fill-bound-1.6b,f2f9fd7,probe,0.064,,0.049,,,,,make fill-bound on the record-1.6
 bench-locked-27,694a281,bench,,,,,,,,signoff run --only design,bench with the locked testbench on the RTL before the repair: reset run mismatch frame 35 byte 0 (expected 84 got d7); ring run ttcm_ring.v:139 assertion; both listed in signoff/pending
 signoff-reset-crossings,67030a9,sign-off,0.197,0,0.048,0,0,797859,47892,make final (12:01 to 12:48) from an empty build and make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS 29 passed; 58.62 mW; own checks 7 passed; skew 0.462 ns slow; 155 hold buffers from -0.086 ns; final database e97fda83; GDS 0a855de7
 fill-bound-reset-crossings,67030a9,probe,0.132,,0.047,,,,,make fill-bound on the signoff-reset-crossings build: every fill shape grounded; setup +0.132 ns hold +0.047 ns
+density-reset-crossings,67030a9,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the signoff-reset-crossings GDS (0a855de7): only TM2.c open as the chip's (1994 s)
+ci-reset-crossings,1d32829,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: ci 5 passed, proofs 28 as expected, 502 s

@@ -103,7 +103,12 @@ as in the earlier layouts, with the launching branch-metric flop (0.67 ns) and o
 
 ``make fill-bound`` on this build, every fill shape grounded: setup +0.132 ns, hold +0.047 ns.
 
-``make density SIGNOFF_CORES=4`` on this GDS: see the end of this record.
+``make density SIGNOFF_CORES=4`` on this GDS (run density-reset-crossings, 1,994 s, beside CI)::
+
+    OPEN  drc          3 of 4 items passed, 1994 s
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the chip's ...]
+
+Every rule but TopMetal2 density, the chip's, is clean.
 
 Not run on this layout: a release run under ``--release`` on a fresh clone, and the metal-only
 ECO drill, which ran on aee8a61's layout (runs/eco-drill.rst; its change list in eco/drill/

@@ -35,9 +35,9 @@ Figures are from run signoff-reset-crossings on the layout of commit 67030a9 (RT
 | power (goal) | at most 65.0 mW on the workload, typical corner | 58.62 mW (58.04 mW at release 1.6, 58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
 | IR drop, current density | 3% drop per rail, LEF limits | 0.23% on VDD, 0.15% on VSS; 22.2% of the limit | met |
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and antennas clean | met |
-| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks, 862 rules) on the release-1.6 GDS: every rule clean but TM2.c (run density-1.6); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
+| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks) on the GDS of run signoff-reset-crossings (0a855de7): every rule clean but TM2.c (run density-reset-crossings, 33 minutes); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order; the integration notes' tables generated from them and checked (`make notes-check`, seen to fail on a stale table) | met |
-| CI | about 20 minutes | 9.3 minutes (`.ci/run` on a fresh clone of aee8a61 with an empty HOME, beside the release run, 558 s, ci: 5 passed) | met |
+| CI | about 20 minutes | 8.4 minutes (`.ci/run` on a fresh clone of 1d32829 with an empty HOME, beside the density run, 502 s, ci: 5 passed; later commits change documents only) | met |
 
 ## Releases
 
