@@ -34,8 +34,9 @@ function:
 -include scripts/checks.mk
 include formal/formal.mk
 
-# continuous integration: model, proofs, bench with coverage and mutants, flow through global placement
-CI_STEPS = test-model vectors-check proofs function-ci flow-check
+# continuous integration: model, proofs, the GDS antenna check on its probes, bench with coverage and mutants,
+# flow through global placement
+CI_STEPS = test-model vectors-check proofs antenna-gds-probe function-ci flow-check
 
 ci:
 	@passed=0; failed=0; \
@@ -53,12 +54,16 @@ function-ci:
 # then the project's own checks on the final database and the run's extraction, and the hand-off views
 SIGNOFF_OUT = build/signoff/skara_ttcm
 SIGNOFF_ARGS ?=
-OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check spare-check pin-check
+OWN_CHECKS = scan-shift reset-sim final-checks em-check topmetal2-check antenna-gds spare-check pin-check
 OWN_ENV = CHECKS_DESIGN=$(CURDIR)/build/flow/final.odb CHECKS_WORK=$(CURDIR)/build/checks/final FINAL_DB=$(CURDIR)/build/flow/final.odb
 
+# The GDS antenna check's deck takes about as long as the sign-off run, so it starts beside it; the
+# own check antenna-gds then reads its result.
 signoff: final
-	@status=0; \
+	@status=0; mkdir -p build/checks; \
+	$(MAKE) --no-print-directory antenna-gds $(OWN_ENV) > build/checks/antenna-gds-early.log 2>&1 & early=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$early || true; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory notes-check || status=1; \

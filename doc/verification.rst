@@ -452,6 +452,9 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
    * - ``scripts/topmetal2_check.py``
      - no shape of the final GDS, macros included, on TopVia2 or TopMetal2, which belong to the chip; stands in for the kit's TopMetal2 density rule, which the sign-off applies to the block (runs/fill.rst)
      - the final GDS with one TopMetal2 box added
+   * - ``scripts/antenna_gds.py``
+     - antenna ratios on the final GDS with the metal and the gates inside the banks, under a copy of the kit's antenna deck written at run time in which a diode or driver protects only the metal that joins it at each layer (``make antenna-gds``, started beside the sign-off run by ``make signoff``); every marker of every rule fails, as do a missing rule section, an unreadable report, a deck that does not end and a time-out of three hours
+     - three small layouts of its own (``make antenna-gds-probe``, in CI): an inverter with 100 um2 of Metal2 on its input fails (ratio 414), the same with an sg13g2_antennanp joined to that metal passes, the inverter alone passes; the final GDS of the layout before the edge diodes (see runs/antenna-strict.rst)
    * - ``scripts/spare_check.py``
      - the spare cells of the final database against the list that flow/spares.tcl wrote: each present with its master, origin, orientation and LOCKED status; every input of an unused spare cell on its group's tie net and every output open; at most eight pins on a tie net; no spare flop on a scan chain; with the cells that an ECO used named, those may be wired. Reports each kind's count, groups and use and the longest distance from a functional cell to the nearest spare of each kind
      - the routed database with spare_g00_mux0 removed (spare_present) and with spare_g00_gate0/GATE moved from its tie net to a functional net (spare_inputs), ``make spare-check-faults``

@@ -57,3 +57,35 @@ in the stricter reading either.
 The same copy ran on the GDS of run signoff-metal5 (``6_final.gds``, SHA-1 b95628da) with
 two threads. It took 15 minutes and 2.7 GB, wrote every rule category from Ant.a to Ant.i,
 and found no marker.
+
+Layout of run signoff-reset-crossings
+-------------------------------------
+
+The stricter reading is now the own check antenna_gds (scripts/antenna_gds.py, ``make
+antenna-gds``), which writes the same copy of the kit's deck at run time and fails on any
+marker. The layout of run signoff-reset-crossings was built again from commit 41c2e6f in a
+build folder of its own, from the tree's database on: its final database (SHA-1 e97fda83) and
+GDS (SHA-1 0a855de7) are the files of that run. The check ran on that GDS with four threads in
+about 15 minutes and failed with 18 markers on two nets, two gates each::
+
+    Ant.b_Metal3 to TopMetal2: ratio 224.4, gates at x 1692.375, y 695.385 and 697.41
+    Ant.b_Metal4 to TopMetal2: ratio 225.6, gates at x 1457.355, y 712.185 and 714.21
+
+Both pairs of gates lie inside a bank, 3 um and 2 um from the x of an address pin on its
+pin edge (the banks stand in R0 at y 669.06): iq_ram1 (x 1580.16), whose A_ADDR[1] lies at
+114.09 um of the bank, and iq_ram3 (x 1333.92), whose A_ADDR[5] lies at 123.78 um. The bank's
+abstract gives these pins 7.8 and 13.9 um2 of the bank's own Metal2 and an antenna ratio of
+40 and 70 inside the bank. OpenROAD's check, and the sign-off's antenna check that runs it,
+read neither that metal nor those gates, and the kit's own deck counts the net's driver,
+which only a higher metal joins, for every layer.
+
+=====================================  ============================
+                                       signoff-reset-crossings
+=====================================  ============================
+nets over the rule, stricter reading   2 (224.4 from Metal3, 225.6 from Metal4)
+sign-off antenna check                 pass
+=====================================  ============================
+
+The repair, a diode beside each bank input, each cell input on a bank output and each cell
+input on an input port of the block (flow/edge_diodes.tcl; specification, Antenna diodes),
+and the check's result on the repaired layout are in runs/signoff-edge-diodes.rst.

@@ -2,7 +2,7 @@ CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/build/flow/placed.odb
 CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 
-.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check spare-check spare-check-faults spare-chain-fault pin-table pin-check ring-timing
+.PHONY: scan-shift reset-sim netlist-checks final-checks em-check topmetal2-check antenna-gds antenna-gds-probe spare-check spare-check-faults spare-chain-fault pin-table pin-check ring-timing
 
 # scan flush and four-state reset on a database or netlist: make scan-shift CHECKS_DESIGN=path
 scan-shift:
@@ -35,6 +35,20 @@ FINAL_GDS ?= $(CHECKS_PROJECT)/build/flow/results/ihp-sg13g2/skara_ttcm/fill/6_f
 
 topmetal2-check:
 	$(or $(PYTHON_EXE),python3) $(CHECKS_PROJECT)/scripts/topmetal2_check.py $(abspath $(FINAL_GDS))
+
+# Antenna ratios on the final GDS with the metal and the gates inside the banks, under a copy of the
+# kit's antenna deck in which a diode or driver protects only the metal that joins it (scripts/antenna_gds.py).
+# The deck's result is kept with the GDS's SHA-1, so make signoff starts it beside the sign-off run.
+ANTENNA_THREADS = 4
+
+antenna-gds:
+	$(or $(PYTHON_EXE),python3) $(CHECKS_PROJECT)/scripts/antenna_gds.py $(abspath $(FINAL_GDS)) \
+		--work $(CHECKS_WORK)/antenna_gds --threads $(ANTENNA_THREADS)
+
+# the same check on small layouts of its own, one of which must fail
+antenna-gds-probe:
+	$(or $(PYTHON_EXE),python3) $(CHECKS_PROJECT)/scripts/antenna_gds.py --probe \
+		--work $(CHECKS_WORK)/antenna_gds_probe --threads $(ANTENNA_THREADS)
 
 # spare cells against the list that flow/spares.tcl wrote; SPARE_USED names the cells taken by an ECO,
 # comma-separated or in a file of one name a line (the .used file of flow/eco_metal.tcl)
