@@ -583,6 +583,17 @@ Fill and density
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block, so the block meets the kit's density rules on those layers and on Activ by itself. The kit asks for a global density of 35% on Activ and Metal1 to Metal5 and 25% on TopMetal1. The routed block reaches 32.4% Activ, 27.7% Metal1, 8.5 to 19.2% on Metal2 to Metal5 and 3.9% on TopMetal1, because plain fill cells take 52.9% of the rows. Decap cells therefore replace the plain fill cells wherever a gap in a row lies 1.92 um from every other cell and 2 um from the straps, which brings Activ to 37.1% and Metal1 to 35.4%, and metal fill boxes of 1 to 5 um (5 to 8 um on TopMetal1) in the final GDS bring Metal2 to TopMetal1 to 37 to 53%. Fill keeps 0.6 um from the wires on Metal2 and Metal3, which carry most of the routing, and 1 um on Metal4 and Metal5, the least that reaches 35% on every layer. Fill near the worst paths slows them, so fill also keeps 2 um from the wires of nets within 0.4 ns of the worst setup slack, and 1 um on the layers above and below them. Grounding every fill shape in an extraction then costs the worst setup path 0.085 ns instead of 0.228 ns, and floating fill couples less, so the fill is left out of the sign-off extraction. TopMetal2 is the chip's, and the chip's own wiring and fill over the block bring it to density.
 
+Antenna diodes
+--------------
+
+OpenROAD's antenna check, which the sign-off's antenna check runs, reads each bank from its abstract, without the metal and the gates inside it, and the kit's antenna deck counts a net as protected by any diffusion on the finished net, even one that only a higher metal joins. On the GDS, with the banks' own metal and gates, a bank's own wire on an input takes up to 41% of the limit of 200, and a driver or diode protects a gate only through the metal that joins it by the layer in question: a bank's output driver only from the layer of the bank's pin, and the chip's driver of a block input only from the layer of the block's pin. The flow therefore puts an sg13g2_antennanp on the net beside each signal input of a bank, tied inputs included, beside each cell input that a bank's output drives, and beside each cell input that an input port of the block drives (flow/edge_diodes.tcl). The diodes go in after global routing and its repairs, and the nets that they join are routed again globally. Only the new diodes are legalized, and every other cell stays where it is. The ECO calls the same step again, so that a pin which a new buffer has split from its diode gets one of its own.
+
+A diode stands at most 40 um from its pin, from pin centre to pin centre along x and y. The pins of a bank's data bits lie 0.51 um apart, four to a bit, so their diodes spread over the band along the pin edge. A wire of 40 um on Metal2 adds 40 to the ratio of a bank input, whose gate is 0.2 um2, and with the bank's own wire the pin stays under 130 of 200 even where all of that wire joins the pin before the diode does.
+
+OpenROAD's check counts no Metal1 inside a cell, which the kit's deck counts, so a net just under the limit there can be just over it on the GDS. After the diodes at the edges, repair_antennas gives a diode to each net within 20% of a limit on its global route, since after detailed routing it applies no margin; on the layout of run signoff-edge-diodes it found no such net. The repairs after detailed routing, in the routing stage and the ECO, hold nets to the limit itself. A cell input that the own check below finds over the limit while OpenROAD puts it under is listed in flow/antenna_pins.txt, and the ECO gives it a diode of its own (flow/antenna_pins.tcl): one input, u_core/u_engine/_2601_/A1, at 199.66 in OpenROAD's check and 200.2 on the GDS from Metal4.
+
+The own check antenna_gds (scripts/antenna_gds.py) judges the result on the final GDS, with the banks' metal and gates, under a copy of the kit's antenna deck in which a diffusion protects only the metal that joins it. In run signoff-edge-diodes the layout carries 1,155 antenna diodes: 1,138 beside the 1,151 pins at the edges (13 pins had a diode of the routing stage within reach), 752 of them within 10 um of their pins and none farther than 37.7 um, one for the listed input, and 16 from OpenROAD's repairs. The check finds no marker there; on the layout of run signoff-reset-crossings, without these diodes, it found two bank address inputs at 224.4 and 225.6 (runs/antenna-strict.rst).
+
 Spare cells
 -----------
 
@@ -696,7 +707,7 @@ The one-engine netlist (RTL of commit 3719c0f) has 39,976 standard cells at synt
    * - total
      - 39,976
 
-Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. With the clock gates of the power recovery the block has 47,917 placed cells and 40,113 at synthesis (run release-1.5), 1.01 times the planned size. With the spare cells of release 1.6 it has 47,728 placed cells besides the 1,085 spare cells, and 40,113 at synthesis (run record-1.6), 1.007 times the planned size; the spare cells are counted apart (Spare cells). The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770.
+Scan, the clock tree, hold and timing repair and the antenna diodes bring the routed block to 47,339 placed cells in the first full pass of the one-engine layout (run signoff-first-pass): 35,091 logic cells, 6,052 buffers, 3,453 inverters, 859 delay cells, 1,873 clock-tree cells and 11 antenna diodes. The planned size is corrected to this measured count, about 47,400 placed cells, 1.48 times the plan's first estimate; the engine alone is larger than the whole block was estimated at. The design is neither padded nor cut to meet a figure. The block of record has 47,345 placed cells (run signoff-one-engine), four of them the clock buffers that split the ring_clk tree to the fanout limit. With the clock gates of the power recovery the block has 47,917 placed cells and 40,113 at synthesis (run release-1.5), 1.01 times the planned size. With the spare cells of release 1.6 it has 47,728 placed cells besides the 1,085 spare cells, and 40,113 at synthesis (run record-1.6), 1.007 times the planned size; the spare cells are counted apart (Spare cells). The own cell-count check (scripts/final_checks.tcl) holds every routed block to 47,400 placed cells and fails it more than 5% above, at 49,770. With the antenna diodes at the banks and the input ports (Antenna diodes) the block has 49,017 placed cells besides the spare cells in run signoff-edge-diodes, 1,155 of them antenna diodes, 1.034 times the planned size and 753 below that ceiling; no logic was added or removed.
 
 Departures from the plan
 ------------------------

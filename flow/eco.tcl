@@ -67,6 +67,14 @@ repair_timing -hold -hold_margin 0.06
 detailed_placement
 utl::info FLW 940 "placement violations after the repair: [check_placement -verbose]"
 
+# A buffer put in front of a bank's pin, or behind a bank's output or an input port, leaves the
+# pin's diode on the other net: each such pin gets a diode of its own (flow/edge_diodes.tcl).
+source $::env(PROJECT_FLOW)/banks.tcl
+# The cell inputs listed in flow/antenna_pins.txt get one too (flow/antenna_pins.tcl).
+source $::env(PROJECT_FLOW)/edge_diodes.tcl
+source $::env(PROJECT_FLOW)/antenna_pins.tcl
+place_edge_diodes $::edge_diode_reach
+
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {

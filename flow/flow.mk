@@ -20,7 +20,7 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,place_repair.tcl mirror.sh
 # The stock stage reports are skipped from the tree on, since cts-report and grt-report give the figures.
 FLOW_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,cts.tcl clock_fanout.tcl clock_balance.tcl banks.tcl)
-FLOW_GRT_INPUTS = $(FLOW_PROJECT)/flow/route_layers.tcl
+FLOW_GRT_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,route_layers.tcl route_diodes.tcl edge_diodes.tcl banks.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_PROJECT)/flow/route.mk
 
 # Route settings sit in their own file, so that a change there reruns routing alone.
@@ -40,7 +40,7 @@ FLOW_STAGE_INPUTS_placed = $(FLOW_STAGE_INPUTS_global) $(FLOW_PLACE_INPUTS)
 FLOW_STAGE_INPUTS_cts = $(FLOW_STAGE_INPUTS_placed) $(FLOW_CTS_INPUTS)
 FLOW_STAGE_INPUTS_grt = $(FLOW_STAGE_INPUTS_cts) $(FLOW_GRT_INPUTS)
 FLOW_STAGE_INPUTS_routed = $(FLOW_STAGE_INPUTS_grt) $(FLOW_ROUTE_INPUTS)
-FLOW_ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl
+FLOW_ECO_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,eco.tcl edge_diodes.tcl banks.tcl antenna_pins.tcl antenna_pins.txt)
 FLOW_STAGE_INPUTS_eco = $(FLOW_STAGE_INPUTS_routed) $(FLOW_ECO_INPUTS)
 FLOW_DECAP_INPUTS = $(FLOW_PROJECT)/flow/decap.tcl
 FLOW_STAGE_INPUTS_decap = $(FLOW_STAGE_INPUTS_eco) $(FLOW_DECAP_INPUTS)
@@ -111,7 +111,7 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/placed.odb $(FLOW_CTS_INPUTS)
 
 $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb $(FLOW_GRT_INPUTS)
 	$(ORFS) clean_route
-	$(FLOW_LATE) do-grt
+	$(FLOW_LATE) POST_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_diodes.tcl do-grt
 	ln -f $(FLOW_RESULTS)/5_1_grt.odb $@
 	$(call flow_record,grt)
 
