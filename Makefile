@@ -76,7 +76,7 @@ signoff-run:
 # The integration notes' port timing, density and antenna tables, written from the views and the sign-off
 # run that made them. NOTES_RUN is the run that their captions name. A release sets it to its own run name
 # here, runs make notes on its record build and commits the notes, so that the release run's check passes.
-NOTES_RUN ?= signoff-reset-crossings
+NOTES_RUN ?= signoff-edge-diodes
 NOTES_VIEWS ?= $(VIEWS_DIR)
 NOTES_DB ?= $(FLOW_WORK)/final.odb
 NOTES_WORK ?= build/checks/notes

@@ -1,7 +1,7 @@
 skara-ttcm design review
 ========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. The drill and the record run of release 1.6 added R43 and R44, and a comparison of its pins with release 1.5 R45. Two bench runs from the locked testbench, which write the ring while the core is held in reset and reset the core after a dropped frame, added R46 and R47. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added R16 to R19, a reading of the change to one engine against the two-engine specification added R20 to R23, and a review of the power-recovery plan (runs/power-recovery.rst) against the requirements, the specification and the RTL added R24 to R31, and a review of the spare-cell and metal-only ECO plan (specification, Spare cells and Metal-only ECO) against the requirements, the specification and the flow added R32 to R42. The drill and the record run of release 1.6 added R43 and R44, and a comparison of its pins with release 1.5 R45. Two bench runs from the locked testbench, which write the ring while the core is held in reset and reset the core after a dropped frame, added R46 and R47. An antenna check of the final GDS with the banks' own metal and gates added R48. Each row gives the failing case, its severity (S serious, M minor), the fix, and the test or run that covers it. The status column gives the outcome on the one-engine design and names the commit or run it comes from. Rows whose check needs the layout name the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +295,12 @@ The plan was reviewed against the requirements before design work, by working co
      - Both halves of the count handshake reset with ring_rst_n, the core's half through a third reset synchronizer on clk (u_count_reset). A core reset alone leaves the transfer to complete, and the core then sends the cleared count; a ring reset restarts both halves together, and the core sends its count again.
      - Bench run ring (96 core resets of one to four cycles after a dropped frame, each followed by a read of the count); the assertion in ttcm_ring that the held count holds under capture; the proof of the ring crossings in both clocks with both resets free (formal/ring.sby), whose task reset_mutant, the count handshake reset with the core, must fail.
      - passed on the RTL at 67030a9; failed at 694a281 (ttcm_ring.v:139 assertion); reset_mutant fails as it must. both netlists pass in run signoff-reset-crossings (gatesim 24 of 24)
+   * - R48
+     - S
+     - Antenna ratios on the GDS, with the banks' own metal and gates, break the kit's limit of 200 on nets that the sign-off's antenna check passes. That check, like OpenROAD's, reads each bank from its abstract, and the kit's deck counts a net's driver or diode for every layer even where only a higher metal joins it. On the layout of run signoff-reset-crossings two bank address inputs read 224.4 from Metal3 (iq_ram1, A_ADDR[1]) and 225.6 from Metal4 (iq_ram3, A_ADDR[5]). OpenROAD also counts no Metal1 inside a cell, so a logic gate at 199.66 in its check read 200.2 on the GDS.
+     - A diode beside each bank input, each cell input on a bank output and each cell input on an input port, placed after global routing and again in the ECO (flow/edge_diodes.tcl; specification, Antenna diodes), a diode for each net within 20% of a limit on its global route (flow/route_diodes.tcl), and in the ECO a diode beside each cell input that the own check found over the limit (flow/antenna_pins.txt).
+     - Own check antenna_gds (scripts/antenna_gds.py): a copy of the kit's antenna deck in which a diode or driver protects only the metal that joins it, on the final GDS; it fails on the layout of run signoff-reset-crossings (runs/antenna-strict.rst) and on its probe.
+     - passed in run signoff-edge-diodes: no marker on its GDS (SHA-1 cc154b41), SIGNOFF PASS, own checks 8 of 8; failed on the layout of run signoff-reset-crossings (two bank inputs, 224.4 and 225.6) and of run signoff-edge-diodes-a, which had the edge diodes but not the listed input (one gate at 200.2)
 
 Some fixes rested on the two engines and no longer apply. The table gives how one engine meets each case.
 

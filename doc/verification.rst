@@ -454,7 +454,7 @@ Sign-off (``signoff run``) judges the final netlist and layout: gate-level simul
      - the final GDS with one TopMetal2 box added
    * - ``scripts/antenna_gds.py``
      - antenna ratios on the final GDS with the metal and the gates inside the banks, under a copy of the kit's antenna deck written at run time in which a diode or driver protects only the metal that joins it at each layer (``make antenna-gds``, started beside the sign-off run by ``make signoff``); every marker of every rule fails, as do a missing rule section, an unreadable report, a deck that does not end and a time-out of three hours
-     - three small layouts of its own (``make antenna-gds-probe``, in CI): an inverter with 100 um2 of Metal2 on its input fails (ratio 414), the same with an sg13g2_antennanp joined to that metal passes, the inverter alone passes; the final GDS of the layout before the edge diodes (see runs/antenna-strict.rst)
+     - three small layouts of its own (``make antenna-gds-probe``, in CI): an inverter with 100 um2 of Metal2 on its input fails (ratio 414), the same with an sg13g2_antennanp joined to that metal passes, the inverter alone passes; the final GDS of run signoff-reset-crossings, before the edge diodes (two bank inputs at 224.4 and 225.6, runs/antenna-strict.rst), and of run signoff-edge-diodes-a (one gate at 200.2, runs/signoff-edge-diodes.rst)
    * - ``scripts/spare_check.py``
      - the spare cells of the final database against the list that flow/spares.tcl wrote: each present with its master, origin, orientation and LOCKED status; every input of an unused spare cell on its group's tie net and every output open; at most eight pins on a tie net; no spare flop on a scan chain; with the cells that an ECO used named, those may be wired. Reports each kind's count, groups and use and the longest distance from a functional cell to the nearest spare of each kind
      - the routed database with spare_g00_mux0 removed (spare_present) and with spare_g00_gate0/GATE moved from its tie net to a functional net (spare_inputs), ``make spare-check-faults``

@@ -79,3 +79,7 @@ signoff-reset-crossings,67030a9,sign-off,0.197,0,0.048,0,0,797859,47892,make fin
 fill-bound-reset-crossings,67030a9,probe,0.132,,0.047,,,,,make fill-bound on the signoff-reset-crossings build: every fill shape grounded; setup +0.132 ns hold +0.047 ns
 density-reset-crossings,67030a9,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the signoff-reset-crossings GDS (0a855de7): only TM2.c open as the chip's (1994 s)
 ci-reset-crossings,1d32829,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: ci 5 passed, proofs 28 as expected, 502 s
+antenna-strict-reset-crossings,41c2e6f,probe,,,,,2,,,make antenna-gds on the layout of run signoff-reset-crossings built again from 41c2e6f (final database e97fda83; GDS 0a855de7): 18 markers on two bank address inputs (iq_ram1 A_ADDR[1] 224.4 from Metal3; iq_ram3 A_ADDR[5] 225.6 from Metal4); about 15 minutes on 4 threads
+signoff-edge-diodes-a,a8af2d2,sign-off,0.199,0,0.049,0,0,803690,49016,edge diodes alone (working tree after a8af2d2): SIGNOFF PASS 29 passed; own checks 7 passed 1 failed (antenna_gds: u_core/u_engine/_2601_/A1 at 200.2 from Metal4; 199.66 in check_antennas); final database 79838ab6; GDS fd1f79ff
+signoff-edge-diodes,67030a9,sign-off,0.199,0,0.049,0,0,803696,49017,make final and make signoff SIGNOFF_ARGS=--record with the edge diodes and the listed input: SIGNOFF PASS 29 passed; own checks 8 passed (antenna_gds no marker); 58.59 mW; 1155 antenna diodes; skew 0.470 ns slow; 142 hold buffers from -0.086 ns; final database 9e6327b2; GDS cc154b41
+fill-bound-edge-diodes,67030a9,probe,0.141,,0.045,,,,,make fill-bound on the signoff-edge-diodes build: every fill shape grounded; setup +0.141 ns hold +0.045 ns
