@@ -83,3 +83,5 @@ antenna-strict-reset-crossings,41c2e6f,probe,,,,,2,,,make antenna-gds on the lay
 signoff-edge-diodes-a,a8af2d2,sign-off,0.199,0,0.049,0,0,803690,49016,edge diodes alone (working tree after a8af2d2): SIGNOFF PASS 29 passed; own checks 7 passed 1 failed (antenna_gds: u_core/u_engine/_2601_/A1 at 200.2 from Metal4; 199.66 in check_antennas); final database 79838ab6; GDS fd1f79ff
 signoff-edge-diodes,67030a9,sign-off,0.199,0,0.049,0,0,803696,49017,make final and make signoff SIGNOFF_ARGS=--record with the edge diodes and the listed input: SIGNOFF PASS 29 passed; own checks 8 passed (antenna_gds no marker); 58.59 mW; 1155 antenna diodes; skew 0.470 ns slow; 142 hold buffers from -0.086 ns; final database 9e6327b2; GDS cc154b41
 fill-bound-edge-diodes,67030a9,probe,0.141,,0.045,,,,,make fill-bound on the signoff-edge-diodes build: every fill shape grounded; setup +0.141 ns hold +0.045 ns
+density-edge-diodes,35c2d1c,probe,,,,,1,,,make density SIGNOFF_CORES=4 on the signoff-edge-diodes GDS (cc154b41): only TM2.c open as the chip's (2231 s)
+ci-edge-diodes,35c2d1c,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: ci 6 passed (antenna-gds-probe among them), 641 s

@@ -83,5 +83,14 @@ The worst paths (``make worst-paths``)::
 
 ``make fill-bound`` on this build, every fill shape grounded: setup +0.141 ns, hold +0.045 ns.
 
-Not run on this layout: ``make density`` (density rules and extra decks), a release run under ``--release`` on a fresh clone, and the metal-only
+``make density SIGNOFF_CORES=4`` on this GDS (run density-edge-diodes, 2,231 s, beside CI)::
+
+    OPEN  drc          3 of 4 items passed, 2231 s
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the chip's ...]
+
+Every rule but TopMetal2 density, the chip's, is clean.
+
+``.ci/run`` on a fresh clone of 35c2d1c with an empty HOME: ci: 6 passed, 0 failed, in 641 s.
+
+Not run on this layout: a release run under ``--release`` on a fresh clone, and the metal-only
 ECO drill, which ran on aee8a61's layout (runs/eco-drill.rst).

@@ -35,9 +35,9 @@ Figures are from run signoff-edge-diodes (RTL of 67030a9, flow of the commit tha
 | power (goal) | at most 65.0 mW on the workload, typical corner | 58.59 mW (58.62 mW in run signoff-reset-crossings, 58.04 mW at release 1.6, 58.37 mW at release 1.5, 72.79 mW at release 1.4; runs/power-recovery.rst) | met |
 | IR drop, current density | 3% drop per rail, LEF limits | 0.22% on VDD, 0.13% on VSS; 21.7% of the limit | met |
 | DRC, LVS, antennas | clean | the kit's main deck clean; LVS and the sign-off's antenna check clean; own check antenna_gds on the GDS with the banks' metal and gates: no marker (it found two bank inputs at 224.4 and 225.6 on the layout of run signoff-reset-crossings) | met |
-| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks) on the GDS of run signoff-reset-crossings (0a855de7): every rule clean but TM2.c (run density-reset-crossings, 33 minutes); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
+| density | none in the block's limits; the kit's rules are the chip's | `make density` (density rules and extra decks) on the GDS of run signoff-edge-diodes (cc154b41): every rule clean but TM2.c (run density-edge-diodes, 37 minutes); TopMetal2 0%, the chip's | met in the block; TM2.c listed as the chip's |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty at both corners | written one corner a session and checked: antenna metal areas on every pin, all 24 delay arcs in corner order; the integration notes' tables generated from them and checked (`make notes-check`, seen to fail on a stale table) | met |
-| CI | about 20 minutes | 8.4 minutes (`.ci/run` on a fresh clone of 1d32829 with an empty HOME, beside the density run, 502 s, ci: 5 passed; later commits change documents only) | met |
+| CI | about 20 minutes | 10.7 minutes (`.ci/run` on a fresh clone of 35c2d1c with an empty HOME, beside the density run, 641 s, ci: 6 passed, the GDS antenna check's probes among them) | met |
 
 ## Releases
 
